@@ -1,0 +1,436 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and ordering rules of Endeavour-ROB
+.. ----------------------------------------------------------------------------
+
+=====================================
+Endeavour-ROB interface specification
+=====================================
+
+Endeavour-ROB takes GTP-U packet headers, one packet per beat, and releases their
+buffer handles in sequence order for each of 1,024 reorder windows. This document
+gives everything that is seen at the ports and registers of ``rob_top`` and of the
+hardened slice ``rob_slice``. All numbers that verification needs are given here
+once. The implementation, floorplan and timing budgets are in the Endeavour-ROB
+specification.
+
+1. Clocks and resets
+====================
+
+1.1 Clocks
+----------
+
+The engine has two clocks from one source with aligned rising edges.
+
+=============  =========  ==========================================================
+Clock          Period     Domain
+=============  =========  ==========================================================
+``core_clk``   1,111 ps   Ingress, release, steering, slices, wheel tick
+``axil_clk``   2,222 ps   AXI4-Lite slave, reset capture
+=============  =========  ==========================================================
+
+Every rising edge of ``axil_clk`` coincides with a rising edge of ``core_clk``.
+All transfers between the domains are timed synchronous paths. In scan shift
+mode both clocks run at 10 ns.
+
+1.2 Resets
+----------
+
+Both resets are active low and synchronous. Each is sampled on ``axil_clk``.
+
+==============  =============================  ===================================
+Reset           Clears                         Minimum assertion
+==============  =============================  ===================================
+``axil_rst_n``  AXI4-Lite slave, bridge        4 ``axil_clk`` cycles
+                (``axil_clk`` side)
+``core_rst_n``  Ingress, parser, steer,        4 ``axil_clk`` cycles
+                merge, registers, all slices,
+                bridge (``core_clk`` side)
+==============  =============================  ===================================
+
+The minimum covers the capture register and the core reset pipeline, so every
+flip-flop behind the reset sees at least two core cycles of reset. A shorter pulse
+is not supported.
+
+A reset of one domain alone behaves as follows.
+
+* ``core_rst_n`` alone. ``in_tready`` is low while the core logic is in reset,
+  ``rel_valid`` is low, and every packet and handle inside the engine is dropped.
+  Register contents return to their reset values. The AXI4-Lite slave keeps
+  running. It accepts no new access while the core is in reset (its ready
+  outputs are low). An access that was accepted before the core reset reached the
+  bridge completes with ``SLVERR``, read data 0, and has no effect.
+* ``axil_rst_n`` alone. All AXI4-Lite outputs are low while it is asserted and
+  the slave forgets any access in progress. A write that had already been passed
+  to the core domain takes effect there. Packet processing is not affected.
+
+After ``core_rst_n`` rises, each slice clears its timer wheel with 64 writes and
+then returns its ingress credits. The first ingress transfer is accepted when
+``in_tready`` rises, at most 8 core cycles after the first ``axil_clk`` edge that
+samples ``core_rst_n`` high. Packets accepted then wait in the skid buffer until
+their slice has returned its first credit, which happens by core cycle 100 after
+that edge. The first AXI4-Lite access is accepted in the first or second ``axil_clk``
+cycle after the last reset ends.
+
+2. Top-level ports
+==================
+
+The ports of ``rob_top`` are listed below. ``in_`` and ``rel_`` ports are in the
+``core_clk`` domain. ``axil_`` ports are in the ``axil_clk`` domain.
+
+=================  =====  ====  ====================================================
+Port               Width  Dir   Function
+=================  =====  ====  ====================================================
+``core_clk``       1      in    Core clock
+``axil_clk``       1      in    Register bus clock
+``core_rst_n``     1      in    Core reset, active low, synchronous to ``axil_clk``
+``axil_rst_n``     1      in    Register bus reset, active low
+``in_tvalid``      1      in    Ingress beat valid
+``in_tready``      1      out   Ingress ready, registered
+``in_tdata``       512    in    Header bytes from the outer GTP-U header, byte 0
+                                in bits 7:0
+``in_tuser``       50     in    Handle 23:0, packet length 39:24, window 49:40
+``rel_valid``      1      out   Release beat valid, registered
+``rel_ready``      1      in    Release ready
+``rel_data``       128    out   Release beat
+``axil_awvalid``   1      in    Write address valid
+``axil_awready``   1      out   Write address ready
+``axil_awaddr``    12     in    Write byte address
+``axil_wvalid``    1      in    Write data valid
+``axil_wready``    1      out   Write data ready
+``axil_wdata``     32     in    Write data
+``axil_wstrb``     4      in    Write byte strobes
+``axil_bvalid``    1      out   Write response valid
+``axil_bready``    1      in    Write response ready
+``axil_bresp``     2      out   Write response
+``axil_arvalid``   1      in    Read address valid
+``axil_arready``   1      out   Read address ready
+``axil_araddr``    12     in    Read byte address
+``axil_rvalid``    1      out   Read data valid
+``axil_rready``    1      in    Read data ready
+``axil_rdata``     32     out   Read data
+``axil_rresp``     2      out   Read response
+``scan_en``        1      in    Scan shift enable
+``scan_in``        8      in    Scan chain inputs
+``scan_out``       8      out   Scan chain outputs
+=================  =====  ====  ====================================================
+
+2.1 Ingress
+-----------
+
+A beat is transferred in a ``core_clk`` cycle in which ``in_tvalid`` and
+``in_tready`` are both high. ``in_tready`` is a register output and does not depend
+on ``in_tvalid`` in the same cycle. The engine accepts one beat in every cycle while
+no slice and no release path back-pressures it. Each beat is one packet.
+
+``in_tdata`` holds the first 64 bytes of the packet from the first byte of the
+outer GTP-U header, byte *n* in bits 8n+7 to 8n. Bytes past the packet length are
+ignored. The sideband ``in_tuser`` is defined below.
+
+==========  ======  ==============================================================
+Bits        Field   Meaning
+==========  ======  ==============================================================
+23:0        handle  Buffer handle, returned unchanged on the release bus
+39:24       length  Packet length in bytes from the first GTP-U byte
+49:40       window  Reorder window index assigned by the flow table
+==========  ======  ==============================================================
+
+2.2 Header checks
+-----------------
+
+A packet is sequenced when every check in the next table passes. Otherwise it is
+released at once as a bypass beat, so no buffer is lost.
+
+====  ========================================================================
+Step  Check
+====  ========================================================================
+1     Version (byte 0 bits 7:5) is 1 and protocol type (byte 0 bit 4) is 1
+2     Message type (byte 1) is 255 (G-PDU)
+3     The S flag (byte 0 bit 1) is set, so bytes 8 and 9 hold the sequence
+      number, most significant byte first
+4     The GTP-U length field (bytes 2 and 3) equals the packet length minus 8
+5     The extension header chain ends within 4 headers and the inner header's
+      first 8 bytes lie within the 64 header bytes and within the packet length
+====  ========================================================================
+
+When the E flag (byte 0 bit 2) is set, the next extension header type is in byte
+11 and the first extension header starts at byte 12. Each extension header starts
+with its length in units of 4 bytes (0 is malformed) and ends with the type of the
+next one, where 0 ends the chain. The inner header starts after the last extension
+header, or at byte 12 when E is clear.
+
+When the inner header's version nibble is 4, its fragment fields are taken: MF is
+bit 5 of inner byte 6 and the fragment offset is the low 13 bits of inner bytes 6
+and 7. Any other inner version is taken as unfragmented.
+
+=============  =========  ======================================
+MF             Offset     Fragment kind (``frag`` code)
+=============  =========  ======================================
+0              0          Unfragmented (00)
+1              0          First fragment (01)
+1              not 0      Middle fragment (11)
+0              not 0      Last fragment (10)
+=============  =========  ======================================
+
+2.3 Release
+-----------
+
+A release beat is transferred in a cycle in which ``rel_valid`` and ``rel_ready`` are
+both high. ``rel_valid`` and ``rel_data`` are register outputs and stay unchanged
+while ``rel_ready`` is low. A beat carries one to four handles of one window, for
+consecutive sequence numbers, lowest first.
+
+=========  ===========  ==========================================================
+Bits       Field        Meaning
+=========  ===========  ==========================================================
+9:0        window       Global window index
+11:10      count        Number of handles minus one
+14:12      kind         Release kind, see below
+15         run          The handles belong to one inner fragment run
+31:16      first_seq    Sequence number of handle 0 (0 for a bypass beat)
+55:32      handle 0
+79:56      handle 1     Valid when count is 1 or more, else 0
+103:80     handle 2     Valid when count is 2 or more, else 0
+127:104    handle 3     Valid when count is 3, else 0
+=========  ===========  ==========================================================
+
+The release kinds are coded as follows.
+
+====  ==============  ===========================================================
+Code  Kind            Meaning
+====  ==============  ===========================================================
+0     in_sequence     Released because every earlier number has left
+1     timeout         Released past a gap when the window's timer expired
+2     flush           Released because a number more than 16 past the base came
+3     late            Up to 64 numbers behind the base, released at once
+4     duplicate       A number already released or already held
+5     incomplete      A fragment run that can no longer complete
+6     bypass          Not sequenced (section 2.2)
+7     (unused)        Never sent
+====  ==============  ===========================================================
+
+The engine keeps sequence order within each window. The order of beats of
+different windows is free.
+
+3. Reorder windows
+==================
+
+3.1 Window state
+----------------
+
+Window *w* (10 bits) is held by slice ``w[2:0]`` as local window ``w[9:3]``. Each
+window has a valid bit, a base, and up to 16 held packets. The base is the last
+sequence number that has left the engine (or has been given up by a flush or
+timeout). The window holds numbers base+1 to base+16. Sequence arithmetic is modulo
+2^16. The distance of a packet with sequence number *s* is d = (s - base) mod 2^16.
+
+After a core reset every window is invalid. The first packet of an invalid window
+makes it valid with base s-1, and is then processed as below with d = 1.
+
+3.2 Decision for each packet
+----------------------------
+
+Every sequenced packet is decided by its distance.
+
+=====================  ===========================================================
+Distance d             Action
+=====================  ===========================================================
+0                      Released at once as duplicate
+1 to 16, slot held     Released at once as duplicate. The held packet stays
+1 to 16, first gap     Inserted, then the release scan runs (section 3.3)
+1 to 16, other         Held
+17 to 65,471           Flush: every held packet is released (kind flush, or
+                       incomplete for an unfinished run), the base becomes s-1,
+                       and the packet is then processed with d = 1
+65,472 to 65,535       Released at once as late (1 to 64 behind the base). The
+                       window is unchanged
+=====================  ===========================================================
+
+The first gap is the lowest distance from 1 to 16 at which no packet is held.
+
+A packet released at once leaves in a beat of its own (count 0). Its first_seq is
+its own sequence number.
+
+3.3 Release scan
+----------------
+
+The release scan walks from distance 1 upward over held packets and stops at the
+first gap. An unfragmented packet is released. A first fragment opens a run.
+Middle fragments continue it and a last fragment completes it, and the complete run
+is released with the run flag set. A run is released early as incomplete when the
+packet after it is held but does not continue it (an unfragmented packet or another
+first fragment). A middle or last fragment that does not continue a run is released
+alone as incomplete, with the run flag set. When the scan stops with a run still
+open, the run stays held and the base becomes the number just before its first
+fragment. Otherwise the base becomes the last number released.
+
+Released packets of one scan leave in order, in beats of kind in_sequence (or
+incomplete). A new beat starts at the start of each run, after the end of each
+run, at each change of kind, and after four handles.
+
+Examples, with base 10 and no other packets held:
+
+The letters U, F, M and L stand for unfragmented, first, middle and last.
+
+=============================  ==========================================  ======
+Held, then arrival             Released                                    Base
+=============================  ==========================================  ======
+12 U, then 11 U                11 and 12 in one beat                       12
+12 U, 13 F, then 11 U          11 and 12 in one beat                       12
+12 U, 13 F, 14 L, then 11 U    11 and 12 in one beat, then run 13 to 14    14
+11 F, 12 M, then 13 U          Run 11 to 12 incomplete, then 13            13
+11 F, then 12 F                11 incomplete. 12 stays held                11
+11 F, 13 U, then 12 F          11, then 12, each incomplete, then 13       13
+=============================  ==========================================  ======
+
+3.4 Timeout
+-----------
+
+A window that holds any packet has its timer armed. The timer is armed when the
+window changes from holding nothing to holding something, for TIMEOUT + 1 wheel
+buckets from the current bucket, and stays armed while the window holds packets.
+When the wheel reaches that bucket, every held packet of the window is released in
+order (kind timeout, or incomplete for an unfinished run, with runs split as in
+section 3.3) and the base becomes the highest number released. A window that no
+longer holds anything, or that was re-armed for another bucket, ignores the expiry.
+
+A wheel bucket lasts TICK_PERIOD + 1 core cycles. A timeout is never early. It
+expires no sooner than TIMEOUT x (TICK_PERIOD + 1) cycles after arming. It can be
+late while a slice drains expiries (section 3.5).
+
+3.5 Slice throughput and bounds
+-------------------------------
+
+Each slice decides one packet or one timer expiry per core cycle. An expiry uses a
+cycle in which no packet is waiting, and one that has waited 64 cycles takes the
+next cycle ahead of the waiting packet. A stream of back-to-back packets into one
+window, or into one slice, is therefore accepted at one per cycle while it is in
+sequence, for as long as the ingress queue absorbs the expiry cycles. The release
+sequencer handles one beat or one slot write per cycle. When its queue is nearly
+full, the window update stops and packets wait in the ingress queue. An
+in-sequence packet leaves ``rel_data`` within 20 core cycles of its ingress
+transfer when no other traffic contends with it (specification, section 4).
+
+3.6 Meeting requests
+--------------------
+
+The outcome where requests meet on one resource is listed below.
+
+==================================================  ==================================
+Requests that meet                                  Outcome
+==================================================  ==================================
+Back-to-back packets of one window                  Each sees the state the previous
+                                                    one left, at one per cycle
+Timer expiry and a packet of one window in one      Serialized in the window update.
+slice                                               The packet goes first unless the
+                                                    expiry has waited 64 cycles
+Slot write and release read of one bank             Done in decision order, so a read
+                                                    always returns the handle that the
+                                                    earlier decision wrote
+A packet held in the slot of a released packet      The released handle is read
+that has not been read yet                          before the new one is written
+Register write and counter increment in one cycle   The write wins. That cycle's
+                                                    increment is lost
+Register read and counter increment in one cycle    The read returns the value before
+                                                    the increment
+Register access during a reset                      Not accepted (section 1.2)
+Register access in the first cycle after a reset    Accepted within two ``axil_clk``
+                                                    cycles and completed normally
+==================================================  ==================================
+
+4. Registers
+============
+
+4.1 Access
+----------
+
+The AXI4-Lite slave handles one access at a time. A write is accepted when both
+``axil_awvalid`` and ``axil_wvalid`` are high. ``axil_wstrb`` is ignored and the whole
+word is written. Byte addresses are word aligned (bits 1:0 are ignored). Every
+response is ``OKAY`` (0), except ``SLVERR`` (2) for an access cut by a core reset.
+Unmapped addresses read 0 and ignore writes. An access to a slice takes at most 16
+``axil_clk`` cycles from acceptance to response.
+
+The register map is given below.
+
+=======================  ======================================================
+Byte address             Block
+=======================  ======================================================
+0x000 to 0x0FC           Top registers (section 4.2)
+0x800 + 0x100 n + 4 a    Word *a* of the registers of slice *n* (section 4.3)
+=======================  ======================================================
+
+4.2 Top registers
+-----------------
+
+The top registers are listed below. Counters count modulo 2^32.
+
+=======  ================  ====  ============  =====================================
+Offset   Name              Type  Reset         Function
+=======  ================  ====  ============  =====================================
+0x000    ID                RO    0x524F_4201   Block identifier
+0x004    TICK_PERIOD       RW    0x0000_03FF   Wheel bucket length minus one, in
+                                               core cycles (bits 15:0)
+0x008    IN_PACKETS        RW    0             Ingress beats accepted
+0x00C    BYPASS_PACKETS    RW    0             Bypass beats released
+0x010    REL_BEATS         RW    0             Release beats sent
+0x014    SCRATCH           RW    0             No function
+=======  ================  ====  ============  =====================================
+
+4.3 Slice registers
+-------------------
+
+Each slice has the registers below at word address *a*. Counters count modulo 2^32
+and count events of that slice only.
+
+====  ===========  ====  ======  ==================================================
+a     Name         Type  Reset   Function
+====  ===========  ====  ======  ==================================================
+0     STATUS       RO    0       Bit 0: timer wheel cleared, credits returned
+1     TIMEOUT      RW    8       Timeout in wheel buckets (bits 5:0, 0 acts as 1
+                                   and 63 as 62)
+2     PACKETS      RW    0       Packets decided by the window update
+3     HELD         RW    0       Packets written to a slot
+4     RELEASED     RW    0       Handles released
+5     FLUSHES      RW    0       Flushes
+6     EXPIRIES     RW    0       Timer expiries acted on
+7     DUPLICATES   RW    0       Packets released as duplicate
+8     LATE         RW    0       Packets released as late
+9     SLIDES       RO    0       Reserved for the slide counter of the ECO revision
+====  ===========  ====  ======  ==================================================
+
+Words 10 to 63 read 0.
+
+5. Slice ports
+==============
+
+The ports of ``rob_slice`` are listed below, all in the ``core_clk`` domain. Every
+port is registered inside the slice, and the top registers its side too.
+
+=================  =====  ====  ====================================================
+Port               Width  Dir   Function
+=================  =====  ====  ====================================================
+``core_clk``       1      in    Core clock
+``core_rst_n``     1      in    Reset from the top's reset pipeline
+``pkt_valid``      1      in    Packet valid
+``pkt_data``       49     in    Window 6:0, sequence 22:7, handle 46:23, frag 48:47
+``pkt_credit``     1      out   One pulse for each ingress queue entry freed
+``rls_valid``      1      out   Release beat valid
+``rls_data``       125    out   Release beat: local window 6:0, then ``rel_data``
+                                bits 127:10 in bits 124:7
+``rls_credit``     1      in    One pulse for each top landing buffer entry freed
+``reg_valid``      1      in    Register access
+``reg_write``      1      in    Access is a write
+``reg_addr``       6      in    Word address
+``reg_wdata``      32     in    Write data
+``reg_rvalid``     1      out   Read data valid, 2 cycles after a read at the port
+``reg_rdata``      32     out   Read data, 0 when ``reg_rvalid`` is low
+``wheel_tick``     1      in    One pulse for each wheel bucket period
+``scan_en``        1      in    Scan shift enable
+``scan_in``        4      in    Scan chain inputs
+``scan_out``       4      out   Scan chain outputs
+=================  =====  ====  ====================================================
+
+After a reset, a slice sends ``INGRESS_DEPTH`` credit pulses once its wheel is
+cleared, and the top sends no packet before it has a credit. The slice starts with
+``LANDING_DEPTH`` (12) release credits and sends a beat only while it has one.
