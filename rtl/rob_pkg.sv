@@ -21,6 +21,15 @@ package rob_pkg;
   localparam int GLOBAL_BITS   = 10;
 
   // ---------------------------------------------------------------------------
+  // Top buffers and credit counters
+  // ---------------------------------------------------------------------------
+
+  localparam int SKID_DEPTH    = 8;
+  localparam int BYPASS_DEPTH  = 4;
+  localparam int OUTPUT_DEPTH  = 4;
+  localparam int CREDIT_BITS   = 5;
+
+  // ---------------------------------------------------------------------------
   // Slice packet word (pkt_data)
   // ---------------------------------------------------------------------------
 
@@ -72,6 +81,20 @@ package rob_pkg;
   localparam int CTX_BITMAP_LO = 16;
   localparam int CTX_BUCKET_LO = 32;
   localparam int CTX_STATE_LO  = 38;
+
+  // ---------------------------------------------------------------------------
+  // Slice internals
+  // ---------------------------------------------------------------------------
+
+  localparam int CTX_ARMED      = 0;
+  localparam int FRAG_MAP_BITS  = 2 * WINDOW_SPAN;
+  localparam int BUCKET_BITS    = 6;
+  localparam int EXPIRY_WAIT    = 64;
+  localparam int RECORD_DEPTH   = 4;
+  localparam int BEAT_HANDLES   = 4;
+  localparam int SLOT_BANKS     = 8;
+  localparam int SLOT_ADDR_BITS = 8;
+  localparam int SLOT_BITS      = 32;
 
   // ---------------------------------------------------------------------------
   // Register map
