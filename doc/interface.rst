@@ -433,4 +433,4 @@ Port               Width  Dir   Function
 
 After a reset, a slice sends ``INGRESS_DEPTH`` credit pulses once its wheel is
 cleared, and the top sends no packet before it has a credit. The slice starts with
-``LANDING_DEPTH`` (12) release credits and sends a beat only while it has one.
+``LANDING_DEPTH`` (8) release credits and sends a beat only while it has one.

@@ -12,7 +12,7 @@ package rob_pkg;
   localparam int SLICES        = 8;
   localparam int WINDOWS       = 128;
   localparam int WINDOW_SPAN   = 16;
-  localparam int LANDING_DEPTH = 12;
+  localparam int LANDING_DEPTH = 8;
   localparam int LATE_SPAN     = 64;
 
   localparam int HANDLE_BITS   = 24;

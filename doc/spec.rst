@@ -1,0 +1,361 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst
+.. Endeavour-ROB implementation specification
+.. ----------------------------------------------------------------------------
+
+=================================
+Endeavour-ROB specification
+=================================
+
+1. Design
+=========
+
+Endeavour-ROB is the uplink GTP-U reorder and reassembly engine of the UPF DPU.
+It takes one packet header per ``core_clk`` cycle at 900 MHz, keeps 1,024 reorder
+windows of 16 sequence numbers, and returns buffer handles in sequence order on a
+128-bit release bus. It is built in ASAP7 with OpenROAD-flow-scripts in two levels.
+The top level ``rob_top`` parses headers, steers packets, merges releases and holds
+the register interface. The hardened partition ``rob_slice`` is placed eight times
+(``u_slice0`` to ``u_slice7``) and owns 128 windows each.
+
+What is seen at the ports and registers, including every window rule, is given in
+the Endeavour-ROB interface specification. This document gives the implementation:
+units, pipeline, memories, clocks, resets, test, floorplan, power and timing.
+
+The main figures are listed below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Core clock                     900 MHz (1,111 ps)
+Register bus clock             450 MHz (2,222 ps), synchronous
+Throughput                     1 packet per core cycle (900 Mpps)
+Windows                        1,024 (8 slices of 128)
+Window span                    16 sequence numbers
+In-order latency               17 core cycles (limit 20)
+Slice size (plan)              25,000 placed cells, 14 SRAMs
+Top size (plan)                16,000 placed cells
+Process                        ASAP7, setup at SS (0.63 V, 100 C)
+=============================  ==================================================
+
+2. Units
+========
+
+2.1 Top level
+-------------
+
+The top-level units are listed in data-flow order.
+
+======================  ========================================================
+Unit                    Function
+======================  ========================================================
+Ingress registers       Capture ``in_tdata`` and ``in_tuser`` under their pins
+``gtpu_parser``         G-PDU check, extension header walk, sequence number,
+                        inner IPv4 MF and fragment offset, length check. Three
+                        stages
+``skid_buffer``         Eight entries after the parser. Its fill alone drives the
+                        registered ``in_tready``. Falls through when empty
+``steer``               One credit counter for each slice. Sends the skid head to
+                        its slice, or to the bypass source
+``slice_feeder``        Transport and boundary registers to each slice
+``release_merge``       One landing buffer of 8 entries for each slice, a bypass
+                        buffer of 4, a work-conserving round-robin arbiter and a
+                        four-entry output FIFO before the release registers
+``axil_slave``          AXI4-Lite slave on ``axil_clk``, one access at a time
+``reg_bridge``          Register access between the clock domains and to the
+                        slices
+``top_regs``            Top registers and counters
+``tick_prescaler``      Wheel tick every TICK_PERIOD + 1 core cycles
+``reset_pipeline``      Reset capture on ``axil_clk`` and pipelining to the core
+                        logic and the slices
+======================  ========================================================
+
+2.2 Slice
+---------
+
+Each slice holds the units below.
+
+======================  ========================================================
+Unit                    Function
+======================  ========================================================
+``ingress_queue``       Fall-through flip-flop FIFO of ``INGRESS_DEPTH`` entries
+``window_update``       One-cycle decision for each packet or timer expiry, with
+                        the window valid bits and the fragment map
+``context_store``       Four ``fakeregfile_32x46`` banks
+``slot_store``          Eight ``fakeram7_256x32`` banks
+``release_sequencer``   Record FIFO, beat building, slot reads and writes
+``timer_wheel``         Two ``fakeregfile_64x64`` banks and the expiry scan
+``slice_regs``          Slice registers and counters
+======================  ========================================================
+
+3. Window update
+================
+
+3.1 State
+---------
+
+Each local window has a valid bit, a context word in the context store and two
+fragment bits for each of its 16 slots. The context word is laid out as follows.
+
+=========  ==========  ============================================================
+Bits       Field       Meaning
+=========  ==========  ============================================================
+15:0       base        Last released sequence number
+31:16      bitmap      Held slots, indexed by sequence residue ``seq[3:0]``
+37:32      bucket      Timer wheel bucket of the armed timer
+45:38      state       Bit 0 is the armed flag. Bits 7:1 are 0
+=========  ==========  ============================================================
+
+The bitmap is indexed by residue, so it never shifts when the base moves. The
+fragment map (128 x 32 flip-flops) is kept beside the context because the new base
+after a gap fill depends on the fragment kinds of held packets, and the next
+packet of the window needs that base in the next cycle. The slot store also keeps
+the fragment bits with each handle.
+
+3.2 Loop
+--------
+
+The context is read one cycle ahead. In the update cycle the window update selects
+the context from the store or from one of the two writes still in flight, computes
+the distance, finds the first gap, runs the release scan and writes the result to
+the write-back register. The write-back register drives the store's write port in
+the next cycle. A read captured on the same edge as that write returns old data,
+so both the write-back register and the one before it are bypass sources.
+
+When the release sequencer's record FIFO cannot take a record, the update holds
+its event and the context of the held event is read again in every held cycle.
+The bypass registers keep moving during the hold, so the event sees the current
+state when it resumes.
+
+4. Pipeline and latency
+=======================
+
+4.1 In-order path
+-----------------
+
+The stages of an in-sequence packet released on arrival are given below, from the
+ingress transfer in cycle 0. All slices have the same number of stages.
+
+=====  ===========================================================================
+Cycle  Stage
+=====  ===========================================================================
+1      Ingress register
+2-4    ``gtpu_parser``
+5      Skid buffer (bypassed when empty) and ``steer`` output register
+6      Transport register
+7      Top boundary register
+8      Slice port register
+9      Ingress queue (falls through when empty) and context read
+10     Window update
+11     Release sequencer, beat issue
+12     Beat assembly and slice release port register
+13     Top boundary register
+14     Transport register
+15     Landing buffer and merge arbitration register
+16     Output transport register
+17     Release output register, ``rel_valid`` high
+=====  ===========================================================================
+
+The latency is 17 cycles, three under the requirement's limit of 20.
+
+4.2 Ingress credit loop
+-----------------------
+
+``steer`` spends a credit when it sends a packet and gets it back from the slice's
+``pkt_credit`` pulse. The loop for every slice is shown below.
+
+=====  ===========================================================================
+Cycle  Event
+=====  ===========================================================================
+0      ``steer`` decides and decrements the slice's counter
+1      Steer output register
+2      Transport register
+3      Top boundary register
+4      Slice port register. The empty queue passes the packet on and pops
+5      ``pkt_credit`` register
+6      Top boundary register, counter incremented at the end of the cycle
+7      Credit usable again
+=====  ===========================================================================
+
+The loop is seven cycles, so the eight credits of the smallest ``INGRESS_DEPTH``
+sustain one packet per cycle into one slice.
+
+4.3 Release credit loop
+-----------------------
+
+A slice spends a release credit when it issues a beat and gets it back when the
+top's landing buffer passes that beat to the merge. The loop is shown below.
+
+=====  ===========================================================================
+Cycle  Event
+=====  ===========================================================================
+0      Slice issues the beat and decrements its counter
+1      Slice release port register
+2      Top boundary register
+3      Transport register. The empty landing buffer falls through and the
+       arbiter can take the beat
+4      Merge register and ``rls_credit`` pulse register
+5      Top boundary register
+6      Slice ``rls_credit`` port register, counter incremented at the end
+7      Credit usable again
+=====  ===========================================================================
+
+The loop is seven cycles, so ``LANDING_DEPTH`` is 8, the same margin as the ingress
+loop. The output FIFO's own loop is five cycles and it is sized at four entries
+plus the pin register.
+
+5. Memories
+===========
+
+Each slice has 14 SRAMs from the ASAP7 platform, each behind a wrapper. The
+fakeregfile models were written from the LEF pins because the shipped models have
+other ports.
+
+=================  ==================  =====  =============  =======================
+Store              Macro               Count  Size (um)      Organisation
+=================  ==================  =====  =============  =======================
+Context            fakeregfile_32x46   4      6.08 x 16.80   Bank ``w[1:0]``, entry
+                                                             ``w[6:2]``
+Slot               fakeram7_256x32     8      8.36 x 42.00   Bank ``seq[2:0]``,
+                                                             address
+                                                             ``{w, seq[3]}``
+Timer wheel        fakeregfile_64x64   2      8.36 x 28.00   Bank ``w[6]``, row is
+                                                             the bucket, bit
+                                                             ``w[5:0]``
+=================  ==================  =====  =============  =======================
+
+SRAM contents are not reset. The window valid bits clear the context, and after a
+core reset the timer wheel is cleared with 64 full-mask writes to both banks before
+the slice returns its credits. A slot word holds the handle in bits 23:0 and the
+fragment code in bits 25:24.
+
+Every slot write and every slot read pass through one in-order record stream in
+the release sequencer, one operation per cycle. A read therefore always returns
+the handle that an earlier decision wrote, and a packet held in a slot whose old
+handle is still to be read is written only after that read. No busy-slot table and
+no write buffer are needed.
+
+6. Clocks, resets and test
+==========================
+
+6.1 Clocks
+----------
+
+``core_clk`` and ``axil_clk`` come from one source with aligned rising edges. Every
+transfer between them is a timed synchronous path and the design has no
+synchronizer. A core-domain signal that an ``axil_clk`` register samples is held for
+two core cycles.
+
+6.2 Resets
+----------
+
+Both resets are timed against ``axil_clk`` with the register bus budget of
+1,200 ps, because the controller is distant. ``core_rst_n`` is captured by an
+``axil_clk`` register, retimed into the core domain and pipelined to the top's core
+logic and to every slice. The minimum assertion is four ``axil_clk`` cycles for
+each reset. The time to the first accepted transfer is set by the timer wheel
+clear (64 cycles) and the credit return.
+
+6.3 Scan and clock gating
+-------------------------
+
+Scan is full scan. SDFH scan flip-flops are swapped in by an OpenDB script after
+synthesis because no ASAP7 scan flip-flop has a set or reset and ``scan_replace``
+fails on ASAP7. Every register uses a synchronous reset. Clock gates are
+``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate`` wrapper with SE on ``scan_en``.
+Chains are stitched by placement, one clock domain to a chain, and never end on
+the first stage of a reset pipeline. A slice has four chains and the top eight.
+
+7. Floorplan
+============
+
+7.1 Slice
+---------
+
+The slice outline is derived from its macros and its cells at the required
+starting utilization of 52%.
+
+========================  ==========  ==================================
+Item                      Area (um2)  Derivation
+========================  ==========  ==================================
+Slot banks                2,809       8 x 8.36 x 42.00
+Context banks             409         4 x 6.08 x 16.80
+Timer wheel banks         468         2 x 8.36 x 28.00
+Standard cells            3,450       25,000 cells (plan estimate)
+Core at 52%               13,730      (3,686 + 3,450) / 0.52
+Outline                   13,720      70 x 196 um
+========================  ==========  ==================================
+
+The ports sit at the middle of the north edge. The context banks, the timer wheel
+and ``window_update`` sit just below them, so the one-cycle loop spans about 30 um.
+The slot banks stand in two columns of four along the west and east edges with pins
+facing inward, the west column mirrored, and the release sequencer between them.
+Macros sit flush with the core edge or at least 14 um from it so that every row
+gets taps.
+
+7.2 Top
+-------
+
+The top is about 670 x 268 um (2.5:1). The eight slices stand in one row along the
+south edge with their port edges north and channels of 8 um (limit 12). The
+top-level logic occupies a strip about 50 um high along the north edge. The north
+edge holds both wide buses in 16 groups from west to east, each with ingress bytes
+4k to 4k+3 and then release byte k, bit 0 westmost. The handshakes and ``in_tuser``
+sit at the middle of the north edge next to ``steer`` and ``release_merge``. AXI4-Lite,
+clocks, resets and scan sit on the west edge.
+
+============================  ===========  ====================================
+Item                          Value (um)   Derivation
+============================  ===========  ====================================
+Slice row width               616          8 x 70 + 7 x 8
+Top width                     670          Row plus 27 on each side
+Top height                    268          196 + 50 strip + margins
+============================  ===========  ====================================
+
+8. Power
+========
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps, with pins on M6 and
+straps over every SRAM. The top uses M7, M8 and M9 straps and joins the slice M6
+pins through M7. The 3% static drop is shared as 1.0% in the slice and 2.0% at the
+top. The SRAM power assumed for the drop is 1.6 mW for each 256x32, 0.8 mW for each
+64x64 and 0.5 mW for each 32x46, 16.4 mW for the SRAMs of one slice.
+
+9. Timing budgets
+=================
+
+The period is 1,111 ps with 35 ps setup uncertainty and 8 ps hold uncertainty. Cells
+and nets carry a 5% derate and the typical-only SRAM views 10%. Ingress inputs and
+release outputs get 450 ps outside the block, so each is registered within about
+40 um of its pin. AXI4-Lite ports and both resets get 1,200 ps of 2,222 ps.
+
+The window-update loop is budgeted at the slow corner as follows.
+
+==================================  ==========
+Step                                Delay (ps)
+==================================  ==========
+Context read, 218 ps plus 10%       240
+Bypass select                       40
+Distance subtract and classes       150
+First gap and release scan          200
+Base and bitmap update              100
+Write-back register setup           20
+Setup uncertainty                   35
+Slack kept for the ECO compare      60
+Total                               845
+==================================  ==========
+
+The remaining 266 ps cover wires and clock skew across the 30 um loop.
+
+The SRAMs need 50 ps of hold on every input at every corner. Their clock pins are
+driven 20 to 40 ps ahead of their launching flip-flops, which meets hold with few
+buffers and gives the read paths the same time back.
+
+10. ECO revision
+================
+
+The slide revision changes the decision for distances 17 to 64. On a slide every
+held packet is released in order, the base becomes the higher of s - 16 and the
+last number released, and the packet is then decided by the rules of the base
+revision. Each slide increments an 8-bit saturating counter in the slice, read at
+slice register 9 (SLIDES), which reads 0 in the base revision.
