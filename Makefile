@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off entry points
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        ?= build
+THREADS      ?= 8
+
+.PHONY: all ci bench bench-slice mutants early lint help
+
+all: ci
+
+help:
+	@echo "make ci          checks that CI runs on every landing"
+	@echo "make bench       top bench through signoff (lock, design, bench)"
+	@echo "make model       Murphi models (outside CI)"
+	@echo "make trace-match window-update port traces against the first trial RTL"
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+bench:
+	signoff run signoff/rob_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/top_bench
+
+bench-slice:
+	signoff run signoff/rob_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slice_bench
+
+mutants:
+	signoff run signoff/rob_slice.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/slice_mutants
+	signoff run signoff/rob_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/top_mutants
+
+# -----------------------------------------------------------------------------
+# Included stages
+# -----------------------------------------------------------------------------
+
+-include model/model.mk
+-include tb/bench.mk
+-include flow/flow.mk
+-include tests/trace/trace.mk
+-include tests/xcheck/xcheck.mk
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci_checks.sh

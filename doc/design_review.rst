@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and what covers them
+.. ----------------------------------------------------------------------------
+
+==========================
+Endeavour-ROB design review
+==========================
+
+1. Findings of the plan review
+==============================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case and
+the plan was corrected. The cover names the test or run that shows the fix holds,
+with its state in the current tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A full-window release moves the base at once while the sequencer still
+       has to read the released slots. A packet at the new window's far end is
+       then written over a handle that has not been read.
+     - High
+     - Every slot write and slot read goes through one in-order record stream
+       in the release sequencer, so the old handle is read before the new one is
+       written. Sequencer back-pressure stops the window update.
+     - Bench run ``test=slots``: full-window release followed at once by a
+       packet at the far end, with ``rel_ready`` low and high. The model checks
+       exactly-once release in every run.
+   * - R2
+     - Expiries starve while one slice runs at line rate, so a window behind a
+       lost packet is never released.
+     - High
+     - An expiry that has waited 64 cycles takes the next update cycle. The
+       wheel moves on only when its row has drained.
+     - Bench run ``test=timeouts``: one slice at line rate with expiries
+       pending, expiry bound and accepted rate checked.
+   * - R3
+     - The ingress credit loop was longer than eight cycles, so eight credits
+       gave less than one packet per cycle.
+     - High
+     - Skid buffer after the parser drives ``in_tready`` alone, the ingress queue
+       falls through, and the credit loop is seven cycles for every slice
+       (specification, section 4.2).
+     - Bench run ``test=same_window``: one window into the farthest slices at
+       one packet per cycle, at the default ``INGRESS_DEPTH``. The runs at 8 and
+       20 need a rebuild with another default and are not in the bench.
+   * - R4
+     - SRAM clock pins clocked after their flip-flops make SRAM hold worse and
+       need thousands of hold buffers.
+     - High
+     - SRAM clock pins are driven 20 to 40 ps ahead of their launching
+       flip-flops.
+     - Slice clock tree run (not run yet).
+   * - R5
+     - A fragment run whose last fragment was lost is held for ever.
+     - High
+     - A run is released early as incomplete when a held packet cannot continue
+       it, on timeout or on flush. The timer stays armed while a run is held.
+     - Bench run ``test=fragments``: runs ended by an unfragmented packet, by a
+       new first fragment, by timeout and by flush.
+   * - R6
+     - Slot writes can starve a release read for hundreds of cycles.
+     - High
+     - Reads and writes share one in-order stream, one operation per cycle, so
+       a release waits only for the records ahead of it.
+     - Bench run ``test=slots``: repeated writes to one bank while a run is
+       released from it, latency bound checked.
+   * - R7
+     - The latency table left out transport stages.
+     - Medium
+     - The table was recounted with every stage (specification, section 4.1).
+     - Bench run ``test=latency``: in-order latency of every slice, failing above
+       20 cycles.
+   * - R8
+     - The timer wheel holds unknown bits after reset.
+     - Medium
+     - Both wheel banks are cleared with 64 full-mask writes before the slice
+       returns its credits.
+     - Four-state reset simulation (not written yet) and bench run
+       ``test=resets`` with an access in the first cycle after each reset.
+   * - R9
+     - The window edge contradicted the requirement at exactly 16 past the base.
+     - Medium
+     - The window holds base+1 to base+16, and more than 16 past flushes.
+     - Bench run ``test=windows``: offsets 16, 17, 64 and 65, and across the
+       16-bit wrap.
+
+2. Findings of the second review
+================================
+
+A second review of the plan worked six more cases through it. Each row gives the
+case in brief, how the design settles it and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 35 26
+
+   * - Case
+     - Failing case
+     - Resolution
+     - Cover
+   * - 1
+     - The new base after a gap fill depends on the fragment kinds of held
+       packets, which sit in the slot SRAMs, and the next packet of the window
+       needs that base in the next cycle.
+     - A fragment map of 2 bits for each slot of each window is kept in
+       flip-flops beside the context and bypassed with it.
+     - Bench run ``test=fragments``.
+   * - 2
+     - A flushing first fragment needs the slot of a packet that only its own
+       flush releases.
+     - The flush's reads come before the packet's slot write in the same record.
+     - Bench run ``test=slots``.
+   * - 3
+     - The sequencer reads a slot whose write is still waiting in a bank buffer.
+     - There is no bank buffer. Writes and reads go in decision order.
+     - Bench run ``test=slots``.
+   * - 4
+     - A stalled window update uses a context read before the previous packet's
+       write.
+     - The context is read again in every stalled cycle and the bypass registers
+       keep moving.
+     - Bench run ``test=slots`` with ``rel_ready`` low.
+   * - 5
+     - The ECO's slide released packets beyond the new base.
+     - The slide rule is fixed in the specification, section 10. The base
+       revision flushes at 17 to 64 past the base.
+     - Bench run ``test=windows`` for the base revision. The ECO is not built.
+   * - 6
+     - A reused window treats a restarted tunnel as late for thousands of
+       packets.
+     - Late is limited to 1 to 64 behind the base. Every other distance above 16
+       flushes.
+     - Bench run ``test=windows``.

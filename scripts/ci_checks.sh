@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci_checks.sh
+# Checks run on every landing
+# -----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log"
+  fi
+}
+
+# Function: lock, design and bench at both levels, mutants once the bench passes
+step slice_function signoff run signoff/rob_slice.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_slice_function
+step top_function   signoff run signoff/rob_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top_function
+
+# Window update traces against the first trial RTL, and the check's own self-test
+step trace_match    make --no-print-directory trace-match
+step trace_selftest make --no-print-directory trace-match-selftest
+
+# Four-state reset simulation of the slice (design review R8), and its self-test
+step xcheck         make --no-print-directory xcheck
+step xcheck_selftest make --no-print-directory xcheck-selftest
+
+# Slice through global placement, then its constraints and the floorplan targets
+step slice_gpl      make --no-print-directory ci-slice-gpl FLOW_CORES="$threads"
+step slice_early    signoff run signoff/rob_slice.toml --early build/flow/rob_slice/results/asap7/rob_slice/base/3_3_place_gp.odb -j "$threads" --out build/signoff/ci_slice_early
+step slice_targets  make --no-print-directory slice-check
+
+# Top constraints on its synthesized netlist
+step top_synth      make --no-print-directory top-synth FLOW_CORES="$threads"
+step top_early      signoff run signoff/rob_top.toml --early build/flow/rob_top/results/asap7/rob_top/base/1_synth.v -j "$threads" --out build/signoff/ci_top_early
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

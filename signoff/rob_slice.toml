@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# rob_slice.toml
+# Sign-off configuration of the reorder slice
+# -----------------------------------------------------------------------------
+
+include = "signoff/rob_slice.limits.toml"
+design  = "designs/rob_slice.json"
+
+[files]
+synth = "build/flow/rob_slice/results/asap7/rob_slice/base/1_synth.v"
+odb   = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.odb"
+gds   = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rob_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rob_slice_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the four chains stitched after placement"
