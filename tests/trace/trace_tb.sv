@@ -26,7 +26,11 @@ module trace_tb;
   logic         wheel_tick = 1'b0;
   logic [3:0]   scan_out;
 
-  rob_slice dut (
+  // The depth is pinned, so that a change of the default depth does not move
+  // the credit pulses after reset.
+  rob_slice #(
+    .INGRESS_DEPTH (16)
+  ) dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .pkt_valid  (pkt_valid),
