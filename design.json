@@ -59,10 +59,14 @@
     "files": [
       "model/rob_model_pkg.sv",
       "tb/rob_bench_pkg.sv",
+      "tb/rob_bench_if.sv",
+      "tb/rob_tests_pkg.sv",
       "tb/rob_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

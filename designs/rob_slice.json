@@ -47,10 +47,14 @@
       "rtl/rob_top.sv",
       "model/rob_model_pkg.sv",
       "tb/rob_bench_pkg.sv",
+      "tb/rob_bench_if.sv",
+      "tb/rob_tests_pkg.sv",
       "tb/rob_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",

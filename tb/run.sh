@@ -1,0 +1,59 @@
+#!/bin/sh
+# -----------------------------------------------------------------------------
+# run.sh
+# Standalone Verilator build and runs of the testbench
+# -----------------------------------------------------------------------------
+
+set -eu
+cd "$(dirname "$0")/.."
+
+build=build/bench
+period_ns=1.111
+jobs=${JOBS:-8}
+
+# runs, one plusargs set to a line; arguments pick some by test name
+runs='+test=workload
++test=windows
++test=fragments
++test=slots
++test=timeouts
++test=registers
++test=parser
++test=resets
++test=storm +seed=2
++test=latency
++test=stalls +seed=3'
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+
+mkdir -p "$build"
+sources="rtl/rob_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rob_pkg.sv$') $(ls rtl/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_L.sv"
+bench="model/rob_model_pkg.sv tb/rob_bench_pkg.sv tb/rob_bench_if.sv tb/rob_tests_pkg.sv tb/rob_tb.sv"
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module rob_tb --Mdir "$build/obj" -j "$jobs" --build-jobs "$jobs" \
+  $sources $bench > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+echo "$runs" | while IFS= read -r plusargs; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  case " $* " in
+    "  ") ;;
+    *" $(echo "$name" | sed 's/^test=//; s/,.*//') "*) ;;
+    *) continue ;;
+  esac
+  log="$build/$(echo "$name" | tr '=,' '__').log"
+  start=$(date +%s.%N)
+  "$build/obj/Vrob_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1 || true
+  finish=$(date +%s.%N)
+  seconds=$(echo "$finish - $start" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  printf '%-24s %-12s %6.2f s\n' "$name" "${verdict:-CRASH}" "$seconds"
+  grep -E '^FIGURE' "$log" | sed 's/^/    /' || true
+  grep -B1 '^BENCH FAIL' "$log" | head -1 | sed 's/^/    /' || true
+done
