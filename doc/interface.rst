@@ -148,13 +148,15 @@ Step  Check
 2     Message type (byte 1) is 255 (G-PDU)
 3     The S flag (byte 0 bit 1) is set, so bytes 8 and 9 hold the sequence
       number, most significant byte first
-4     The GTP-U length field (bytes 2 and 3) equals the packet length minus 8
+4     The GTP-U length field (bytes 2 and 3, most significant byte first)
+      equals the packet length minus 8
 5     The extension header chain ends within 4 headers and the inner header's
       first 8 bytes lie within the 64 header bytes and within the packet length
 ====  ========================================================================
 
 When the E flag (byte 0 bit 2) is set, the next extension header type is in byte
-11 and the first extension header starts at byte 12. Each extension header starts
+11 and the first extension header starts at byte 12. A type of 0 in byte 11 means
+that no extension header follows, so the inner header starts at byte 12. Each extension header starts
 with its length in units of 4 bytes (0 is malformed) and ends with the type of the
 next one, where 0 ends the chain. The inner header starts after the last extension
 header, or at byte 12 when E is clear.
@@ -249,7 +251,10 @@ Distance d             Action
 The first gap is the lowest distance from 1 to 16 at which no packet is held.
 
 A packet released at once leaves in a beat of its own (count 0). Its first_seq is
-its own sequence number.
+its own sequence number. Duplicate, late and bypass beats have the run flag at 0.
+A complete run released by a flush or a timeout keeps the flush or timeout kind
+and has the run flag set. Kind incomplete is used only for an unfinished run and
+for a middle or last fragment that does not continue a run.
 
 3.3 Release scan
 ----------------
@@ -296,7 +301,11 @@ longer holds anything, or that was re-armed for another bucket, ignores the expi
 
 A wheel bucket lasts TICK_PERIOD + 1 core cycles. A timeout is never early. It
 expires no sooner than TIMEOUT x (TICK_PERIOD + 1) cycles after arming. It can be
-late while a slice drains expiries (section 3.5).
+late while a slice drains expiries (section 3.5). A new TICK_PERIOD takes effect at
+the end of the current bucket, and the first bucket after a core reset lasts
+1,024 cycles. A slice counts up to 15 ticks that arrive while its wheel is still
+draining a row. Further ticks are dropped, which makes timeouts later, never
+earlier.
 
 3.5 Slice throughput and bounds
 -------------------------------
@@ -310,6 +319,12 @@ sequencer handles one beat or one slot write per cycle. When its queue is nearly
 full, the window update stops and packets wait in the ingress queue. An
 in-sequence packet leaves ``rel_data`` within 20 core cycles of its ingress
 transfer when no other traffic contends with it (specification, section 4).
+
+An expiry that waits behind a stream of packets takes at most 65 cycles. A wheel
+row with *n* windows to expire therefore drains in at most 65 *n* cycles while the
+ingress queue of the slice is never empty, and in *n* + 2 cycles when it is empty.
+A window's timeout is late by at most the drain time of the rows ahead of its own
+row.
 
 3.6 Meeting requests
 --------------------
@@ -333,6 +348,7 @@ Register write and counter increment in one cycle   The write wins. That cycle's
                                                     increment is lost
 Register read and counter increment in one cycle    The read returns the value before
                                                     the increment
+AXI4-Lite read and write valid in one idle cycle    The write is taken first
 Register access during a reset                      Not accepted (section 1.2)
 Register access in the first cycle after a reset    Accepted within two ``axil_clk``
                                                     cycles and completed normally
@@ -372,8 +388,10 @@ Offset   Name              Type  Reset         Function
 0x004    TICK_PERIOD       RW    0x0000_03FF   Wheel bucket length minus one, in
                                                core cycles (bits 15:0)
 0x008    IN_PACKETS        RW    0             Ingress beats accepted
-0x00C    BYPASS_PACKETS    RW    0             Bypass beats released
-0x010    REL_BEATS         RW    0             Release beats sent
+0x00C    BYPASS_PACKETS    RW    0             Bypass beats released, counted
+                                               when they leave ``rel_data``
+0x010    REL_BEATS         RW    0             Release beats sent, bypass beats
+                                               included
 0x014    SCRATCH           RW    0             No function
 =======  ================  ====  ============  =====================================
 
@@ -390,16 +408,19 @@ a     Name         Type  Reset   Function
 1     TIMEOUT      RW    8       Timeout in wheel buckets (bits 5:0, 0 acts as 1
                                    and 63 as 62)
 2     PACKETS      RW    0       Packets decided by the window update
-3     HELD         RW    0       Packets written to a slot
-4     RELEASED     RW    0       Handles released
-5     FLUSHES      RW    0       Flushes
+3     HELD         RW    0       Packets still held after their own decision
+                                   (written to a slot)
+4     RELEASED     RW    0       Handles released, duplicate and late included
+5     FLUSHES      RW    0       Packets at distance 17 to 65,471, whether or
+                                   not the window held anything
 6     EXPIRIES     RW    0       Timer expiries acted on
 7     DUPLICATES   RW    0       Packets released as duplicate
 8     LATE         RW    0       Packets released as late
 9     SLIDES       RO    0       Reserved for the slide counter of the ECO revision
 ====  ===========  ====  ======  ==================================================
 
-Words 10 to 63 read 0.
+Words 10 to 63 read 0. Register bits outside the fields read 0. TIMEOUT reads back
+the value written, 0 and 63 included.
 
 5. Slice ports
 ==============
