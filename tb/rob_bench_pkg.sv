@@ -20,6 +20,27 @@ package rob_bench_pkg;
     int           quiet_window;
   } packet_t;
 
+  // engine inputs as the bench requests them
+  typedef struct {
+    logic         core_rst_n;
+    logic         axil_rst_n;
+    logic         in_tvalid;
+    logic [511:0] in_tdata;
+    logic [49:0]  in_tuser;
+    logic         rel_ready;
+    logic         axil_awvalid;
+    logic [11:0]  axil_awaddr;
+    logic         axil_wvalid;
+    logic [31:0]  axil_wdata;
+    logic [3:0]   axil_wstrb;
+    logic         axil_bready;
+    logic         axil_arvalid;
+    logic [11:0]  axil_araddr;
+    logic         axil_rready;
+    logic         scan_en;
+    logic [7:0]   scan_in;
+  } engine_inputs_t;
+
   typedef enum int {
     BYPASS_VERSION,
     BYPASS_PROTOCOL,
@@ -302,7 +323,14 @@ package rob_bench_pkg;
     endfunction
 
     // The window is kept quiet from now until its expiry beats are seen, so
-    // the expiry lands after every packet the window was sent.
+    // the expiry lands after every packet the window was sent. Past the end
+    // of its bucket, each pending expiry of the slice may wait 65 cycles
+    // behind packets, and the tick transport, row read and release path add
+    // under 20. The wheel drains a row in window order, not in arming order,
+    // so a new expiry also extends the bounds of those already pending.
+    localparam int EXPIRY_WAIT = 65;
+    localparam int EXPIRY_PATH = 20;
+
     function bit expire(int window, int early_buckets, int late_buckets, int early_tick, int late_tick,
                         longint stalls, longint allowance);
       expect_t entry;
@@ -312,12 +340,18 @@ package rob_bench_pkg;
       if (!model.expire(window))
         return 1'b0;
 
+      for (int w = slice; w < WINDOWS; w += SLICES)
+        if (expiry_beats[w] > 0)
+          foreach (expected[w][i])
+            if (expected[w][i].expiry)
+              expected[w][i].late += EXPIRY_WAIT;
+
       foreach (model.beats[i]) begin
         entry        = '{data: model.beats[i], origin: arm_cycle[window], in_order: 1'b0, expiry: 1'b1,
                          early: 0, late: 0, stalls: stalls};
         entry.early  = arm_cycle[window] + longint'(early_buckets) * (early_tick + 1);
-        entry.late   = arm_cycle[window] + longint'(late_buckets + 1) * (late_tick + 1) + 60
-                       + 70 * expiry_windows[slice] + 4 * model.beats.size() + allowance;
+        entry.late   = arm_cycle[window] + longint'(late_buckets + 1) * (late_tick + 1) + EXPIRY_PATH
+                       + EXPIRY_WAIT * (expiry_windows[slice] + 1) + 4 * model.beats.size() + allowance;
         expected[window].push_back(entry);
         outstanding++;
         expiry_beats[window]++;

@@ -98,4 +98,35 @@ module rob_tb;
     bench.run();
   end
 
+  // ---------------------------------------------------------------------------
+  // Engine inputs
+  // ---------------------------------------------------------------------------
+
+  // Only this process writes the engine's inputs, with nonblocking
+  // assignments right after the bench's request, so they change in the
+  // time step of the clock edge that the bench acted on.
+  initial begin
+    wait (bench != null);
+    forever begin
+      bus.core_rst_n   <= bench.inputs.core_rst_n;
+      bus.axil_rst_n   <= bench.inputs.axil_rst_n;
+      bus.in_tvalid    <= bench.inputs.in_tvalid;
+      bus.in_tdata     <= bench.inputs.in_tdata;
+      bus.in_tuser     <= bench.inputs.in_tuser;
+      bus.rel_ready    <= bench.inputs.rel_ready;
+      bus.axil_awvalid <= bench.inputs.axil_awvalid;
+      bus.axil_awaddr  <= bench.inputs.axil_awaddr;
+      bus.axil_wvalid  <= bench.inputs.axil_wvalid;
+      bus.axil_wdata   <= bench.inputs.axil_wdata;
+      bus.axil_wstrb   <= bench.inputs.axil_wstrb;
+      bus.axil_bready  <= bench.inputs.axil_bready;
+      bus.axil_arvalid <= bench.inputs.axil_arvalid;
+      bus.axil_araddr  <= bench.inputs.axil_araddr;
+      bus.axil_rready  <= bench.inputs.axil_rready;
+      bus.scan_en      <= bench.inputs.scan_en;
+      bus.scan_in      <= bench.inputs.scan_in;
+      @(bench.inputs_changed);
+    end
+  end
+
 endmodule

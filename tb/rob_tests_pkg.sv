@@ -12,6 +12,14 @@ package rob_tests_pkg;
 
     virtual rob_bench_if bus;
 
+    // The bench never writes the engine's inputs through the interface
+    // handle. Verilator 5.046 does not re-evaluate continuous assignments
+    // that read a signal written that way, so the bench sets the requested
+    // values here and the top module copies them to the pins on each
+    // inputs_changed, in the same time step.
+    engine_inputs_t inputs;
+    event           inputs_changed;
+
     // -------------------------------------------------------------------------
     // Register map
     // -------------------------------------------------------------------------
@@ -128,23 +136,25 @@ package rob_tests_pkg;
       slave_errors     = 0;
       load_running     = 1'b0;
       traffic_done     = 1'b1;
-      bus.core_rst_n   = 1'b0;
-      bus.axil_rst_n   = 1'b0;
-      bus.in_tvalid    = 1'b0;
-      bus.in_tdata     = '0;
-      bus.in_tuser     = '0;
-      bus.rel_ready    = 1'b0;
-      bus.axil_awvalid = 1'b0;
-      bus.axil_awaddr  = '0;
-      bus.axil_wvalid  = 1'b0;
-      bus.axil_wdata   = '0;
-      bus.axil_wstrb   = '0;
-      bus.axil_bready  = 1'b0;
-      bus.axil_arvalid = 1'b0;
-      bus.axil_araddr  = '0;
-      bus.axil_rready  = 1'b0;
-      bus.scan_en      = 1'b0;
-      bus.scan_in      = '0;
+
+      inputs.core_rst_n   = 1'b0;
+      inputs.axil_rst_n   = 1'b0;
+      inputs.in_tvalid    = 1'b0;
+      inputs.in_tdata     = '0;
+      inputs.in_tuser     = '0;
+      inputs.rel_ready    = 1'b0;
+      inputs.axil_awvalid = 1'b0;
+      inputs.axil_awaddr  = '0;
+      inputs.axil_wvalid  = 1'b0;
+      inputs.axil_wdata   = '0;
+      inputs.axil_wstrb   = '0;
+      inputs.axil_bready  = 1'b0;
+      inputs.axil_arvalid = 1'b0;
+      inputs.axil_araddr  = '0;
+      inputs.axil_rready  = 1'b0;
+      inputs.scan_en      = 1'b0;
+      inputs.scan_in      = '0;
+
       presenting       = 1'b0;
       generator_on     = 1'b0;
       offer_percent    = 100;
@@ -261,11 +271,12 @@ package rob_tests_pkg;
         end
       end
 
-      bus.in_tvalid <= presenting;
+      inputs.in_tvalid = presenting;
       if (presenting) begin
-        bus.in_tdata <= current.data;
-        bus.in_tuser <= current.user;
+        inputs.in_tdata = current.data;
+        inputs.in_tuser = current.user;
       end
+      -> inputs_changed;
     endtask
 
     task release_step();
@@ -273,7 +284,8 @@ package rob_tests_pkg;
 
       // outputs are not judged before the power-on reset has acted
       if (!judging) begin
-        bus.rel_ready <= 1'b0;
+        inputs.rel_ready = 1'b0;
+        -> inputs_changed;
         return;
       end
 
@@ -300,7 +312,8 @@ package rob_tests_pkg;
       last_data  = bus.rel_data;
       if (!bus.rel_ready)
         ready_low_cycles++;
-      bus.rel_ready <= !ready_forced_low && ($urandom_range(99, 0) < ready_percent);
+      inputs.rel_ready = !ready_forced_low && ($urandom_range(99, 0) < ready_percent);
+      -> inputs_changed;
     endtask
 
     // -------------------------------------------------------------------------
@@ -654,32 +667,35 @@ package rob_tests_pkg;
       data_done    = 1'b0;
       waited       = 0;
       @(posedge bus.axil_clk);
-      bus.axil_awaddr  <= address;
-      bus.axil_wdata   <= data;
-      bus.axil_wstrb   <= strobe;
-      bus.axil_awvalid <= (aw_delay == 0);
-      bus.axil_wvalid  <= (w_delay == 0);
+      inputs.axil_awaddr  = address;
+      inputs.axil_wdata   = data;
+      inputs.axil_wstrb   = strobe;
+      inputs.axil_awvalid = (aw_delay == 0);
+      inputs.axil_wvalid  = (w_delay == 0);
+      -> inputs_changed;
 
       while (!(address_done && data_done)) begin
         @(posedge bus.axil_clk);
         if (!bus.axil_rst_n) begin
-          bus.axil_awvalid <= 1'b0;
-          bus.axil_wvalid  <= 1'b0;
+          inputs.axil_awvalid = 1'b0;
+          inputs.axil_wvalid  = 1'b0;
+          -> inputs_changed;
           return;
         end
         if (bus.axil_awvalid && bus.axil_awready) begin
-          address_done     = 1'b1;
-          bus.axil_awvalid <= 1'b0;
+          address_done        = 1'b1;
+          inputs.axil_awvalid = 1'b0;
         end
         if (bus.axil_wvalid && bus.axil_wready) begin
-          data_done       = 1'b1;
-          bus.axil_wvalid <= 1'b0;
+          data_done          = 1'b1;
+          inputs.axil_wvalid = 1'b0;
         end
         waited++;
         if (!address_done && waited == aw_delay)
-          bus.axil_awvalid <= 1'b1;
+          inputs.axil_awvalid = 1'b1;
         if (!data_done && waited == w_delay)
-          bus.axil_wvalid <= 1'b1;
+          inputs.axil_wvalid = 1'b1;
+        -> inputs_changed;
         if (waited > 400)
           fail($sformatf("write to %03h not accepted", address));
       end
@@ -687,12 +703,14 @@ package rob_tests_pkg;
       last_accept_axil = bus.axil_cycle;
       last_valid_axil  = NEVER;
 
-      bus.axil_bready <= (b_delay == 0);
-      waited          = 0;
+      inputs.axil_bready = (b_delay == 0);
+      -> inputs_changed;
+      waited = 0;
       forever begin
         @(posedge bus.axil_clk);
         if (!bus.axil_rst_n) begin
-          bus.axil_bready <= 1'b0;
+          inputs.axil_bready = 1'b0;
+          -> inputs_changed;
           return;
         end
         if (bus.axil_bvalid && last_valid_axil == NEVER)
@@ -700,14 +718,17 @@ package rob_tests_pkg;
         if (bus.axil_bvalid && bus.axil_bready)
           break;
         waited++;
-        if (waited == b_delay)
-          bus.axil_bready <= 1'b1;
+        if (waited == b_delay) begin
+          inputs.axil_bready = 1'b1;
+          -> inputs_changed;
+        end
         if (waited > 400)
           fail($sformatf("no write response from %03h", address));
       end
-      response        = bus.axil_bresp;
-      completed       = 1'b1;
-      bus.axil_bready <= 1'b0;
+      response           = bus.axil_bresp;
+      completed          = 1'b1;
+      inputs.axil_bready = 1'b0;
+      -> inputs_changed;
     endtask
 
     task axil_read(input logic [11:0] address, output logic [31:0] data,
@@ -719,12 +740,14 @@ package rob_tests_pkg;
       data      = '0;
       waited    = 0;
       @(posedge bus.axil_clk);
-      bus.axil_araddr  <= address;
-      bus.axil_arvalid <= 1'b1;
+      inputs.axil_araddr  = address;
+      inputs.axil_arvalid = 1'b1;
+      -> inputs_changed;
       forever begin
         @(posedge bus.axil_clk);
         if (!bus.axil_rst_n) begin
-          bus.axil_arvalid <= 1'b0;
+          inputs.axil_arvalid = 1'b0;
+          -> inputs_changed;
           return;
         end
         if (bus.axil_arvalid && bus.axil_arready)
@@ -733,16 +756,19 @@ package rob_tests_pkg;
         if (waited > 400)
           fail($sformatf("read of %03h not accepted", address));
       end
-      bus.axil_arvalid <= 1'b0;
+      inputs.axil_arvalid = 1'b0;
+      -> inputs_changed;
       last_accept_axil = bus.axil_cycle;
       last_valid_axil  = NEVER;
 
-      bus.axil_rready <= (r_delay == 0);
-      waited          = 0;
+      inputs.axil_rready = (r_delay == 0);
+      -> inputs_changed;
+      waited = 0;
       forever begin
         @(posedge bus.axil_clk);
         if (!bus.axil_rst_n) begin
-          bus.axil_rready <= 1'b0;
+          inputs.axil_rready = 1'b0;
+          -> inputs_changed;
           return;
         end
         if (bus.axil_rvalid && last_valid_axil == NEVER)
@@ -750,15 +776,18 @@ package rob_tests_pkg;
         if (bus.axil_rvalid && bus.axil_rready)
           break;
         waited++;
-        if (waited == r_delay)
-          bus.axil_rready <= 1'b1;
+        if (waited == r_delay) begin
+          inputs.axil_rready = 1'b1;
+          -> inputs_changed;
+        end
         if (waited > 400)
           fail($sformatf("no read data from %03h", address));
       end
-      data            = bus.axil_rdata;
-      response        = bus.axil_rresp;
-      completed       = 1'b1;
-      bus.axil_rready <= 1'b0;
+      data               = bus.axil_rdata;
+      response           = bus.axil_rresp;
+      completed          = 1'b1;
+      inputs.axil_rready = 1'b0;
+      -> inputs_changed;
     endtask
 
     // accepted to response valid, at most 16 axil_clk cycles
@@ -875,8 +904,8 @@ package rob_tests_pkg;
     task apply_reset(bit core, bit axil, int length);
       @(posedge bus.axil_clk);
       if (core) begin
-        bus.core_rst_n <= 1'b0;
-        dropped        = board.hand_over();
+        inputs.core_rst_n = 1'b0;
+        dropped           = board.hand_over();
         generator_clear();
         for (int w = 0; w < WINDOWS; w++)
           window_used[w] = 1'b0;
@@ -887,14 +916,16 @@ package rob_tests_pkg;
         core_ready_to    = NEVER;
       end
       if (axil) begin
-        bus.axil_rst_n  <= 1'b0;
-        axil_reset_from = bus.axil_cycle + 1 + 2;
-        axil_reset_to   = NEVER;
+        inputs.axil_rst_n = 1'b0;
+        axil_reset_from   = bus.axil_cycle + 1 + 2;
+        axil_reset_to     = NEVER;
       end
+      -> inputs_changed;
 
       repeat (length) @(posedge bus.axil_clk);
-      bus.core_rst_n  <= 1'b1;
-      bus.axil_rst_n  <= 1'b1;
+      inputs.core_rst_n = 1'b1;
+      inputs.axil_rst_n = 1'b1;
+      -> inputs_changed;
       reset_end_cycle = bus.cycle + 2;
       reset_end_axil  = bus.axil_cycle + 1;
       if (core) begin

@@ -7,7 +7,8 @@
 set -eu
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BUILD:-build/bench}
+rtl=${RTL:-rtl}
 period_ns=1.111
 jobs=${JOBS:-8}
 
@@ -29,7 +30,8 @@ runs='+test=workload
 # -----------------------------------------------------------------------------
 
 mkdir -p "$build"
-sources="rtl/rob_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rob_pkg.sv$') $(ls rtl/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_L.sv"
+# the kit clock gate has no model among the sources; the unit benches' one stands in
+sources="$rtl/rob_pkg.sv $(ls "$rtl"/*.sv | grep -v '/rob_pkg.sv$') $(ls "$rtl"/macros/*.sv) tests/unit/ICGx1_ASAP7_75t_L.sv"
 bench="model/rob_model_pkg.sv tb/rob_bench_pkg.sv tb/rob_bench_if.sv tb/rob_tests_pkg.sv tb/rob_tb.sv"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
