@@ -205,7 +205,7 @@ Code  Kind            Meaning
 1     timeout         Released past a gap when the window's timer expired
 2     flush           Released because a number more than 16 past the base came
 3     late            Up to 64 numbers behind the base, released at once
-4     duplicate       A number already released or already held
+4     duplicate       The base itself, or a number already held
 5     incomplete      A fragment run that can no longer complete
 6     bypass          Not sequenced (section 2.2)
 7     (unused)        Never sent
@@ -303,9 +303,8 @@ A wheel bucket lasts TICK_PERIOD + 1 core cycles. A timeout is never early. It
 expires no sooner than TIMEOUT x (TICK_PERIOD + 1) cycles after arming. It can be
 late while a slice drains expiries (section 3.5). A new TICK_PERIOD takes effect at
 the end of the current bucket, and the first bucket after a core reset lasts
-1,024 cycles. A slice counts up to 15 ticks that arrive while its wheel is still
-draining a row. Further ticks are dropped, which makes timeouts later, never
-earlier.
+1,024 cycles. A tick that arrives while a slice's wheel is still draining a row is
+dropped, which makes timeouts later, never earlier.
 
 3.5 Slice throughput and bounds
 -------------------------------

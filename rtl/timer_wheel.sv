@@ -134,11 +134,14 @@ module timer_wheel
   // Ticks
   // ---------------------------------------------------------------------------
 
+  // A tick that comes while a row drains is dropped. Keeping it would move the
+  // wheel on early after the drain, and a timer armed during the drain, counted
+  // from the lagging bucket, would then expire early.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ticks <= '0;
     end else if (cleared) begin
-      if (tick && !advance && !(&ticks)) begin
+      if (tick && state == IDLE && !advance && !(&ticks)) begin
         ticks <= ticks + 1'b1;
       end else if (!tick && advance) begin
         ticks <= ticks - 1'b1;
