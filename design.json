@@ -2,7 +2,6 @@
   "top": "rob_top",
   "files": [
     "rtl/rob_pkg.sv",
-    "rtl/clock_gate.sv",
     "rtl/sram_context.sv",
     "rtl/sram_slot.sv",
     "rtl/sram_wheel.sv",

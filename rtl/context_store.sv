@@ -10,6 +10,7 @@ module context_store
 
   input  logic                  read,
   input  logic [LOCAL_BITS-1:0] read_window,
+  input  logic                  read_bypass,
   output logic [CTX_BITS-1:0]   read_data,
 
   input  logic                  write,
@@ -20,7 +21,9 @@ module context_store
   localparam int BANKS = 4;
 
   logic [BANKS-1:0][CTX_BITS-1:0] bank_data;
-  logic [1:0]                     read_bank;
+  logic [BANKS-1:0]               read_bank;
+  logic                           read_taken;
+  logic [BANKS-1:0]               read_select;
 
   // Banks by window bits 1:0
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -35,13 +38,26 @@ module context_store
     );
   end
 
-  // Read data select
+  // Read data select, one-hot from registers so that only an AND-OR follows
+  // the bank outputs. The data reads zero when the window update takes this
+  // read from one of its write-back registers.
   always_ff @(posedge clk) begin
     if (read) begin
-      read_bank <= read_window[1:0];
+      read_bank <= BANKS'(1) << read_window[1:0];
     end
   end
 
-  assign read_data = bank_data[read_bank];
+  always_ff @(posedge clk) begin
+    read_taken <= read_bypass;
+  end
+
+  assign read_select = read_bank & {BANKS{~read_taken}};
+
+  always_comb begin
+    read_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_data = read_data | (bank_data[bank] & {CTX_BITS{read_select[bank]}});
+    end
+  end
 
 endmodule

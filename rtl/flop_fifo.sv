@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // flop_fifo.sv
-// Fall-through flip-flop FIFO with gated entries
+// Fall-through flip-flop FIFO with one-hot pointers
 // -----------------------------------------------------------------------------
 
 module flop_fifo #(
@@ -13,7 +13,6 @@ module flop_fifo #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   input  logic                 in_valid,
   input  logic [WIDTH-1:0]     in_data,
@@ -25,7 +24,7 @@ module flop_fifo #(
 );
 
   // Both pointers are one-hot, so the read side is one AND-OR level and each
-  // gate enable is a single AND.
+  // entry enable is a single AND.
   logic [DEPTH-1:0]     write_select;
   logic [DEPTH-1:0]     read_select;
   logic [FILL_BITS-1:0] count;
@@ -60,21 +59,15 @@ module flop_fifo #(
   // ---------------------------------------------------------------------------
 
   // The entry at the write pointer takes every valid input, pushed or not, so
-  // the gate enables do not depend on pop. An input that falls through leaves
+  // the entry enables do not depend on pop. An input that falls through leaves
   // the pointer where it is and its copy is overwritten later.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             entry_clk;
     logic [WIDTH-1:0] entry_data;
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (in_valid && write_select[i]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data <= in_data;
+    always_ff @(posedge clk) begin
+      if (in_valid && write_select[i]) begin
+        entry_data <= in_data;
+      end
     end
 
     assign entries[i] = entry_data;

@@ -10,7 +10,6 @@ module ingress_queue
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_en,
 
   // Input register
   input  logic                in_valid,
@@ -51,18 +50,12 @@ module ingress_queue
   assign pop_entry = pop & ~empty;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic                entry_clk;
     logic [PKT_BITS-1:0] entry_data;
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push & (write_ptr == PTR_BITS'(index))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data <= in_data;
+    always_ff @(posedge clk) begin
+      if (push & (write_ptr == PTR_BITS'(index))) begin
+        entry_data <= in_data;
+      end
     end
 
     assign entry[index] = entry_data;

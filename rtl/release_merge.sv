@@ -9,7 +9,6 @@ module release_merge
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            port_rst_n,
-  input  logic                            scan_en,
 
   input  logic [SLICES-1:0]               beat_valid,
   input  logic [SLICES-1:0][RLS_BITS-1:0] beat_data,
@@ -60,7 +59,6 @@ module release_merge
     ) u_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
-      .scan_en    (scan_en),
       .in_valid   (beat_valid[s]),
       .in_data    (beat_data[s]),
       .pop        (grant[s]),
@@ -76,7 +74,6 @@ module release_merge
   ) u_bypass (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .in_valid   (bypass_valid),
     .in_data    ({bypass_window, bypass_handle}),
     .pop        (grant[BYPASS]),
@@ -169,7 +166,6 @@ module release_merge
     .clk             (clk),
     .rst_n           (rst_n),
     .port_rst_n      (port_rst_n),
-    .scan_en         (scan_en),
     .beat_valid      (transport_valid),
     .beat_data       (transport_data),
     .rel_valid       (rel_valid),

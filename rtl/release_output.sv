@@ -9,7 +9,6 @@ module release_output
   input  logic                clk,
   input  logic                rst_n,
   input  logic                port_rst_n,
-  input  logic                scan_en,
 
   input  logic                beat_valid,
   input  logic [REL_BITS-1:0] beat_data,
@@ -39,7 +38,6 @@ module release_output
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .in_valid   (beat_valid),
     .in_data    (beat_data),
     .pop        (load),

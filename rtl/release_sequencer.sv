@@ -8,16 +8,13 @@ module release_sequencer
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
-  input  logic                                     scan_en,
 
   // Release record
   input  logic                                     rec_push,
   input  logic [LOCAL_BITS-1:0]                    rec_window,
   input  logic [SEQ_BITS-1:0]                      rec_base,
-  input  logic [WINDOW_SPAN-1:0]                   rec_release,
-  input  logic [WINDOW_SPAN-1:0]                   rec_start,
-  input  logic [WINDOW_SPAN-1:0]                   rec_incomplete,
-  input  logic [WINDOW_SPAN-1:0]                   rec_run,
+  input  scan_parts_t                              rec_scan,
+  input  logic [FRAG_MAP_BITS-1:0]                 rec_kinds,
   input  logic [2:0]                               rec_kind,
   input  logic                                     rec_direct,
   input  logic [3:0]                               rec_direct_offset,
@@ -47,21 +44,23 @@ module release_sequencer
   typedef struct packed {
     logic [LOCAL_BITS-1:0]  window;
     logic [SEQ_BITS-1:0]    base;
-    logic [WINDOW_SPAN-1:0] release_mask;
-    logic [WINDOW_SPAN-1:0] start;
-    logic [WINDOW_SPAN-1:0] incomplete;
-    logic [WINDOW_SPAN-1:0] run;
     logic [2:0]             kind;
-    logic                   direct;
     logic [3:0]             direct_offset;
     logic                   tail;
     logic [2:0]             tail_kind;
     logic                   tail_run;
-    logic                   write;
     logic [SEQ_BITS-1:0]    seq;
     logic [HANDLE_BITS-1:0] handle;
     logic [1:0]             frag;
   } record_t;
+
+  // Fields that come from the scan, a cycle after the push
+  typedef struct packed {
+    logic [WINDOW_SPAN-1:0] release_mask;
+    run_masks_t             masks;
+    logic                   direct;
+    logic                   write;
+  } late_t;
 
   localparam int PTR_BITS    = $clog2(RECORD_DEPTH);
   localparam int COUNT_BITS  = $clog2(RECORD_DEPTH + 1);
@@ -83,45 +82,88 @@ module release_sequencer
 
   assign incoming.window        = rec_window;
   assign incoming.base          = rec_base;
-  assign incoming.release_mask  = rec_release;
-  assign incoming.start         = rec_start;
-  assign incoming.incomplete    = rec_incomplete;
-  assign incoming.run           = rec_run;
   assign incoming.kind          = rec_kind;
-  assign incoming.direct        = rec_direct;
   assign incoming.direct_offset = rec_direct_offset;
   assign incoming.tail          = rec_tail;
   assign incoming.tail_kind     = rec_tail_kind;
   assign incoming.tail_run      = rec_tail_run;
-  assign incoming.write         = rec_write;
   assign incoming.seq           = rec_seq;
   assign incoming.handle        = rec_handle;
   assign incoming.frag          = rec_frag;
 
   for (genvar index = 0; index < RECORD_DEPTH; index++) begin : g_entry
-    logic    entry_clk;
     record_t entry_data;
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (rec_push & (write_ptr == PTR_BITS'(index))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data <= incoming;
+    always_ff @(posedge clk) begin
+      if (rec_push & (write_ptr == PTR_BITS'(index))) begin
+        entry_data <= incoming;
+      end
     end
 
     assign entry[index] = entry_data;
   end
 
+  // The late fields of a record are expanded from a copy of the scan parts in
+  // the cycle after its push and land in their own flops at the end of that
+  // cycle. Meanwhile a record at the head, which is then the only one queued,
+  // takes them straight from the copy. The copy loads every cycle;
+  // pushed_due marks a push.
+  logic                     pushed_due;
+  logic [PTR_BITS-1:0]      pushed_index;
+  scan_parts_t              pushed_scan;
+  logic [FRAG_MAP_BITS-1:0] pushed_kinds;
+  logic [3:0]               pushed_base_low;
+  logic                     pushed_direct;
+  logic                     pushed_write;
+  scan_offsets_t            pushed_offsets;
+  late_t                    pushed_late;
+  late_t                    late_entry [RECORD_DEPTH];
+  late_t                    head_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed_due <= 1'b0;
+    end else begin
+      pushed_due <= rec_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pushed_index    <= write_ptr;
+    pushed_scan     <= rec_scan;
+    pushed_kinds    <= rec_kinds;
+    pushed_base_low <= rec_base[3:0];
+    pushed_direct   <= rec_direct;
+    pushed_write    <= rec_write;
+  end
+
+  assign pushed_offsets           = expand_scan(pushed_scan, pushed_base_low);
+  assign pushed_late.release_mask = pushed_offsets.released;
+  assign pushed_late.masks        = run_masks(pushed_offsets.region, pushed_kinds, pushed_offsets.released);
+  assign pushed_late.direct       = pushed_direct;
+  assign pushed_late.write        = pushed_write;
+
+  for (genvar index = 0; index < RECORD_DEPTH; index++) begin : g_late
+    late_t late_data;
+
+    always_ff @(posedge clk) begin
+      if (pushed_due & (pushed_index == PTR_BITS'(index))) begin
+        late_data <= pushed_late;
+      end
+    end
+
+    assign late_entry[index] = late_data;
+  end
+
+  logic [WINDOW_SPAN-1:0] head_start;
   logic [WINDOW_SPAN-1:0] head_incomplete;
   logic [WINDOW_SPAN-1:0] head_run;
 
   assign head            = entry[read_ptr];
-  assign head_incomplete = head.incomplete;
-  assign head_run        = head.run;
+  assign head_late       = (pushed_due & (count == COUNT_BITS'(1))) ? pushed_late : late_entry[read_ptr];
+  assign head_start      = head_late.masks.start;
+  assign head_incomplete = head_late.masks.incomplete;
+  assign head_run        = head_late.masks.run;
   assign head_valid      = count != '0;
   assign count_next      = count + COUNT_BITS'(rec_push) - COUNT_BITS'(pop);
 
@@ -160,9 +202,9 @@ module release_sequencer
   logic                   tail_now;
   logic                   write_now;
 
-  assign range_now = active ? range_left : head.release_mask;
+  assign range_now = active ? range_left : head_late.release_mask;
   assign tail_now  = active ? tail_left  : head.tail;
-  assign write_now = active ? write_left : head.write;
+  assign write_now = active ? write_left : head_late.write;
 
   // ---------------------------------------------------------------------------
   // Range beat
@@ -178,7 +220,7 @@ module release_sequencer
 
   assign first_bit        = range_now & (~range_now + 1'b1);
   assign range_padded     = {(BEAT_HANDLES-1)'(0), range_now};
-  assign start_padded     = {(BEAT_HANDLES-1)'(0), head.start};
+  assign start_padded     = {(BEAT_HANDLES-1)'(0), head_start};
   assign range_seq        = head.base + SEQ_BITS'(first_offset) + 1'b1;
 
   always_comb begin
@@ -253,7 +295,7 @@ module release_sequencer
     assign handle_seq[index] = range_seq + SEQ_BITS'(index);
     assign bank[index]       = handle_seq[index][2:0];
     assign upper_half[index] = handle_seq[index][3];
-    assign direct[index]     = head.direct & (head.direct_offset == first_offset + 4'(index));
+    assign direct[index]     = head_late.direct & (head.direct_offset == first_offset + 4'(index));
   end
 
   // Four consecutive numbers fall in four different banks

@@ -122,4 +122,121 @@ package rob_pkg;
   localparam logic [5:0]  REG_LATE        = 6'd8;
   localparam logic [5:0]  REG_SLIDES      = 6'd9;
 
+  // ---------------------------------------------------------------------------
+  // Release scan
+  // ---------------------------------------------------------------------------
+
+  // Run masks of a scanned window, by offset
+  typedef struct packed {
+    logic [WINDOW_SPAN-1:0] start;
+    logic [WINDOW_SPAN-1:0] incomplete;
+    logic [WINDOW_SPAN-1:0] run;
+  } run_masks_t;
+
+  // Parallel prefix of the carry into each position from below
+  function automatic logic [WINDOW_SPAN-1:0] carry_from_below(input logic [WINDOW_SPAN-1:0] generate_bits,
+                                                              input logic [WINDOW_SPAN-1:0] propagate_bits,
+                                                              input logic                   carry_in);
+    logic [WINDOW_SPAN:0] g;
+    logic [WINDOW_SPAN:0] p;
+    g = {generate_bits, carry_in};
+    p = {propagate_bits, 1'b0};
+    for (int span = 1; span <= WINDOW_SPAN; span = span * 2) begin
+      g = g | (p & (g << span));
+      p = p & (p << span);
+    end
+    carry_from_below = g[WINDOW_SPAN-1:0];
+  endfunction
+
+  function automatic logic [WINDOW_SPAN-1:0] reverse_span(input logic [WINDOW_SPAN-1:0] value);
+    for (int p = 0; p < WINDOW_SPAN; p++) begin
+      reverse_span[p] = value[WINDOW_SPAN-1-p];
+    end
+  endfunction
+
+  function automatic logic [WINDOW_SPAN-1:0] carry_from_above(input logic [WINDOW_SPAN-1:0] generate_bits,
+                                                              input logic [WINDOW_SPAN-1:0] propagate_bits,
+                                                              input logic                   carry_in);
+    carry_from_above = reverse_span(carry_from_below(reverse_span(generate_bits), reverse_span(propagate_bits),
+                                                     carry_in));
+  endfunction
+
+  // Runs over the scanned offsets: a first fragment opens a run, middles
+  // continue it and a last completes it. Beats start at each run boundary,
+  // at each change of kind and at every gap in the released offsets.
+  function automatic run_masks_t run_masks(input logic [WINDOW_SPAN-1:0]     region,
+                                           input logic [2*WINDOW_SPAN-1:0]   frags,
+                                           input logic [WINDOW_SPAN-1:0]     released);
+    logic [WINDOW_SPAN-1:0] kind_more;
+    logic [WINDOW_SPAN-1:0] kind_offset;
+    logic [WINDOW_SPAN-1:0] is_unfragmented;
+    logic [WINDOW_SPAN-1:0] is_first;
+    logic [WINDOW_SPAN-1:0] is_middle;
+    logic [WINDOW_SPAN-1:0] is_last;
+    logic [WINDOW_SPAN-1:0] run_open;
+    logic [WINDOW_SPAN-1:0] continues;
+    logic [WINDOW_SPAN-1:0] alone;
+    logic [WINDOW_SPAN-1:0] member;
+    logic [WINDOW_SPAN-1:0] ends_last;
+    logic [WINDOW_SPAN-1:0] complete;
+    for (int p = 0; p < WINDOW_SPAN; p++) begin
+      kind_more[p]   = frags[2*p];
+      kind_offset[p] = frags[2*p+1];
+    end
+    is_unfragmented      = region & ~kind_offset & ~kind_more;
+    is_first             = region & ~kind_offset &  kind_more;
+    is_middle            = region &  kind_offset &  kind_more;
+    is_last              = region &  kind_offset & ~kind_more;
+    run_open             = carry_from_below(is_first, is_middle, 1'b0);
+    continues            = run_open & (is_middle | is_last);
+    alone                = ~run_open & (is_middle | is_last);
+    member               = is_first | continues;
+    ends_last            = carry_from_above(is_last, is_middle, 1'b0);
+    complete             = member & (is_last | ends_last);
+    run_masks.incomplete = alone | (member & ~complete);
+    run_masks.run        = member | alone;
+    run_masks.start      = released & ~((released << 1) & (((is_unfragmented << 1) & is_unfragmented) | continues));
+  endfunction
+
+  // Record parts from the window update, expanded by the sequencer. Offsets
+  // count from base+1.
+  typedef struct packed {
+    logic [WINDOW_SPAN-1:0]   held;
+    logic                     scan_held;
+    logic                     gap;
+    logic [4:0]               region_size;
+    logic [3:0]               new_low;
+    logic                     wrap;
+    logic                     fresh;
+    logic                     fresh_kept;
+  } scan_parts_t;
+
+  typedef struct packed {
+    logic [WINDOW_SPAN-1:0] region;
+    logic [WINDOW_SPAN-1:0] released;
+  } scan_offsets_t;
+
+  // A flush or an expiry scans and releases every held offset. An insert at
+  // the gap scans region_size offsets and releases those up to the new base,
+  // all 16 when the range wraps onto the old base. A first packet of a window
+  // scans offset 0 and keeps it when it opens a run.
+  function automatic scan_offsets_t expand_scan(input scan_parts_t parts,
+                                               input logic [3:0]  base_low);
+    logic [3:0]             count_low;
+    logic [4:0]             count;
+    logic [WINDOW_SPAN-1:0] region_ones;
+    logic [WINDOW_SPAN-1:0] release_ones;
+    count_low    = parts.new_low - base_low;
+    count        = {parts.wrap & (count_low == 4'd0), count_low};
+    region_ones  = ~({WINDOW_SPAN{1'b1}} << parts.region_size);
+    release_ones = ~({WINDOW_SPAN{1'b1}} << count);
+    if (parts.gap) begin
+      expand_scan = {region_ones, release_ones};
+    end else if (parts.fresh) begin
+      expand_scan = {WINDOW_SPAN'(1), {(WINDOW_SPAN-1){1'b0}}, ~parts.fresh_kept};
+    end else begin
+      expand_scan = {2{parts.held & {WINDOW_SPAN{parts.scan_held}}}};
+    end
+  endfunction
+
 endpackage

@@ -114,7 +114,6 @@ module rob_slice
   ) u_ingress_queue (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .in_valid         (pkt_valid_q),
     .in_data          (pkt_data_q),
     .head_valid       (head_valid),
@@ -151,6 +150,7 @@ module rob_slice
 
   logic                   ctx_read;
   logic [LOCAL_BITS-1:0]  ctx_read_window;
+  logic                   ctx_read_bypass;
   logic [CTX_BITS-1:0]    ctx_read_data;
   logic                   ctx_write;
   logic [LOCAL_BITS-1:0]  ctx_write_window;
@@ -164,10 +164,8 @@ module rob_slice
   logic                   rec_push;
   logic [LOCAL_BITS-1:0]  rec_window;
   logic [SEQ_BITS-1:0]    rec_base;
-  logic [WINDOW_SPAN-1:0] rec_release;
-  logic [WINDOW_SPAN-1:0] rec_start;
-  logic [WINDOW_SPAN-1:0] rec_incomplete;
-  logic [WINDOW_SPAN-1:0] rec_run;
+  scan_parts_t            rec_scan;
+  logic [FRAG_MAP_BITS-1:0] rec_kinds;
   logic [2:0]             rec_kind;
   logic                   rec_direct;
   logic [3:0]             rec_direct_offset;
@@ -190,7 +188,6 @@ module rob_slice
   window_update u_window_update (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .scan_en           (scan_en),
     .sel_valid         (sel_valid),
     .sel_packet        (sel_packet),
     .sel_window        (sel_window),
@@ -201,6 +198,7 @@ module rob_slice
     .stall             (stall),
     .ctx_read          (ctx_read),
     .ctx_read_window   (ctx_read_window),
+    .ctx_read_bypass   (ctx_read_bypass),
     .ctx_read_data     (ctx_read_data),
     .ctx_write         (ctx_write),
     .ctx_write_window  (ctx_write_window),
@@ -213,10 +211,8 @@ module rob_slice
     .rec_push          (rec_push),
     .rec_window        (rec_window),
     .rec_base          (rec_base),
-    .rec_release       (rec_release),
-    .rec_start         (rec_start),
-    .rec_incomplete    (rec_incomplete),
-    .rec_run           (rec_run),
+    .rec_scan          (rec_scan),
+    .rec_kinds         (rec_kinds),
     .rec_kind          (rec_kind),
     .rec_direct        (rec_direct),
     .rec_direct_offset (rec_direct_offset),
@@ -239,6 +235,7 @@ module rob_slice
     .clk          (core_clk),
     .read         (ctx_read),
     .read_window  (ctx_read_window),
+    .read_bypass  (ctx_read_bypass),
     .read_data    (ctx_read_data),
     .write        (ctx_write),
     .write_window (ctx_write_window),
@@ -276,14 +273,11 @@ module rob_slice
   release_sequencer u_release_sequencer (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .scan_en           (scan_en),
     .rec_push          (rec_push),
     .rec_window        (rec_window),
     .rec_base          (rec_base),
-    .rec_release       (rec_release),
-    .rec_start         (rec_start),
-    .rec_incomplete    (rec_incomplete),
-    .rec_run           (rec_run),
+    .rec_scan          (rec_scan),
+    .rec_kinds         (rec_kinds),
     .rec_kind          (rec_kind),
     .rec_direct        (rec_direct),
     .rec_direct_offset (rec_direct_offset),

@@ -11,7 +11,6 @@ module skid_buffer
   input  logic             clk,
   input  logic             rst_n,
   input  logic             port_rst_n,
-  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -37,7 +36,6 @@ module skid_buffer
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .pop        (pop),

@@ -10,6 +10,7 @@ lint_off -rule UNUSEDPARAM -file "*rob_pkg.sv"
 
 // Scan inputs reach the chains when they are stitched after placement
 lint_off -rule UNUSEDSIGNAL -file "*rob_slice.sv" -match "*scan_in*"
+lint_off -rule UNUSEDSIGNAL -file "*rob_slice.sv" -match "*scan_en*"
 
 // Slot words carry the fragment code beside the handle; beats take the kinds
 // from the fragment map, so only the handle bits are read back

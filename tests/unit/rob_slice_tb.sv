@@ -52,7 +52,6 @@ module rob_slice_tb #(
     .reg_rvalid (reg_rvalid),
     .reg_rdata  (reg_rdata),
     .wheel_tick (wheel_tick),
-    .scan_en    (1'b0),
     .scan_in    (4'b0),
     .scan_out   (scan_out)
   );

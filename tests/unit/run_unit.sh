@@ -11,7 +11,7 @@ mkdir -p "$build"
 cd "$root"
 
 rtl=(rtl/rob_pkg.sv rtl/macros/fakeregfile_32x46.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_256x32.sv
-     rtl/clock_gate.sv rtl/sram_context.sv rtl/sram_wheel.sv rtl/sram_slot.sv rtl/context_store.sv rtl/slot_store.sv
+     rtl/sram_context.sv rtl/sram_wheel.sv rtl/sram_slot.sv rtl/context_store.sv rtl/slot_store.sv
      rtl/window_update.sv rtl/event_select.sv rtl/ingress_queue.sv rtl/timer_wheel.sv rtl/release_sequencer.sv
      rtl/slice_regs.sv rtl/rob_slice.sv tests/unit/ICGx1_ASAP7_75t_L.sv)
 

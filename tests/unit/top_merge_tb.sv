@@ -32,7 +32,6 @@ module top_merge_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .port_rst_n      (port_rst_n),
-    .scan_en         (1'b0),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_credit     (beat_credit),

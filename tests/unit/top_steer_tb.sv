@@ -63,7 +63,6 @@ module top_steer_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .port_rst_n (port_rst_n),
-    .scan_en    (1'b0),
     .in_valid   (stage_valid[3]),
     .in_data    (stage_beat[3]),
     .pop        (head_pop),

@@ -17,7 +17,6 @@ mkdir -p "$BUILD_DIR"
 
 TOP_FILES=(
   rtl/rob_pkg.sv
-  rtl/clock_gate.sv
   tests/unit/ICGx1_ASAP7_75t_L.sv
   rtl/flop_fifo.sv
   rtl/reset_pipeline.sv

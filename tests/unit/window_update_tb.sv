@@ -29,6 +29,7 @@ module window_update_tb;
 
   logic                   ctx_read;
   logic [LOCAL_BITS-1:0]  ctx_read_window;
+  logic                   ctx_read_bypass;
   logic [CTX_BITS-1:0]    ctx_read_data;
   logic                   ctx_write;
   logic [LOCAL_BITS-1:0]  ctx_write_window;
@@ -41,10 +42,8 @@ module window_update_tb;
   logic                   rec_push;
   logic [LOCAL_BITS-1:0]  rec_window;
   logic [SEQ_BITS-1:0]    rec_base;
-  logic [15:0]            rec_release;
-  logic [15:0]            rec_start;
-  logic [15:0]            rec_incomplete;
-  logic [15:0]            rec_run;
+  scan_parts_t            rec_scan;
+  logic [31:0]            rec_kinds;
   logic [2:0]             rec_kind;
   logic                   rec_direct;
   logic [3:0]             rec_direct_offset;
@@ -60,7 +59,6 @@ module window_update_tb;
   window_update dut (
     .clk               (clk),
     .rst_n             (rst_n),
-    .scan_en           (1'b0),
     .sel_valid         (sel_valid),
     .sel_packet        (sel_packet),
     .sel_window        (sel_window),
@@ -71,6 +69,7 @@ module window_update_tb;
     .stall             (stall),
     .ctx_read          (ctx_read),
     .ctx_read_window   (ctx_read_window),
+    .ctx_read_bypass   (ctx_read_bypass),
     .ctx_read_data     (ctx_read_data),
     .ctx_write         (ctx_write),
     .ctx_write_window  (ctx_write_window),
@@ -83,10 +82,8 @@ module window_update_tb;
     .rec_push          (rec_push),
     .rec_window        (rec_window),
     .rec_base          (rec_base),
-    .rec_release       (rec_release),
-    .rec_start         (rec_start),
-    .rec_incomplete    (rec_incomplete),
-    .rec_run           (rec_run),
+    .rec_scan          (rec_scan),
+    .rec_kinds         (rec_kinds),
     .rec_kind          (rec_kind),
     .rec_direct        (rec_direct),
     .rec_direct_offset (rec_direct_offset),
@@ -109,6 +106,7 @@ module window_update_tb;
     .clk          (clk),
     .read         (ctx_read),
     .read_window  (ctx_read_window),
+    .read_bypass  (ctx_read_bypass),
     .read_data    (ctx_read_data),
     .write        (ctx_write),
     .write_window (ctx_write_window),
@@ -352,16 +350,20 @@ module window_update_tb;
   endfunction
 
   function automatic void compare(event_t ev);
-    entry_t got [$];
-    string  got_text;
-    string  want_text;
+    entry_t        got [$];
+    string         got_text;
+    string         want_text;
+    scan_offsets_t offsets;
+    run_masks_t    masks;
+    offsets = expand_scan(rec_scan, rec_base[3:0]);
+    masks   = run_masks(offsets.region, rec_kinds, offsets.released);
     for (int p = 0; p < 16; p++) begin
-      if (rec_release[p]) begin
+      if (offsets.released[p]) begin
         entry_t e;
         e.seq    = (int'(rec_base) + p + 1) & 16'hFFFF;
-        e.kind   = rec_incomplete[p] ? KIND_INCOMPLETE : int'(rec_kind);
-        e.run    = rec_run[p];
-        e.start  = rec_start[p];
+        e.kind   = masks.incomplete[p] ? KIND_INCOMPLETE : int'(rec_kind);
+        e.run    = masks.run[p];
+        e.start  = masks.start[p];
         e.run_id = 0;
         got.push_back(e);
         if (rec_direct && rec_direct_offset == p && e.seq != int'(ev.seq)) begin
