@@ -138,9 +138,13 @@ set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 note [format "placed utilization %.1f%%" $placed_utilization]
 
 # The starting utilization is the synthesized netlist's, macros included.
+# Synthesis counts SRAMs by their Liberty area but hardened blocks not at all.
 set stat [open $::env(REPORTS_DIR)/synth_stat.txt]
 regexp {Chip area for top module '[^']*': ([0-9.]+)} [read $stat] -> synth_area
 close $stat
+if {[llength [env_var_or_empty SYNTH_BLACKBOXES]]} {
+  set synth_area [expr {$synth_area + $macro_area}]
+}
 set start_utilization [expr {100.0 * $synth_area / $core_area}]
 note [format "starting utilization %.1f%%" $start_utilization]
 if {[info exists ::env(CHECK_START_UTILIZATION)]} {
@@ -252,7 +256,7 @@ proc driver_of {net} {
 # The port behind a pin, through buffers, and through clock gates for clocks
 proc clock_root {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -408,13 +412,22 @@ if {$level eq "rob_slice"} {
     set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     lappend pin_edges [list $x [$box yMin] [$box yMax]]
   }
+  # The loop registers are those that the context read data reaches.
+  set read_pins [get_pins -of_objects [get_cells -filter "ref_name==fakeregfile_32x46" *] \
+    -filter "direction==output"]
+  set loop_registers {}
+  foreach path [find_timing_paths -path_delay max -from $read_pins -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {[string match u_window_update/* [get_full_name $cell]]} {
+      lappend loop_registers [sta::sta_to_db_inst $cell]
+    }
+  }
   set span 0
   set boxes {}
-  foreach inst [$block getInsts] {
-    if {![string match u_window_update/* [$inst getName]]} continue
+  foreach inst [lsort -unique $loop_registers] {
     lassign [$inst getLocation] x y
     lappend boxes [list $x $y]
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set nearest ""
     foreach edge $pin_edges {
       lassign $edge edge_x low high
@@ -426,12 +439,12 @@ if {$level eq "rob_slice"} {
     }
     set span [expr {max($span, $nearest)}]
   }
-  note [format "window-update loop span %.1f um" [microns $span]]
+  note [format "window-update loop span %.1f um over %d registers" [microns $span] [llength [lsort -unique $loop_registers]]]
   if {[microns $span] > 30.0} {
     fail [format "a window-update register sits %.1f um from the context banks" [microns $span]]
   }
 
-  # Room for 300 ECO cells of the average size in the unit's own box
+  # Room for 300 ECO cells of the average size where the loop registers sit
   set xs [lsort -integer [lmap point $boxes {lindex $point 0}]]
   set ys [lsort -integer [lmap point $boxes {lindex $point 1}]]
   set count [llength $xs]

@@ -48,7 +48,7 @@ step slice_targets  make --no-print-directory slice-check
 
 # Top constraints on its synthesized netlist
 step top_synth      make --no-print-directory top-synth FLOW_CORES="$threads"
-step top_early      signoff run signoff/rob_top.toml --early build/flow/rob_top/results/asap7/rob_top/base/1_synth.v -j "$threads" --out build/signoff/ci_top_early
+step top_early      signoff run signoff/rob_top.toml --early build/flow/rob_top/results/asap7/rob_top/base/1_2_yosys.v -j "$threads" --out build/signoff/ci_top_early
 
 echo
 for name in "${failures[@]}"; do

@@ -7,7 +7,7 @@ include = "signoff/rob_slice.limits.toml"
 design  = "designs/rob_slice.json"
 
 [files]
-synth = "build/flow/rob_slice/results/asap7/rob_slice/base/1_synth.v"
+synth = "build/flow/rob_slice/results/asap7/rob_slice/base/1_2_yosys.v"
 odb   = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.odb"
 gds   = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
 
@@ -22,6 +22,32 @@ sdc  = ["constraints/rob_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rob_slice_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# Every slice port is registered on both sides of the boundary, so one
+# register-to-register transfer of 1,111 ps is split evenly between the levels.
+[[timing.port]]
+name   = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.02, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
 
 # -----------------------------------------------------------------------------
 # Macros

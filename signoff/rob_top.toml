@@ -7,7 +7,7 @@ include = "signoff/rob_top.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/rob_top/results/asap7/rob_top/base/1_synth.v"
+synth = "build/flow/rob_top/results/asap7/rob_top/base/1_2_yosys.v"
 odb   = "build/flow/rob_top/results/asap7/rob_top/base/6_final.odb"
 gds   = "build/flow/rob_top/results/asap7/rob_top/base/6_final.gds"
 

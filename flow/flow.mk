@@ -1,0 +1,162 @@
+# -----------------------------------------------------------------------------
+# flow.mk
+# Physical flow targets for the slice and the top
+# -----------------------------------------------------------------------------
+
+# Each stage runs when the content of its inputs changes. A key file holds
+# the hash of those inputs and the key of the stage before; it is rewritten
+# only when the hash moves, so its date marks the last real change. ORFS
+# stages are then called with their do- targets, which skip ORFS's own
+# date checks.
+
+FLOW_HOME        ?= /opt/orfs/flow
+FLOW_CORES       ?= 8
+FLOW_BUILD       ?= $(CURDIR)/build/flow
+
+# The platform assigns DONT_USE_CELLS itself, so the list goes on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_RTL         ?= $(or $(VERILOG_FILES),$(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)))
+
+# orfs LEVEL TARGETS
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(2)
+
+# update_key: hash the prerequisites and rewrite the key only on a change
+define update_key
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sed 's|$(CURDIR)/||' | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key $(notdir $@) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+FLOW_COMMON       = flow/common.mk flow/scripts/synth.tcl
+
+# -----------------------------------------------------------------------------
+# Slice
+# -----------------------------------------------------------------------------
+
+SLICE_WORK        = $(FLOW_BUILD)/rob_slice
+SLICE_RESULTS     = $(SLICE_WORK)/results/asap7/rob_slice/base
+SLICE_LOGS        = $(SLICE_WORK)/logs/asap7/rob_slice/base
+SLICE_REPORTS     = $(SLICE_WORK)/reports/asap7/rob_slice/base
+SLICE_KEYS        = $(SLICE_WORK)/keys
+
+$(SLICE_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_slice/config.mk constraints/rob_slice_func.sdc FORCE
+	$(update_key)
+
+$(SLICE_KEYS)/floorplan: $(SLICE_KEYS)/synth flow/rob_slice/macros.tcl flow/rob_slice/pins.tcl flow/rob_slice/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl FORCE
+	$(update_key)
+
+$(SLICE_KEYS)/place: $(SLICE_KEYS)/floorplan flow/scripts/scan_stitch.tcl flow/scripts/repair_placed.tcl flow/scripts/connect_supplies.tcl FORCE
+	$(update_key)
+
+$(SLICE_KEYS)/abstract: $(SLICE_KEYS)/place flow/scripts/abstract.tcl constraints/rob_slice_func.sdc FORCE
+	$(update_key)
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_KEYS)/synth
+	$(call orfs,rob_slice,do-yosys-canonicalize do-yosys do-1_synth)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_KEYS)/floorplan $(SLICE_RESULTS)/1_synth.odb
+	$(call orfs,rob_slice,do-floorplan)
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_KEYS)/place $(SLICE_RESULTS)/2_floorplan.odb
+	$(call orfs,rob_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,rob_slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call orfs,rob_slice,RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report run)
+
+SLICE_ABSTRACT    = $(SLICE_RESULTS)/rob_slice.lef $(SLICE_RESULTS)/rob_slice_slow.lib $(SLICE_RESULTS)/rob_slice_fast.lib
+
+# The abstract comes from the placed slice until the slice is routed.
+SLICE_ABSTRACT_STAGE ?= 3_place
+
+$(SLICE_ABSTRACT) &: $(SLICE_KEYS)/abstract $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb
+	$(call orfs,rob_slice,ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_CORNER=slow \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run)
+	$(call orfs,rob_slice,ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_CORNER=fast \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract ci-slice-gpl slice-check slice-check-bad
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-abstract: $(SLICE_ABSTRACT)
+
+# Through global placement, failing on open constraints, bad macros and
+# open supplies.
+ci-slice-gpl: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,rob_slice,FLOW_CHECK_ODB=3_3_place_gp.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run)
+
+# Floorplan and scan targets of the placed slice. The plan starts the
+# slice at 52% utilization.
+SLICE_START_UTILIZATION ?= 52
+
+slice-check: $(SLICE_RESULTS)/3_place.odb
+	$(call orfs,rob_slice,CHECK_ODB=3_place.odb CHECK_START_UTILIZATION=$(SLICE_START_UTILIZATION) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run)
+
+# The same check must fail when the flow routes the slice above M6.
+slice-check-bad: $(SLICE_RESULTS)/3_place.odb
+	! $(call orfs,rob_slice,MAX_ROUTING_LAYER=M7 CHECK_ODB=3_place.odb \
+	  CHECK_START_UTILIZATION=$(SLICE_START_UTILIZATION) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad run)
+	grep -q "FAIL signal routing stops at M7, the limit is M6" $(SLICE_LOGS)/check_floorplan_bad.log
+	@echo "check_floorplan.tcl failed on the wrong routing layer, as it must"
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+
+TOP_WORK          = $(FLOW_BUILD)/rob_top
+TOP_RESULTS       = $(TOP_WORK)/results/asap7/rob_top/base
+TOP_LOGS          = $(TOP_WORK)/logs/asap7/rob_top/base
+TOP_KEYS          = $(TOP_WORK)/keys
+TOP_SLICE         = SLICE_RESULTS=$(SLICE_RESULTS)
+
+$(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(SLICE_ABSTRACT) FORCE
+	$(update_key)
+
+$(TOP_KEYS)/floorplan: $(TOP_KEYS)/synth flow/rob_top/macros.tcl flow/rob_top/pins.tcl flow/rob_top/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl FORCE
+	$(update_key)
+
+$(TOP_KEYS)/place: $(TOP_KEYS)/floorplan flow/scripts/scan_stitch.tcl flow/scripts/repair_placed.tcl flow/scripts/connect_supplies.tcl FORCE
+	$(update_key)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth
+	$(call orfs,rob_top,$(TOP_SLICE) do-yosys-canonicalize do-yosys do-1_synth)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan $(TOP_RESULTS)/1_synth.odb
+	$(call orfs,rob_top,$(TOP_SLICE) do-floorplan)
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_KEYS)/place $(TOP_RESULTS)/2_floorplan.odb
+	$(call orfs,rob_top,$(TOP_SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call orfs,rob_top,$(TOP_SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call orfs,rob_top,$(TOP_SLICE) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report run)
+
+.PHONY: top-pins top-synth top-floorplan top-place top-check
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# The pin file is generated; its die size must match the top's outline.
+TOP_DIE_SIZE      = $(wordlist 3,4,$(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/rob_top/config.mk print-DIE_AREA 2>/dev/null | sed 's/.*: *//'))
+
+top-pins:
+	tclsh flow/rob_top/write_pins.tcl $(TOP_DIE_SIZE) > flow/rob_top/pins.tcl
+
+top-check: $(TOP_RESULTS)/3_place.odb
+	$(call orfs,rob_top,$(TOP_SLICE) CHECK_ODB=3_place.odb \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run)

@@ -1,0 +1,223 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl
+# Stitch scan chains by placement, one clock domain a chain
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A tie cell and its net once nothing reads them
+proc remove_unloaded_tie {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+  set driver [lindex [$net getITerms] 0]
+  if {![string match TIE* [[[$driver getInst] getMaster] getName]]} return
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+}
+
+# The clock port behind a flop's clock pin, through the tree and the gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set source [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set input [$inst findITerm $source]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The net a signal reaches past the buffers that timing repair put on it
+proc through_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Flops by clock domain
+# -----------------------------------------------------------------------------
+
+# First stages of a reset pipeline may not end a chain.
+set reset_stages {}
+foreach reset {core_rst_n axil_rst_n} {
+  if {[$block findBTerm $reset] eq "NULL"} continue
+  foreach iterm [[through_buffers [[$block findBTerm $reset] getNet]] getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+      lappend reset_stages [[$iterm getInst] getName]
+    }
+  }
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    utl::error FLW 930 "no clock port behind [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $x $y $inst]
+}
+
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
+
+# Chains are split between domains by flop count, at least one each.
+set chain_count $::env(SCAN_CHAINS)
+set total 0
+dict for {root flops} $domains {
+  incr total [llength $flops]
+}
+set shares {}
+set roots [lsort [dict keys $domains]]
+foreach root $roots {
+  set share [expr {max(1, round(double($chain_count) * [llength [dict get $domains $root]] / $total))}]
+  dict set shares $root $share
+}
+set largest [lindex $roots 0]
+foreach root $roots {
+  if {[llength [dict get $domains $root]] > [llength [dict get $domains $largest]]} {
+    set largest $root
+  }
+}
+set assigned 0
+dict for {root share} $shares {
+  incr assigned $share
+}
+dict incr shares $largest [expr {$chain_count - $assigned}]
+
+# Flops of a domain are cut into vertical strips of equal count, and each
+# strip is walked in 10 um bands, alternating direction.
+set band [ord::microns_to_dbu 10.0]
+set chain 0
+set chains {}
+foreach root $roots {
+  set flops [lsort -integer -index 0 [dict get $domains $root]]
+  set share [dict get $shares $root]
+  set size [expr {int(ceil(double([llength $flops]) / $share))}]
+  for {set part 0} {$part < $share} {incr part} {
+    set strip [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set keyed {}
+    foreach flop $strip {
+      lassign $flop x y inst
+      set row [expr {$y / $band}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $along $inst]
+    }
+    set ordered [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
+
+    # Swap a reset stage off the chain's end.
+    set last [expr {[llength $ordered] - 1}]
+    for {set i $last} {$i > 0} {incr i -1} {
+      if {[[lindex $ordered $i] getName] ni $reset_stages} break
+    }
+    if {$i != $last} {
+      set end [lindex $ordered $last]
+      lset ordered $last [lindex $ordered $i]
+      lset ordered $i $end
+    }
+    dict set chains $chain $ordered
+    incr chain
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
+
+# A chain runs from its scan_in port through its flops to whatever the
+# port fed before: a hardened block's chain, or else the scan_out port,
+# which the RTL ties low.
+dict for {chain flops} $chains {
+  set head [through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set block_input NULL
+  foreach iterm [$head getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set block_input $iterm
+    } elseif {[$iterm isInputSignal]} {
+      utl::error FLW 933 "scan_in\[$chain\] already feeds [[$iterm getInst] getName]"
+    }
+  }
+
+  set previous $head
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  if {$block_input ne "NULL"} {
+    $block_input disconnect
+    $block_input connect $previous
+    utl::info FLW 932 "scan chain $chain: [llength $flops] flops, then [[$block_input getInst] getName]"
+    continue
+  }
+
+  # Back from the port through its buffers to the tie
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  set buffer_input NULL
+  set driver [driver_of $old_net]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer_input [[$driver getInst] findITerm A]
+    set old_net [$buffer_input getNet]
+    set driver [driver_of $old_net]
+  }
+  if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 934 "scan_out\[$chain\] is driven by [[$driver getInst] getName]"
+  }
+  if {$buffer_input ne "NULL"} {
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    $port disconnect
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[[lindex $flops end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+  }
+  remove_unloaded_tie $old_net
+  utl::info FLW 932 "scan chain $chain: [llength $flops] flops"
+}
+
+# Port buffers added here need their supplies.
+global_connect
