@@ -3,9 +3,9 @@
 .. Faults found in the plan and what covers them
 .. ----------------------------------------------------------------------------
 
-==========================
+===========================
 Endeavour-ROB design review
-==========================
+===========================
 
 1. Findings of the plan review
 ==============================
@@ -34,7 +34,8 @@ with its state in the current tree.
        written. Sequencer back-pressure stops the window update.
      - Bench run ``test=slots``: full-window release followed at once by a
        packet at the far end, with ``rel_ready`` low and high. The model checks
-       exactly-once release in every run.
+       exactly-once release in every run. The Murphi pipeline model finds the
+       fault in a variant that writes held packets at decision time.
    * - R2
      - Expiries starve while one slice runs at line rate, so a window behind a
        lost packet is never released.
@@ -50,16 +51,17 @@ with its state in the current tree.
      - Skid buffer after the parser drives ``in_tready`` alone, the ingress queue
        falls through, and the credit loop is seven cycles for every slice
        (specification, section 4.2).
-     - Bench run ``test=same_window``: one window into the farthest slices at
-       one packet per cycle, at the default ``INGRESS_DEPTH``. The runs at 8 and
-       20 need a rebuild with another default and are not in the bench.
+     - Bench run ``test=windows``: back-to-back packets of one window into the
+       farthest slices at one packet per cycle, at the default ``INGRESS_DEPTH``.
+       The slice unit bench runs the slice at depths 8, 16 and 20. The top-level
+       runs at 8 and 20 need a rebuild with another default and are not made.
    * - R4
      - SRAM clock pins clocked after their flip-flops make SRAM hold worse and
        need thousands of hold buffers.
      - High
      - SRAM clock pins are driven 20 to 40 ps ahead of their launching
        flip-flops.
-     - Slice clock tree run (not run yet).
+     - Slice clock tree run. Not run yet: the flow stops at placement.
    * - R5
      - A fragment run whose last fragment was lost is held for ever.
      - High
@@ -85,8 +87,11 @@ with its state in the current tree.
      - Medium
      - Both wheel banks are cleared with 64 full-mask writes before the slice
        returns its credits.
-     - Four-state reset simulation (not written yet) and bench run
-       ``test=resets`` with an access in the first cycle after each reset.
+     - Four-state Icarus simulation of the slice (``make xcheck``), which fails
+       on a copy without the wheel clear, and bench runs ``test=resets`` and
+       ``test=storm`` with an access in the first cycle after each reset. The
+       four-state run of the whole top is not made: Icarus cannot elaborate the
+       parser's packed-struct selects.
    * - R9
      - The window edge contradicted the requirement at exactly 16 past the base.
      - Medium
@@ -114,7 +119,7 @@ case in brief, how the design settles it and its cover.
        needs that base in the next cycle.
      - A fragment map of 2 bits for each slot of each window is kept in
        flip-flops beside the context and bypassed with it.
-     - Bench run ``test=fragments``.
+     - Bench run ``test=windows``.
    * - 2
      - A flushing first fragment needs the slot of a packet that only its own
        flush releases.
@@ -123,18 +128,21 @@ case in brief, how the design settles it and its cover.
    * - 3
      - The sequencer reads a slot whose write is still waiting in a bank buffer.
      - There is no bank buffer. Writes and reads go in decision order.
-     - Bench run ``test=slots``.
+     - Bench run ``test=slots``, and the Murphi pipeline model, whose variant
+       with a write buffer fails.
    * - 4
      - A stalled window update uses a context read before the previous packet's
        write.
      - The context is read again in every stalled cycle and the bypass registers
        keep moving.
-     - Bench run ``test=slots`` with ``rel_ready`` low.
+     - Bench runs ``test=slots`` and ``test=stalls`` with ``rel_ready`` low, and
+       the Murphi pipeline model, whose variant without the re-read fails.
    * - 5
      - The ECO's slide released packets beyond the new base.
      - The slide rule is fixed in the specification, section 10. The base
        revision flushes at 17 to 64 past the base.
-     - Bench run ``test=windows`` for the base revision. The ECO is not built.
+     - Bench run ``test=windows`` for the base revision. The ECO is not built,
+       so the slide itself is not tested yet.
    * - 6
      - A reused window treats a restarted tunnel as late for thousands of
        packets.

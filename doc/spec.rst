@@ -33,8 +33,9 @@ Throughput                     1 packet per core cycle (900 Mpps)
 Windows                        1,024 (8 slices of 128)
 Window span                    16 sequence numbers
 In-order latency               17 core cycles (limit 20)
-Slice size (plan)              25,000 placed cells, 14 SRAMs
-Top size (plan)                16,000 placed cells
+Slice size                     About 32,000 placed cells, 14 SRAMs (plan
+                               25,000)
+Top size                       About 53,000 placed cells (plan 16,000)
 Process                        ASAP7, setup at SS (0.63 V, 100 C)
 =============================  ==================================================
 
@@ -83,7 +84,8 @@ Unit                    Function
                         the window valid bits and the fragment map
 ``context_store``       Four ``fakeregfile_32x46`` banks
 ``slot_store``          Eight ``fakeram7_256x32`` banks
-``release_sequencer``   Record FIFO, beat building, slot reads and writes
+``release_sequencer``   Record FIFO, release masks from the scan inputs, beat
+                        building, slot reads and writes
 ``timer_wheel``         Two ``fakeregfile_64x64`` banks and the expiry scan
 ``slice_regs``          Slice registers and counters
 ======================  ========================================================
@@ -115,17 +117,36 @@ the fragment bits with each handle.
 3.2 Loop
 --------
 
-The context is read one cycle ahead. In the update cycle the window update selects
-the context from the store or from one of the two writes still in flight, computes
-the distance, finds the first gap, runs the release scan and writes the result to
-the write-back register. The write-back register drives the store's write port in
-the next cycle. A read captured on the same edge as that write returns old data,
-so both the write-back register and the one before it are bypass sources.
+The context is read one cycle ahead. In the update cycle the window update merges
+the store's read data with the two writes still in flight, decides the event and
+registers the new state as parts. The parts are assembled early in the next cycle
+into the context word, which drives the store's write port and both bypass
+sources. A read captured on the same edge as a write returns old data, so the
+store returns zero for a read that a write-back register serves and the sources
+merge by OR.
+
+The decision is built so that only the store's base and bitmap are late.
+
+* The distance classes compare the base with bounds precomputed from the
+  sequence number, not a subtract followed by a decode.
+* The first gap above the arrival, an open run below it and the new base come
+  from a tree of two-way picks over tables of the fragment kinds, which are
+  known early because the fragment map is read a cycle ahead.
+* The timer is armed when the old bitmap is empty and the arrival is held, with
+  no reduction over the new bitmap.
+* The release masks of the record (released offsets, beat starts, incomplete
+  and run) are expanded by the release sequencer in the cycle after the push,
+  from a registered copy of the scan inputs. A record that is at the head of the
+  FIFO in that cycle is read from the copy, so the beat still issues in the
+  same cycle.
 
 When the release sequencer's record FIFO cannot take a record, the update holds
 its event and the context of the held event is read again in every held cycle.
 The bypass registers keep moving during the hold, so the event sees the current
 state when it resumes.
+
+Every restructuring of the loop is held to the slice port traces of the first
+trial RTL, cycle for cycle, by ``make trace-match``.
 
 4. Pipeline and latency
 =======================
@@ -262,7 +283,10 @@ clear (64 cycles) and the credit return.
 Scan is full scan. SDFH scan flip-flops are swapped in by an OpenDB script after
 synthesis because no ASAP7 scan flip-flop has a set or reset and ``scan_replace``
 fails on ASAP7. Every register uses a synchronous reset. Clock gates are
-``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate`` wrapper with SE on ``scan_en``.
+``ICGx1_ASAP7_75t_L`` cells that synthesis inserts for every group of eight or more
+registers with one enable. The scan swap moves their SE pin to ``scan_en``. The RTL
+has no clock gate of its own, because a zero-delay simulation of the flattened RTL
+let a gated register capture data from the same edge.
 Chains are stitched by placement, one clock domain to a chain, and never end on
 the first stage of a reset pipeline. A slice has four chains and the top eight.
 
@@ -272,8 +296,10 @@ the first stage of a reset pipeline. A slice has four chains and the top eight.
 7.1 Slice
 ---------
 
-The slice outline is derived from its macros and its cells at the required
-starting utilization of 52%.
+The slice outline is derived from its macros and its synthesized cells at the
+required starting utilization of 52%. The plan's estimate of 3,450 um2 of cells
+gave 70 x 196 um. The synthesized slice holds about 4,250 um2 of cells, mostly
+because of the fragment map, so the core was widened and lengthened.
 
 ========================  ==========  ==================================
 Item                      Area (um2)  Derivation
@@ -281,9 +307,10 @@ Item                      Area (um2)  Derivation
 Slot banks                2,809       8 x 8.36 x 42.00
 Context banks             409         4 x 6.08 x 16.80
 Timer wheel banks         468         2 x 8.36 x 28.00
-Standard cells            3,450       25,000 cells (plan estimate)
-Core at 52%               13,730      (3,686 + 3,450) / 0.52
-Outline                   13,720      70 x 196 um
+Standard cells            4,250       First synthesis of the final RTL
+Core at 52%               15,260      (3,686 + 4,250) / 0.52
+Core outline              15,263      73.224 x 208.44 um
+Die outline               15,488      74.304 x 209.52 um
 ========================  ==========  ==================================
 
 The ports sit at the middle of the north edge. The context banks, the timer wheel
@@ -307,9 +334,9 @@ clocks, resets and scan sit on the west edge.
 ============================  ===========  ====================================
 Item                          Value (um)   Derivation
 ============================  ===========  ====================================
-Slice row width               616          8 x 70 + 7 x 8
-Top width                     670          Row plus 27 on each side
-Top height                    268          196 + 50 strip + margins
+Slice row width               650.4        8 x 74.304 + 7 x 8
+Top width                     671.0        Row plus 10.3 on each side
+Top height                    268.4        209.5 + strip of 50 + margins
 ============================  ===========  ====================================
 
 8. Power
@@ -329,23 +356,23 @@ and nets carry a 5% derate and the typical-only SRAM views 10%. Ingress inputs a
 release outputs get 450 ps outside the block, so each is registered within about
 40 um of its pin. AXI4-Lite ports and both resets get 1,200 ps of 2,222 ps.
 
-The window-update loop is budgeted at the slow corner as follows.
+The window-update loop was placed at the slow corner with ideal clocks. The
+split of its worst path is given below (slice run 02).
 
 ==================================  ==========
 Step                                Delay (ps)
 ==================================  ==========
 Context read, 218 ps plus 10%       240
-Bypass select                       40
-Distance subtract and classes       150
-First gap and release scan          200
-Base and bitmap update              100
-Write-back register setup           20
+Bank select and bypass merge        88
+Decision, about 16 cells            650
+Register setup                      24
 Setup uncertainty                   35
-Slack kept for the ECO compare      60
-Total                               845
+Slack                               74
+Total                               1,111
 ==================================  ==========
 
-The remaining 266 ps cover wires and clock skew across the 30 um loop.
+The slack covers the 60 ps that the plan keeps for the slide ECO's second
+compare. The SRAM views are typical only, so the figures are estimates.
 
 The SRAMs need 50 ps of hold on every input at every corner. Their clock pins are
 driven 20 to 40 ps ahead of their launching flip-flops, which meets hold with few

@@ -6,7 +6,7 @@
 module rob_slice
   import rob_pkg::*;
 #(
-  parameter int INGRESS_DEPTH = 16
+  parameter int INGRESS_DEPTH = 8
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,

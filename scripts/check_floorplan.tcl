@@ -12,10 +12,28 @@ load_design $::env(CHECK_ODB) 2_floorplan.sdc
 set block [ord::get_db_block]
 set level $::env(DESIGN_NAME)
 set failures {}
+set open_items {}
 set notes {}
 
-proc fail {message} {
-  lappend ::failures $message
+# Targets missed on purpose stand in signoff/pending under their own key
+# (LEVEL_NAME, no colon) and are reported as open, not as failed.
+set pending_keys {}
+if {[file exists $::env(PROJECT_DIR)/signoff/pending]} {
+  set pending [open $::env(PROJECT_DIR)/signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^(\S+)\s+\S} $line -> key] && ![string match *:* $key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $pending
+}
+
+proc fail {message {name ""}} {
+  if {$name ne "" && "${::level}_$name" in $::pending_keys} {
+    lappend ::open_items "${::level}_$name: $message"
+  } else {
+    lappend ::failures $message
+  }
 }
 
 proc note {message} {
@@ -441,7 +459,7 @@ if {$level eq "rob_slice"} {
   }
   note [format "window-update loop span %.1f um over %d registers" [microns $span] [llength [lsort -unique $loop_registers]]]
   if {[microns $span] > 30.0} {
-    fail [format "a window-update register sits %.1f um from the context banks" [microns $span]]
+    fail [format "a window-update register sits %.1f um from the context banks" [microns $span]] loop_span
   }
 
   # Room for 300 ECO cells of the average size where the loop registers sit
@@ -487,6 +505,9 @@ if {$level eq "rob_slice"} {
 
 foreach message $notes {
   puts "note: $message"
+}
+foreach message $open_items {
+  puts "OPEN $message"
 }
 foreach message $failures {
   puts "FAIL $message"

@@ -8,11 +8,47 @@ release bus. It is built in ASAP7 with OpenROAD-flow-scripts and the project's o
 Tcl: a top level `rob_top` and eight instances of the partition `rob_slice`, each
 with 14 SRAMs.
 
-LAYOUT_PICTURE
+![Placed slice, cells coloured by unit](doc/images/slice_placed.png)
+![Placed top level with its eight slices](doc/images/top_placed.png)
+
+The pictures are written by `flow/scripts/report_placed.tcl` and
+`flow/scripts/unit_map.py` during `make slice-place` and `make top-place` (slice:
+window update magenta, release sequencer blue, timer wheel cyan, ingress queue
+yellow, registers orange; SRAMs grey).
 
 ## Status
 
-STATUS_TABLE
+The design is not signed off. Both levels are placed at full size on their
+designed floorplans and meet setup at placement; clock trees, routing, GDS and
+the full `signoff` runs are not made yet. The figures below come from commit
+`f60baf3` and the runs named in the last column (records in `runs/`).
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Slice setup at SS, placed, ideal clocks | WNS no worse than -56 ps | +2.8 ps, TNS 0 | slice-02 (final) |
+| Window-update loop slack, placed | at least +60 ps (plan, ECO margin) | +61.2 ps | slice-02 (final) |
+| Top setup at SS, placed, ideal clocks | WNS no worse than -56 ps | see `runs/index.rst` | top-01 |
+| SLVT share | at most 25% of cells | 0.0% (slice), 0.0% (top) | slice-02, top-01 |
+| Slice starting utilization | 52% | 50.3% (placed 54.9%) | slice-02 (final) |
+| Slice placed cells | about 25,000 (plan) | 29,443 at `INGRESS_DEPTH` 16, see `runs/index.rst` for 8 | slice-02 (final) |
+| Top placed cells | about 16,000 (plan), 48,000 allowed by the locked limit | about 53,000 | top-01 |
+| Channels between slices | at most 12 um | 8 um | top-01 |
+| Throughput, bench workload | 900 Mpps | 900.1 Mpps | `make bench` |
+| In-order latency, every slice | at most 20 cycles | 17 cycles | `make bench` |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | see `runs/index.rst` | `make mutants` |
+| Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
+| Clock tree, routing, IR drop, DRC, LVS | clean | not run | - |
+
+Closed: the window-update loop at placement, the floorplans of both levels, the
+pin file, scan swap and stitching of the slice, the bench with its eleven runs,
+the Murphi models, the trace match, and the slice's four-state reset check.
+
+Open (each with its figure in `signoff/pending` or in the run records):
+the top's size against the plan and the locked limit, the top's `axil_clk` scan
+chain, the slice's loop span of 47 um against the plan's 30 um (timing holds),
+the slice cell count against the plan's 25,000 (`INGRESS_DEPTH` is set to 8, the
+value nearest to it, and the fragment map of the second review still adds about
+8,000 cells, see `runs/slice-01`), and everything after placement.
 
 ## Layout of the repository
 
@@ -26,33 +62,38 @@ STATUS_TABLE
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Specification, interface specification, design review, model checking |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `tests/` | Unit benches, trace match, test inputs |
-| `scripts/` | CI checks and the project's own target checks |
+| `tests/` | Unit benches, trace match, four-state check, test inputs |
+| `scripts/` | CI checks and the floorplan and scan target check |
 
 ## Tools
 
 The flow needs the tools of the `chip` machine: OpenROAD-flow-scripts with the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, and the sign-off command `signoff`, which is the
-project's sign-off. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
-`make model` also needs the Debian package `rumur`.
+Icarus Verilog, and the sign-off command `signoff`, which is the project's
+sign-off. Only a `SIGNOFF PASS` from `signoff` counts as signed off. `make model`
+also needs the Debian package `rumur`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Function checks at both levels, trace match, slice flow through global placement with its early sign-off and target checks, top synthesis with its early sign-off |
+| `make ci` | `signoff` lock, design, bench and mutants at both levels; trace match and four-state check with their self-tests; slice flow through global placement with its early sign-off; floorplan and scan targets; top synthesis with its early sign-off |
 | `make bench` | The top bench through `signoff run --only lock,design,bench` |
-| `make model` | Murphi models of the window protocol and the window-update pipeline |
+| `make model` | Murphi models of the window protocol and the window-update pipeline (outside CI) |
 | `make trace-match` | Slice port traces of the current RTL against the first trial RTL |
+| `make xcheck` | Four-state reset simulation of the slice in Icarus |
 | `make slice-place`, `make top-place` | Physical flow of each level through placement |
+| `make slice-check`, `make top-check` | Floorplan and scan targets of a placed level |
 
 Set `build/` as a link to a folder under `/var/cache` before long runs, so that
-results survive a new checkout.
+results survive a new checkout. Stages rerun when the content of their inputs
+changes.
 
 ## First trial RTL
 
-The first trial RTL of the whole engine is commit `4f609bd`. Every later
-restructuring of the window update must give the same slice port traces, cycle for
-cycle, which `make trace-match` checks against that commit.
+The first trial RTL of the whole engine is commit `4f609bd`. The trace reference
+is commit `79575ea`, which holds the same window update with a fix to the timer
+wheel's tick handling found by the Murphi model. Every restructuring of the window
+update must give the same slice port traces, cycle for cycle, which
+`make trace-match` checks.
