@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=storm +seed=2",
       "+test=latency",
-      "+test=stalls +seed=3"
+      "+test=stalls +seed=3",
+      "+test=sweep +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

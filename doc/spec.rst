@@ -298,8 +298,8 @@ the first stage of a reset pipeline. A slice has four chains and the top eight.
 
 The slice outline is derived from its macros and its synthesized cells at the
 required starting utilization of 52%. The plan's estimate of 3,450 um2 of cells
-gave 70 x 196 um. The synthesized slice holds about 4,250 um2 of cells, mostly
-because of the fragment map, so the core was widened and lengthened.
+gave 70 x 196 um. The synthesized slice holds about 3,800 um2 of cells at an
+``INGRESS_DEPTH`` of 8, mostly because of the fragment map, so the core is longer.
 
 ========================  ==========  ==================================
 Item                      Area (um2)  Derivation
@@ -307,10 +307,10 @@ Item                      Area (um2)  Derivation
 Slot banks                2,809       8 x 8.36 x 42.00
 Context banks             409         4 x 6.08 x 16.80
 Timer wheel banks         468         2 x 8.36 x 28.00
-Standard cells            4,250       First synthesis of the final RTL
-Core at 52%               15,260      (3,686 + 4,250) / 0.52
-Core outline              15,263      73.224 x 208.44 um
-Die outline               15,488      74.304 x 209.52 um
+Standard cells            3,800       First synthesis of the final RTL
+Core at 52%               14,400      (3,686 + 3,800) / 0.52
+Core outline              14,407      69.12 x 208.44 um
+Die outline               14,708      70.20 x 209.52 um
 ========================  ==========  ==================================
 
 The ports sit at the middle of the north edge. The context banks, the timer wheel
@@ -334,8 +334,8 @@ clocks, resets and scan sit on the west edge.
 ============================  ===========  ====================================
 Item                          Value (um)   Derivation
 ============================  ===========  ====================================
-Slice row width               650.4        8 x 74.304 + 7 x 8
-Top width                     671.0        Row plus 10.3 on each side
+Slice row width               617.6        8 x 70.20 + 7 x 8
+Top width                     671.0        Row plus 26.7 on each side
 Top height                    268.4        209.5 + strip of 50 + margins
 ============================  ===========  ====================================
 

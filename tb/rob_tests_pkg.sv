@@ -2036,6 +2036,324 @@ package rob_tests_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Sweep: every window, residue and offset, queue fill, status, bus order
+    // -------------------------------------------------------------------------
+
+    // STATUS reads 0 until the wheel is cleared (64 writes) and the credits
+    // are back (at least 8 pulses), counted from the first sampling edge.
+    task status_after_reset(int first_slice);
+      logic [31:0] status;
+      bit          ready [SLICES];
+      int          slice;
+      int          polls;
+
+      apply_reset(1'b1, 1'b0, 4);
+      foreach (ready[s])
+        ready[s] = 1'b0;
+      polls = 0;
+      while (polls < 200) begin
+        for (int i = 0; i < SLICES; i++) begin
+          slice = (first_slice + i) % SLICES;
+          if (ready[slice])
+            continue;
+          reg_read(slice_address(slice, WORD_STATUS), status);
+          if (status != 32'd0 && status != 32'd1)
+            fail($sformatf("slice %0d STATUS reads %08h", slice, status));
+          if (status == 32'd1 && bus.cycle < reset_end_cycle + 64 + 8)
+            fail($sformatf("slice %0d STATUS set %0d core cycles after the core reset, before its credits",
+                           slice, bus.cycle - reset_end_cycle));
+          ready[slice] = (status == 32'd1);
+          if (i == 0)
+            polls++;
+        end
+        if (ready.and())
+          break;
+      end
+      if (!ready.and())
+        fail("STATUS not set in every slice after a core reset");
+    endtask
+
+    // AR and AW with W in one cycle; the write is taken first
+    task write_read_together(logic [11:0] write_address, logic [31:0] data, logic [11:0] read_address,
+                             logic [31:0] read_value, logic [31:0] mask);
+      bit          address_done;
+      bit          data_done;
+      bit          read_done;
+      bit          response_done;
+      bit          read_data_done;
+      longint      write_at;
+      longint      read_at;
+      logic [1:0]  write_response;
+      logic [1:0]  read_response;
+      logic [31:0] read_data;
+      int          waited;
+
+      address_done   = 1'b0;
+      data_done      = 1'b0;
+      read_done      = 1'b0;
+      response_done  = 1'b0;
+      read_data_done = 1'b0;
+      write_at       = NEVER;
+      read_at        = NEVER;
+      waited         = 0;
+      @(posedge bus.axil_clk);
+      inputs.axil_awaddr  = write_address;
+      inputs.axil_wdata   = data;
+      inputs.axil_wstrb   = 4'hF;
+      inputs.axil_araddr  = read_address;
+      inputs.axil_awvalid = 1'b1;
+      inputs.axil_wvalid  = 1'b1;
+      inputs.axil_arvalid = 1'b1;
+      inputs.axil_bready  = 1'b1;
+      inputs.axil_rready  = 1'b1;
+      -> inputs_changed;
+
+      while (!(response_done && read_data_done)) begin
+        @(posedge bus.axil_clk);
+        if (bus.axil_awvalid && bus.axil_awready) begin
+          address_done        = 1'b1;
+          inputs.axil_awvalid = 1'b0;
+        end
+        if (bus.axil_wvalid && bus.axil_wready) begin
+          data_done          = 1'b1;
+          inputs.axil_wvalid = 1'b0;
+        end
+        if (address_done && data_done && write_at == NEVER)
+          write_at = bus.axil_cycle;
+        if (bus.axil_arvalid && bus.axil_arready) begin
+          read_done           = 1'b1;
+          read_at             = bus.axil_cycle;
+          inputs.axil_arvalid = 1'b0;
+        end
+        if (bus.axil_bvalid && bus.axil_bready && !response_done) begin
+          response_done      = 1'b1;
+          write_response     = bus.axil_bresp;
+          inputs.axil_bready = 1'b0;
+        end
+        if (bus.axil_rvalid && bus.axil_rready && !read_data_done) begin
+          read_data_done     = 1'b1;
+          read_response      = bus.axil_rresp;
+          read_data          = bus.axil_rdata;
+          inputs.axil_rready = 1'b0;
+        end
+        -> inputs_changed;
+        if (++waited > 400)
+          fail($sformatf("write to %03h with a read of %03h in the same cycle did not complete",
+                         write_address, read_address));
+      end
+
+      if (read_at <= write_at)
+        fail($sformatf("read of %03h taken before the write to %03h presented in the same cycle",
+                       read_address, write_address));
+      if (write_response != OKAY || read_response != OKAY)
+        fail($sformatf("write to %03h and read of %03h in one cycle answered %0d and %0d",
+                       write_address, read_address, write_response, read_response));
+      if ((read_data & mask) != (read_value & mask))
+        fail($sformatf("read of %03h beside a write to %03h returned %08h, expected %08h",
+                       read_address, write_address, read_data, read_value));
+      if (write_address[11] && write_address[7:2] == 6'(WORD_TIMEOUT))
+        timeout_setting[write_address[10:8]] = int'(data[5:0]);
+      reg_expect(write_address, data, (write_address == REG_SCRATCH) ? 32'hFFFF_FFFF : 32'h0000_003F);
+    endtask
+
+    // every slice's ingress queue backs up behind a stalled release path
+    task queue_backup(bit reorder);
+      int          windows [SLICES][4];
+      logic [15:0] bases   [SLICES][4];
+      longint      stalls;
+      logic [15:0] seq;
+
+      foreach (windows[s, k]) begin
+        windows[s][k] = fresh_window(s);
+        bases[s][k]   = 16'($urandom);
+        void'(push_packet(windows[s][k], bases[s][k]));
+      end
+      wait_sent();
+      wait_released(1000);
+
+      stalls           = ingress_stalls;
+      ready_forced_low = 1'b1;
+      for (int n = 1; n <= 16; n++)
+        foreach (windows[s, k]) begin
+          seq = bases[s][k] + 16'(n);
+          if (reorder)
+            seq = (n % 2 == 1) ? seq + 16'd1 : seq - 16'd1;
+          void'(push_packet(windows[s][k], seq));
+        end
+      wait_cycles(700);
+      $display("queue backup: %0d in_tready low cycles with the release path stalled", ingress_stalls - stalls);
+      if (ingress_stalls - stalls < 100)
+        fail("ingress did not back up behind the stalled release path");
+      ready_forced_low = 1'b0;
+      wait_sent();
+      wait_released(4000);
+      foreach (windows[s, k])
+        push_quiet(windows[s][k]);
+      settle();
+      wait_released(drain_limit());
+    endtask
+
+    // fragment kinds of offsets first..last of one episode
+    function void sweep_kinds(ref logic [1:0] frags [$], input int pattern, input int first, input int last);
+      int length;
+      int stop;
+      frags.delete();
+      for (int offset = first; offset <= last; offset++)
+        frags.push_back(FRAG_NONE);
+      case (pattern)
+        0: begin
+          frags[0] = FRAG_FIRST;
+          for (int i = 1; i < frags.size() - 1; i++)
+            frags[i] = FRAG_MIDDLE;
+          frags[frags.size() - 1] = FRAG_LAST;
+        end
+        1: begin
+          stop = $urandom_range(frags.size() - 1, 10);
+          for (int i = $urandom_range(3, 0); i <= stop; i++)
+            frags[i] = FRAG_MIDDLE;
+          frags[$urandom_range(3, 0)] = FRAG_FIRST;
+          frags[stop] = FRAG_LAST;
+        end
+        2: begin
+          for (int i = 0; i < frags.size(); i++) begin
+            if ($urandom_range(9, 0) < 5) begin
+              length = $urandom_range(6, 2);
+              if (i + length > frags.size())
+                length = frags.size() - i;
+              frags[i] = ($urandom_range(4, 0) == 0) ? FRAG_MIDDLE : FRAG_FIRST;
+              for (int j = i + 1; j < i + length; j++)
+                frags[j] = FRAG_MIDDLE;
+              if ($urandom_range(3, 0) != 0)
+                frags[i + length - 1] = FRAG_LAST;
+              i += length - 1;
+            end
+          end
+        end
+        default:
+          foreach (frags[i])
+            frags[i] = 2'($urandom);
+      endcase
+    endfunction
+
+    // One episode of a window: lead packets in order, offsets lead+2 to
+    // lead+16 held, then the gap at lead+1 filled. The last round drops a
+    // packet and leaves the window to its timer.
+    function void sweep_episode(int window, int round, ref step_t steps [$]);
+      logic [15:0] base;
+      logic [1:0]  frags [$];
+      step_t       held [$];
+      step_t       swap;
+      int          lead;
+      int          pattern;
+      int          order;
+      int          other;
+      int          local_window;
+
+      local_window = window / SLICES;
+      steps.delete();
+      if (board.model.valid[window]) begin
+        base = board.model.base[window];
+      end else begin
+        base = {12'($urandom), 4'((local_window + window % SLICES) % 16)};
+        steps.push_back(step(base));
+      end
+      lead    = (round == 1) ? 1 : (round == 0) ? 0 : $urandom_range(3, 0);
+      pattern = (local_window + 3 * round + window % SLICES) % 4;
+      order   = (local_window / 4 + round) % 3;
+      for (int i = 1; i <= lead; i++)
+        steps.push_back(step(base + 16'(i)));
+
+      sweep_kinds(frags, pattern, lead + 2, lead + 16);
+      if (round < 2 && (frags[$] == FRAG_FIRST || frags[$] == FRAG_MIDDLE))
+        frags[$] = FRAG_LAST;
+      foreach (frags[i])
+        held.push_back(step(base + 16'(lead + 2 + i), frags[i]));
+      if (order == 0)
+        held.reverse();
+      else if (order == 2)
+        for (int i = 0; i < held.size(); i++) begin
+          other       = $urandom_range(held.size() - 1, 0);
+          swap        = held[i];
+          held[i]     = held[other];
+          held[other] = swap;
+        end
+      if (round == 2)
+        held.push_back(step(base + 16'(lead + 1), 2'($urandom)));
+      else
+        held.push_back(step(base + 16'(lead + 1), (frags[0] == FRAG_NONE) ? FRAG_NONE : FRAG_FIRST));
+      if (round == 2) begin
+        other = $urandom_range(held.size() - 1, 0);
+        held.delete(other);
+        if (pattern == 3)
+          held.delete($urandom_range(held.size() - 1, 0));
+      end
+      foreach (held[i])
+        steps.push_back(held[i]);
+    endfunction
+
+    // All 1024 windows in batches of 64 (eight local windows of each
+    // slice, both wheel banks), one step of every window of the batch in
+    // turn, so each window is revisited after the context bypass.
+    task sweep_windows();
+      step_t steps [64][$];
+      int    windows [64];
+      int    longest;
+
+      for (int round = 0; round < 3; round++) begin
+        for (int batch = 0; batch < 16; batch++) begin
+          longest = 0;
+          for (int i = 0; i < 64; i++) begin
+            windows[i] = (i % SLICES) + SLICES * (batch + 16 * (i / SLICES));
+            sweep_episode(windows[i], round, steps[i]);
+            if (steps[i].size() > longest)
+              longest = steps[i].size();
+          end
+          for (int j = 0; j < longest; j++)
+            for (int i = 0; i < 64; i++) begin
+              if (j < steps[i].size())
+                void'(push_packet(windows[i], steps[i][j].seq, steps[i][j].frag));
+              if (j == steps[i].size() - 1)
+                push_quiet(windows[i]);
+            end
+        end
+        wait_sent(200000);
+        wait_released(drain_limit());
+        $display("sweep round %0d done at core cycle %0d", round, bus.cycle);
+      end
+    endtask
+
+    task test_sweep();
+      logic [31:0] value;
+
+      watchdog_limit = 600000;
+      for (int s = 0; s < SLICES; s++)
+        status_after_reset(s);
+
+      // a write and a read presented together, same and other registers
+      value = $urandom;
+      write_read_together(REG_SCRATCH, value, REG_SCRATCH, value, 32'hFFFF_FFFF);
+      write_read_together(REG_SCRATCH, ~value, REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+      value = ~value;
+      for (int s = 0; s < SLICES; s++) begin
+        write_read_together(slice_address(s, WORD_TIMEOUT), 32'(9 + s), slice_address(s, WORD_TIMEOUT),
+                            32'(9 + s), 32'h0000_003F);
+        write_read_together(slice_address(s, WORD_TIMEOUT), 32'(20 + s), REG_SCRATCH, value, 32'hFFFF_FFFF);
+        value = $urandom;
+        write_read_together(REG_SCRATCH, value, slice_address(s, WORD_TIMEOUT), 32'(20 + s), 32'h0000_003F);
+      end
+
+      program_timers(15, 3);
+      wait_tick_settled();
+      queue_backup(1'b0);
+      queue_backup(1'b1);
+
+      // an episode holds packets for about 17 x 64 cycles
+      program_timers(127, 40);
+      wait_tick_settled();
+      sweep_windows();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
@@ -2059,6 +2377,7 @@ package rob_tests_pkg;
         "storm":     test_storm();
         "latency":   test_latency();
         "stalls":    test_stalls();
+        "sweep":     test_sweep();
         default:     fail($sformatf("unknown test %s", test_name));
       endcase
 

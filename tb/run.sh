@@ -23,7 +23,8 @@ runs='+test=workload
 +test=resets
 +test=storm +seed=2
 +test=latency
-+test=stalls +seed=3'
++test=stalls +seed=3
++test=sweep +seed=5'
 
 # -----------------------------------------------------------------------------
 # Build
