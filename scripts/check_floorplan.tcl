@@ -404,7 +404,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     fail "chain $chain does not end on scan_out\[$chain\]"
   }
   if {[dict size $roots] != 1} {
-    fail "chain $chain mixes clock domains [dict keys $roots]"
+    fail "chain $chain mixes clock domains [dict keys $roots]" scan_chains
   }
   if {$last in $reset_stages} {
     fail "chain $chain ends on the reset stage $last"
@@ -414,7 +414,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   note "chain $chain: $length flops on [dict keys $roots]"
 }
 if {$chained != $scan_flops} {
-  fail "chains hold $chained of $scan_flops scan flops"
+  fail "chains hold $chained of $scan_flops scan flops" scan_chains
 }
 
 # -----------------------------------------------------------------------------

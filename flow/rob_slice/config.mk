@@ -18,13 +18,12 @@ export ADDITIONAL_LIBS    = $(SRAM_LIBS)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline at 52% starting utilization: 3540 um2 of SRAMs and about
-# 4,400 um2 of synthesized cells over 73.224 x 208.44 um. The width was
-# raised from 69.984 um when the fragment map and the loop restructuring
-# grew the cells, so that the top's row of eight still fits. The core is a whole
+# Outline at 52% starting utilization: 3686 um2 of SRAMs and about
+# 3,800 um2 of synthesized cells at INGRESS_DEPTH 8 over 69.12 x 208.44 um.
+# The core is a whole
 # number of sites and rows; its two-row margin keeps the edge rails inside
 # the die, where they get their vias.
-SLICE_CORE_WIDTH         ?= 73.224
+SLICE_CORE_WIDTH         ?= 69.12
 SLICE_CORE_HEIGHT        ?= 208.44
 SLICE_MARGIN              = 0.54
 export CORE_AREA          = $(SLICE_MARGIN) $(SLICE_MARGIN) \
