@@ -22,13 +22,24 @@ The placed summary of the flow's final run read as follows::
     SLVT share                          0.0 %
 
 Timing closes with margin, because every transfer to and from the far slices
-has its own register stage. The size does not: the top is about 54,600 cells at
-synthesis against the plan's estimate of 16,000. The eight landing buffers of
-8 x 125 bits, the 562-bit ingress register and the parser's pipeline of the
-header words hold most of the 14,321 flip-flops. The plan's estimate did not
-count the landing buffers. The locked limit of 32,000 cells allows 48,000 in the
-synthesized netlist, so the top is over it. The item stands open in
-signoff/pending.
+has its own register stage. The size does not meet the plan: the top was about
+54,600 cells at synthesis against the plan's estimate of 16,000. The eight
+landing buffers of 8 x 125 bits, the 562-bit ingress register and the parser's
+pipeline of the header words hold most of the 14,321 flip-flops. The plan's
+estimate did not count the landing buffers.
+
+Run t02, after the RTL clock gates moved to synthesis, reads as follows::
+
+    setup wns                         151.0 ps
+    setup tns                           0.0 ps
+    placed cells                      34915
+    clock gates                          83
+
+Synthesis gives 33,925 cells with the slices as black boxes, under the 48,000
+that the locked limit of 32,000 planned cells allows, but still more than twice
+the plan's 16,000. The enable multiplexers that the RTL clock gates had replaced
+were mapped into gated cells again by synthesis, which accounts for most of the
+drop from 54,600.
 
 Two faults were left open by this run. The RTL feeds all eight ``scan_in`` ports
 into the slices' chains, so the 84 ``axil_clk`` flip-flops have no chain of their

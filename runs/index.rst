@@ -1,0 +1,58 @@
+.. ----------------------------------------------------------------------------
+.. index.rst
+.. Table of runs
+.. ----------------------------------------------------------------------------
+
+==================
+Endeavour-ROB runs
+==================
+
+1. Physical runs
+================
+
+Every run below stopped at placement, so no run has a global-route overflow or a
+DRC count yet. Timing is at SS (0.63 V, 100 C) with ideal clocks and placement
+parasitics, scan flip-flops and clock gates in. Hold is the ideal-clock figure.
+Cell area excludes macros, taps and fill. A record names the run that decided
+something.
+
+=========  ========  ==========================  =========  ==========  =======  ==========  ======  ==========  =================================
+Run        Level     RTL and setting             WNS (ps)   TNS (ps)    Hold     Cells       Loop    Area (um2)  Record
+=========  ========  ==========================  =========  ==========  =======  ==========  ======  ==========  =================================
+s01        slice     4f609bd, depth 16           -469.9     -60,925.5   +4.3     30,050      -469.9  4,638.1     slice-01-first-placement
+s02-v2     slice     loop restructuring          -236.8     -35,532.0   -1.8     32,987      -186.6  n/a         slice-02-loop-restructure
+s02-v5     slice     loop restructuring          +2.5       0.0         n/a      30,034      +25.6   n/a         slice-02-loop-restructure
+s02-v11    slice     loop restructuring          +2.5       0.0         -0.6     30,128      +76.9   n/a         slice-02-loop-restructure
+s03        slice     f60baf3, depth 16           +2.8       0.0         +1.4     29,443      +61.2   4,604.7     slice-02-loop-restructure
+s04        slice     depth 8, 73.2 um core       +19.7      0.0         +2.0     28,047      +78.0   4,393.7     (starting utilization 49.1%)
+s05        slice     c5d57f0, depth 8, 69.1 um   +17.9      0.0         -1.7     28,134      +58.0   4,398.6     this table
+t01        top       RTL before de86d1c          +119.4     0.0         n/a      52,970      n/a     n/a         top-01-first-placement
+t02        top       c5d57f0, slice s05          +151.0     0.0         +14.6    34,915      n/a     7,186.2     top-01-first-placement
+=========  ========  ==========================  =========  ==========  =======  ==========  ======  ==========  =================================
+
+Run t02 reads the slice of run s05 through its placed abstract. It holds every
+floorplan target of the top: starting utilization 69.1% with the slices, 8 um
+channels, the pin file's byte-group order. Its scan chain 0 mixes the two clocks
+and stands open in signoff/pending.
+
+The restructuring versions (s02) were placed from the work tree of that time and
+are listed for their trend. Run s05 holds every floorplan and scan target of the
+slice: starting utilization 52.0%, placed 56.7%, loop span 20.6 um, four chains of
+1,586 flip-flops on ``core_clk``, SLVT 0.0%.
+
+2. Function runs
+================
+
+The function checks below were run with ``signoff run --only``.
+
+=========  ========  ==========  ==================================================  ==================================
+Run        Level     Commit      Result                                              Record
+=========  ========  ==========  ==================================================  ==================================
+b01        top       75ea7e9     bench 11 of 11 runs pass, 900.1 Mpps, latency 17    bench-01-virtual-interface
+m01        top       f60baf3     mutants: all 22 of 30, control 16 of 20             mutants-01-simulation-of-synthesis
+m02        top       fd4f513+    mutants: all 26 of 30, control 18 of 20 (sweep)     this table
+m03        slice     fd4f513+    mutants: all 23 of 30, control 18 of 20             this table
+=========  ========  ==========  ==================================================  ==================================
+
+Coverage, measured once on the first trial RTL with the eleven runs, was 99.7% of
+lines and 99.7% of branches.

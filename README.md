@@ -25,14 +25,14 @@ the full `signoff` runs are not made yet. The figures below come from commit
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, placed, ideal clocks | WNS no worse than -56 ps | +2.8 ps, TNS 0 | slice-02 (final) |
-| Window-update loop slack, placed | at least +60 ps (plan, ECO margin) | +61.2 ps | slice-02 (final) |
-| Top setup at SS, placed, ideal clocks | WNS no worse than -56 ps | see `runs/index.rst` | top-01 |
-| SLVT share | at most 25% of cells | 0.0% (slice), 0.0% (top) | slice-02, top-01 |
-| Slice starting utilization | 52% | 50.3% (placed 54.9%) | slice-02 (final) |
-| Slice placed cells | about 25,000 (plan) | 29,443 at `INGRESS_DEPTH` 16, see `runs/index.rst` for 8 | slice-02 (final) |
-| Top placed cells | about 16,000 (plan), 48,000 allowed by the locked limit | about 53,000 | top-01 |
-| Channels between slices | at most 12 um | 8 um | top-01 |
+| Slice setup at SS, placed, ideal clocks | WNS no worse than -56 ps | +17.9 ps, TNS 0 | s05 |
+| Window-update loop slack, placed | at least +60 ps (plan, ECO margin) | +58.0 ps | s05 |
+| Top setup at SS, placed, ideal clocks (slice by its abstract, an estimate) | WNS no worse than -56 ps | +151.0 ps, TNS 0 | t02 |
+| SLVT share | at most 25% of cells | 0.0% (slice), 0.0% (top) | s05, t02 |
+| Slice starting utilization | 52% | 52.0% (placed 56.7%) | s05 |
+| Slice placed cells | about 25,000 (plan), `INGRESS_DEPTH` set within 8 to 20 | 28,134 at `INGRESS_DEPTH` 8 | s05 |
+| Top placed cells | about 16,000 (plan) | 34,915 (33,925 at synthesis, 48,000 allowed by the locked limit) | t02 |
+| Channels between slices | at most 12 um | 8 um | t02 |
 | Throughput, bench workload | 900 Mpps | 900.1 Mpps | `make bench` |
 | In-order latency, every slice | at most 20 cycles | 17 cycles | `make bench` |
 | Bench mutants (all, control) | 26 of 30, 14 of 20 | see `runs/index.rst` | `make mutants` |
@@ -44,9 +44,9 @@ pin file, scan swap and stitching of the slice, the bench with its eleven runs,
 the Murphi models, the trace match, and the slice's four-state reset check.
 
 Open (each with its figure in `signoff/pending` or in the run records):
-the top's size against the plan and the locked limit, the top's `axil_clk` scan
-chain, the slice's loop span of 47 um against the plan's 30 um (timing holds),
-the slice cell count against the plan's 25,000 (`INGRESS_DEPTH` is set to 8, the
+the top's size against the plan (about 2.2 times the estimate), the top's
+`axil_clk` scan chain, the window-update loop 2 ps short of the plan's 60 ps ECO
+margin, the slice cell count against the plan's 25,000 (`INGRESS_DEPTH` is set to 8, the
 value nearest to it, and the fragment map of the second review still adds about
 8,000 cells, see `runs/slice-01`), and everything after placement.
 
