@@ -37,9 +37,9 @@ Run t02, after the RTL clock gates moved to synthesis, reads as follows::
 
 Synthesis gives 33,925 cells with the slices as black boxes, under the 48,000
 that the locked limit of 32,000 planned cells allows, but still more than twice
-the plan's 16,000. The enable multiplexers that the RTL clock gates had replaced
-were mapped into gated cells again by synthesis, which accounts for most of the
-drop from 54,600.
+the plan's 16,000. The drop from 54,600 came with the move of the clock gates from
+the RTL to synthesis and with an ``INGRESS_DEPTH`` of 8 in the slices; how the
+two counts were taken differs between the runs and was not analysed further.
 
 Two faults were left open by this run. The RTL feeds all eight ``scan_in`` ports
 into the slices' chains, so the 84 ``axil_clk`` flip-flops have no chain of their
