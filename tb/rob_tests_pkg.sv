@@ -1146,6 +1146,38 @@ package rob_tests_pkg;
                measured, end_cycle - start_cycle, ingress_stalls, max_latency());
       if (mpps < 900.0)
         fail($sformatf("throughput %0.1f Mpps below 900", mpps));
+
+      // idle slices: register data bits, full windows, runs across a gap
+      drain();
+      slice_register_patterns();
+      full_windows_all_residues();
+      fragment_runs_across_gap();
+    endtask
+
+    // Each idle slice takes every TIMEOUT and counter data bit both ways.
+    // The counters get their values back for the end-of-run check.
+    task slice_register_patterns();
+      logic [31:0] timeout_patterns [6] = '{32'd63, 32'h2A, 32'h15, 32'd0, 32'h3D, 32'h02};
+      logic [31:0] counter_patterns [4] = '{32'h5555_5A5A, 32'hAAAA_A5A5, 32'h0000_0800, 32'hFFFF_F7FF};
+      logic [31:0] kept;
+      int          timeout;
+
+      for (int s = 0; s < SLICES; s++) begin
+        timeout = timeout_setting[s];
+        foreach (timeout_patterns[i]) begin
+          reg_write(slice_address(s, WORD_TIMEOUT), timeout_patterns[i]);
+          reg_expect(slice_address(s, WORD_TIMEOUT), timeout_patterns[i]);
+        end
+        reg_write(slice_address(s, WORD_TIMEOUT), 32'(timeout));
+        for (int word = WORD_PACKETS; word <= WORD_LATE; word++) begin
+          reg_read(slice_address(s, word), kept);
+          foreach (counter_patterns[i]) begin
+            reg_write(slice_address(s, word), counter_patterns[i]);
+            reg_expect(slice_address(s, word), counter_patterns[i]);
+          end
+          reg_write(slice_address(s, word), kept);
+        end
+      end
     endtask
 
     function int max_latency();
@@ -1591,6 +1623,9 @@ package rob_tests_pkg;
       bit          write_done;
       bit          read_done;
       logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+      logic [31:0] timeout_patterns [6] = '{32'd63, 32'h2A, 32'h15, 32'd0, 32'h3D, 32'h02};
+      logic [31:0] counter_patterns [6] = '{32'h5555_5A5A, 32'hAAAA_A5A5, 32'h0000_0800, 32'hFFFF_F7FF,
+                                            32'hFFFF_FFFF, 32'h0000_0000};
       int          window;
       logic [15:0] base;
       longint      accepted_before;
@@ -1643,6 +1678,15 @@ package rob_tests_pkg;
       reg_expect(12'h014, 32'hCAFE_F00D);
       reg_expect(12'h016, 32'hCAFE_F00D);
       for (int s = 0; s < SLICES; s++) begin
+        foreach (timeout_patterns[i]) begin
+          reg_write(slice_address(s, WORD_TIMEOUT), timeout_patterns[i]);
+          reg_expect(slice_address(s, WORD_TIMEOUT), timeout_patterns[i]);
+        end
+        for (int word = WORD_PACKETS; word <= WORD_LATE; word++)
+          foreach (counter_patterns[i]) begin
+            reg_write(slice_address(s, word), counter_patterns[i]);
+            reg_expect(slice_address(s, word), counter_patterns[i]);
+          end
         reg_write(slice_address(s, WORD_TIMEOUT), 32'hFFFF_FFC0 | 32'(s + 3));
         reg_expect(slice_address(s, WORD_TIMEOUT), 32'(s + 3), 32'h0000_003F);
         reg_write(slice_address(s, WORD_STATUS), 0);
@@ -2322,6 +2366,70 @@ package rob_tests_pkg;
       end
     endtask
 
+    // Every slice, every base residue: a window holding all fifteen offsets
+    // past its base, released by the base with distinct handles.
+    task full_windows_all_residues();
+      int          window;
+      logic [15:0] base;
+
+      for (int residue = 0; residue < 16; residue++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          window = fresh_window(s);
+          base   = {12'($urandom), 4'(residue)};
+          void'(push_packet(window, base - 16'd1));
+          for (int offset = 15; offset >= 1; offset--)
+            void'(push_packet(window, base + 16'(offset)));
+          push_steps(window, '{step(base)});
+        end
+        wait_sent();
+        wait_released(2000);
+      end
+    endtask
+
+    // Every slice, every base residue: units at offsets 1 to first-1, a
+    // first fragment at first, middles up to a gap, more middles and a last
+    // past it. The gap and the base arrive in either order, so that the
+    // arrival meets an open run below it or the run is released through it.
+    task fragment_runs_across_gap();
+      int          window;
+      logic [15:0] base;
+      int          first;
+      int          gap;
+      int          stop;
+      logic [1:0]  arrival_kinds [4] = '{FRAG_MIDDLE, FRAG_LAST, FRAG_NONE, FRAG_FIRST};
+      logic [1:0]  arrival;
+      bit          gap_last;
+
+      for (int residue = 0; residue < 16; residue++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          window   = fresh_window(s);
+          base     = {12'($urandom), 4'(residue)};
+          first    = 1 + (3 * residue + s) % 6;
+          gap      = first + 1 + (residue + 2 * s) % (13 - first);
+          stop     = gap + 1 + (residue + s) % (15 - gap);
+          if (stop > 15)
+            stop = 15;
+          arrival  = arrival_kinds[(residue + s) % 4];
+          gap_last = ((residue + s / 2) % 2) == 1;
+          void'(push_packet(window, base - 16'd1));
+          for (int offset = 1; offset < first; offset++)
+            void'(push_packet(window, base + 16'(offset)));
+          void'(push_packet(window, base + 16'(first), FRAG_FIRST));
+          for (int offset = first + 1; offset < gap; offset++)
+            void'(push_packet(window, base + 16'(offset), FRAG_MIDDLE));
+          for (int offset = gap + 1; offset <= stop; offset++)
+            void'(push_packet(window, base + 16'(offset), (offset == stop) ? FRAG_LAST : FRAG_MIDDLE));
+          if (gap_last)
+            push_steps(window, '{step(base), step(base + 16'(gap), arrival)});
+          else
+            push_steps(window, '{step(base + 16'(gap), arrival), step(base)});
+        end
+        wait_sent();
+      end
+      settle();
+      wait_released(drain_limit());
+    endtask
+
     task test_sweep();
       logic [31:0] value;
 
@@ -2346,6 +2454,8 @@ package rob_tests_pkg;
       wait_tick_settled();
       queue_backup(1'b0);
       queue_backup(1'b1);
+      full_windows_all_residues();
+      fragment_runs_across_gap();
 
       // an episode holds packets for about 17 x 64 cycles
       program_timers(127, 40);
