@@ -51,6 +51,7 @@ Run        Level     Commit      Result                                         
 b01        top       75ea7e9     bench 11 of 11 runs pass, 900.1 Mpps, latency 17    bench-01-virtual-interface
 m01        top       f60baf3     mutants: all 22 of 30, control 16 of 20             mutants-01-simulation-of-synthesis
 m02        top       fd4f513+    mutants: all 26 of 30, control 18 of 20 (sweep)     this table
+m04        slice     f07d125      mutants: all 26 of 30, control 18 of 20              this table
 m03        slice     fd4f513+    mutants: all 23 of 30, control 18 of 20             this table
 =========  ========  ==========  ==================================================  ==================================
 

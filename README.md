@@ -35,7 +35,7 @@ the full `signoff` runs are not made yet. The figures below come from commit
 | Channels between slices | at most 12 um | 8 um | t02 |
 | Throughput, bench workload | 900 Mpps | 900.1 Mpps | `make bench` |
 | In-order latency, every slice | at most 20 cycles | 17 cycles | `make bench` |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | see `runs/index.rst` | `make mutants` |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 26 and 18, slice 26 and 18 (no margin on the first bar) | m02, m04 |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
 | Clock tree, routing, IR drop, DRC, LVS | clean | not run | - |
 
