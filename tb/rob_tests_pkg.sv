@@ -2432,6 +2432,7 @@ package rob_tests_pkg;
 
     task test_sweep();
       logic [31:0] value;
+      string       random_state;
 
       watchdog_limit = 600000;
       for (int s = 0; s < SLICES; s++)
@@ -2454,8 +2455,13 @@ package rob_tests_pkg;
       wait_tick_settled();
       queue_backup(1'b0);
       queue_backup(1'b1);
+
+      // The directed window patterns leave the random draw of the sweep as it
+      // was without them.
+      random_state = process::self().get_randstate();
       full_windows_all_residues();
       fragment_runs_across_gap();
+      process::self().set_randstate(random_state);
 
       // an episode holds packets for about 17 x 64 cycles
       program_timers(127, 40);
