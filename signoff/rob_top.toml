@@ -24,6 +24,20 @@ name = "shift"
 sdc  = ["constraints/rob_top_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# -----------------------------------------------------------------------------
+
+# Scan ports in functional mode reach only the scan inputs of the first and last
+# flip-flops of each chain; they get the budget of the pipeline ports.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.02, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
@@ -39,11 +53,12 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The slice's timing views follow its routed layout, one corner to a session;
+# until the slice is routed the top is judged without slice arcs.
 [[macro]]
 name = "rob_slice"
 lef  = "build/flow/rob_slice/results/asap7/rob_slice/base/rob_slice.lef"
 gds  = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
-lib  = { slow = "build/flow/rob_slice/results/asap7/rob_slice/base/rob_slice_slow.lib", fast = "build/flow/rob_slice/results/asap7/rob_slice/base/rob_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -59,6 +59,35 @@ foreach inst [$block getInsts] {
 # Clock gates
 # -----------------------------------------------------------------------------
 
+# A gate whose enable synthesis reduced to a constant 1 is always open, and
+# OpenSTA passes no clock edge through an ICG with ENA held high, which leaves
+# its registers untimed. Such a gate is removed and its loads take its clock.
+set open_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable_net [[$inst findITerm ENA] getNet]
+  if {$enable_net eq "NULL"} continue
+  set tied_high 0
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied_high 1
+    }
+  }
+  if {!$tied_high} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$gated_net getITerms]] == 0 && [llength [$gated_net getBTerms]] == 0} {
+    odb::dbNet_destroy $gated_net
+  }
+  incr open_gates
+}
+
 # Synthesis ties the gates' test enable low. Moving it to scan_en opens every
 # gated branch in shift mode.
 set gates 0
@@ -70,16 +99,25 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
-# Tie cells that only held the test enables low are left without loads
+# Tie cells that only held the gates' pins are left without loads
 foreach inst [$block getInsts] {
-  if {![string match TIELO* [[$inst getMaster] getName]]} continue
-  set tie_net [[$inst findITerm L] getNet]
+  set tie_master [[$inst getMaster] getName]
+  if {[string match TIELO* $tie_master]} {
+    set tie_net [[$inst findITerm L] getNet]
+  } elseif {[string match TIEHI* $tie_master]} {
+    set tie_net [[$inst findITerm H] getNet]
+  } else {
+    continue
+  }
   if {$tie_net eq "NULL" || [llength [$tie_net getITerms]] <= 1} {
     odb::dbInst_destroy $inst
+    if {$tie_net ne "NULL"} {
+      odb::dbNet_destroy $tie_net
+    }
   }
 }
 
-utl::info FLW 922 "scan swap: $swapped flops, $gates clock gates on scan_en"
+utl::info FLW 922 "scan swap: $swapped flops, $gates clock gates on scan_en, $open_gates open gates removed"
 
 set remaining [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 if {$remaining} {
