@@ -36,11 +36,10 @@ mutants:
 # Included stages
 # -----------------------------------------------------------------------------
 
--include model/model.mk
--include tb/bench.mk
--include flow/flow.mk
--include tests/trace/trace.mk
--include tests/xcheck/xcheck.mk
+include model/model.mk
+include flow/flow.mk
+include tests/trace/trace.mk
+include tests/xcheck/xcheck.mk
 
 # -----------------------------------------------------------------------------
 # CI
