@@ -52,8 +52,16 @@ b01        top       75ea7e9     bench 11 of 11 runs pass, 900.1 Mpps, latency 1
 m01        top       f60baf3     mutants: all 22 of 30, control 16 of 20             mutants-01-simulation-of-synthesis
 m02        top       fd4f513+    mutants: all 26 of 30, control 18 of 20 (sweep)     this table
 m04        slice     f07d125      mutants: all 26 of 30, control 18 of 20              this table
+m05        top       a5db4cd      mutants: all 25 of 30, control 18 of 20              this table
+m06        slice     a5db4cd      mutants: passed both bars                            this table
 m03        slice     fd4f513+    mutants: all 23 of 30, control 18 of 20             this table
 =========  ========  ==========  ==================================================  ==================================
+
+Run m05 is the top's draw with the final bench. Three mutants that an earlier
+version of the sweep caught survive it again, in the window update's run-choice
+tables of slices 4 and 7 and in fragment-map row 84 of slice 4, because the
+sweep's patterns depend on its random draw. The bar of 26 is missed by one, and
+the item stands open in signoff/pending.
 
 Coverage, measured once on the first trial RTL with the eleven runs, was 99.7% of
 lines and 99.7% of branches.

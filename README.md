@@ -35,16 +35,17 @@ the full `signoff` runs are not made yet. The figures below come from commit
 | Channels between slices | at most 12 um | 8 um | t02 |
 | Throughput, bench workload | 900 Mpps | 900.1 Mpps | `make bench` |
 | In-order latency, every slice | at most 20 cycles | 17 cycles | `make bench` |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 26 and 18, slice 26 and 18 (no margin on the first bar) | m02, m04 |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 25 and 18 (open), slice passes both | m05, m06 |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
 | Clock tree, routing, IR drop, DRC, LVS | clean | not run | - |
 
 Closed: the window-update loop at placement, the floorplans of both levels, the
-pin file, scan swap and stitching of the slice, the bench with its eleven runs,
-the Murphi models, the trace match, and the slice's four-state reset check.
+pin file, scan swap and stitching of the slice, the bench with its twelve runs,
+the slice's mutant bars, the Murphi models, the trace match, and the slice's
+four-state reset check.
 
 Open (each with its figure in `signoff/pending` or in the run records):
-the top's size against the plan (about 2.2 times the estimate), the top's
+the top's mutant bar (25 of 30 caught against 26), the top's size against the plan (about 2.2 times the estimate), the top's
 `axil_clk` scan chain, the window-update loop 2 ps short of the plan's 60 ps ECO
 margin, the slice cell count against the plan's 25,000 (`INGRESS_DEPTH` is set to 8, the
 value nearest to it, and the fragment map of the second review still adds about
