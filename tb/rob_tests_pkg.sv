@@ -1411,6 +1411,38 @@ package rob_tests_pkg;
       foreach (windows[i])
         push_quiet(windows[i]);
       settle();
+
+      unit_runs_every_window();
+    endtask
+
+    // Every idle window of every slice: units at offsets 16 down to 2, then
+    // offset 1, so that each fragment-map row is read at fifteen residues.
+    task unit_runs_every_window();
+      int          window;
+      logic [15:0] base;
+      bit          idle;
+
+      for (int local_window = 0; local_window < 128; local_window++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          window = s + SLICES * local_window;
+          idle   = board.expected[window].size() == 0;
+          for (int r = 0; r < SPAN; r++)
+            idle = idle && !board.model.held[window][r];
+          if (!idle)
+            continue;
+          if (board.model.valid[window]) begin
+            base = board.model.base[window];
+          end else begin
+            base = {12'($urandom), 4'(local_window + s)};
+            void'(push_packet(window, base));
+          end
+          for (int offset = 16; offset >= 2; offset--)
+            void'(push_packet(window, base + 16'(offset)));
+          void'(push_packet(window, base + 16'd1));
+        end
+        wait_sent();
+        wait_released(2000);
+      end
     endtask
 
     // -------------------------------------------------------------------------
