@@ -20,8 +20,11 @@ yellow, registers orange; SRAMs grey).
 
 The design is not signed off. Both levels are placed at full size on their
 designed floorplans and meet setup at placement; clock trees, routing, GDS and
-the full `signoff` runs are not made yet. The figures below come from commit
-`f60baf3` and the runs named in the last column (records in `runs/`).
+the full `signoff` runs are not made yet. The placed figures below come from
+commit `c5d57f0` (runs s05 and t02); commit `ff37a25` later removed seven clock
+gates that synthesis left always open, which CI places through global
+placement only. The other figures come from the runs named in the last column
+(table and records in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,7 +42,7 @@ the full `signoff` runs are not made yet. The figures below come from commit
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
 | Clock tree, routing, IR drop, DRC, LVS | clean | not run | - |
 
-Closed: the window-update loop at placement, the floorplans of both levels, the
+Closed: setup at placement at both levels, the floorplans of both levels, the
 pin file, scan swap and stitching of the slice, the bench with its twelve runs,
 the slice's mutant bars, the Murphi models, the trace match, and the slice's
 four-state reset check.
