@@ -61,7 +61,9 @@ Run m05 is the top's draw with the final bench. Three mutants that an earlier
 version of the sweep caught survive it again, in the window update's run-choice
 tables of slices 4 and 7 and in fragment-map row 84 of slice 4, because the
 sweep's patterns depend on its random draw. The bar of 26 is missed by one, and
-the item stands open in signoff/pending.
+the item stands open in signoff/pending. A later pass of units through every idle
+window (fragments run) did not catch the fragment-map survivor either, so its
+cause is still to be found.
 
 Coverage, measured once on the first trial RTL with the eleven runs, was 99.7% of
 lines and 99.7% of branches.
