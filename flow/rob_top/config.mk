@@ -69,9 +69,9 @@ export SCAN_CHAIN_CLOCKS   = core_clk core_clk core_clk core_clk core_clk core_c
 # stopped repair at RSZ-0060 (run t09).
 export CTS_BLOCK_LEAD      = 330
 
-# The tree's wires are estimated on M5 until global routing. Below M5 the
-# slices' feed came out slower than estimated, and their inputs missed hold
-# by up to 75 ps after global routing (run t08), so clock nets start at M5.
-export MIN_CLK_ROUTING_LAYER = M5
+# The blocks' feed is measured again on the global route, and the lead
+# restored there before timing repair (run t10 lost 115 ps of it between the
+# estimate and the route).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_balance.tcl
 export CTS_TRUNK_BUFFER    = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_PITCH     = 100
