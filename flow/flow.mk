@@ -126,9 +126,9 @@ slice-check-bad: $(SLICE_RESULTS)/3_place.odb
 FLOW_TREE_SCRIPTS  = flow/stages.mk flow/scripts/set_rc.tcl flow/scripts/cts_detach_macros.tcl flow/scripts/cts_finish.tcl \
                      flow/scripts/cts_clocks.tcl flow/scripts/scan_reorder.tcl
 
-# later_stages LEVEL RESULTS KEYS EXTRA ROUTE_SCRIPTS
+# later_stages LEVEL RESULTS KEYS EXTRA ROUTE_SCRIPTS TREE_SCRIPTS
 define later_stages
-$(3)/cts: $(3)/place $(FLOW_TREE_SCRIPTS) FORCE
+$(3)/cts: $(3)/place $(FLOW_TREE_SCRIPTS) $(6) FORCE
 	$$(update_key)
 
 $(3)/route: $(3)/cts flow/stages.mk $(5) FORCE
@@ -208,7 +208,7 @@ top-check: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 	$(call orfs,rob_top,$(TOP_SLICE) CHECK_ODB=$(CHECK_STAGE).odb \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run)
 
-$(eval $(call later_stages,rob_top,$(TOP_RESULTS),$(TOP_KEYS),$(TOP_SLICE),flow/scripts/grt_balance.tcl))
+$(eval $(call later_stages,rob_top,$(TOP_RESULTS),$(TOP_KEYS),$(TOP_SLICE),flow/scripts/grt_balance.tcl,flow/scripts/cts_feed.tcl))
 
 .PHONY: top-cts top-grt top-route top-final top-gds
 top-cts: $(TOP_RESULTS)/4_cts.odb

@@ -80,7 +80,9 @@ holds the 84 ``axil_clk`` flip-flops alone and the check passes::
 ==========
 
 Run t10 (commit ``f3fe7aa``) reads the views of slice s08 written after the
-tree and routes the clock nets from M5, which the tree's estimate assumes. The
+tree. It set ``MIN_CLK_ROUTING_LAYER`` to M5 so that clock nets would be routed
+where the tree's estimate puts them, but the flow reads no such variable (see
+run t11), so the setting changed nothing. The
 slices lead the registers by 325 to 327 ps at SS. Repair at the tree inserted
 7,838 hold buffers for 4,100 endpoints, mostly ahead of the north-edge inputs,
 whose minimum input delay of 20 ps counts from the mean register arrival, and
@@ -100,3 +102,137 @@ chain intact::
       chain 6  core_clk  netlist  14721  flush  14721  inverted      PASS
       chain 7  axil_clk  netlist     84  flush     84  not inverted  PASS
     SCAN PASS
+
+5. Run t11: the slices' lead on the routed wires
+================================================
+
+Run t11 (commit ``2afed2d``) reads the views of slice s08 written from its
+routed layout. Timing the globally routed database of run t10 again showed where
+the lead went. At SS, slice 5's clock pin moved from 468 ps on the placement
+estimate to 598 ps on the global route, and the mean register arrival moved by
+15 ps; the wire from the trunk's end to the first split buffer alone went from
+43 to 94 ps. The clock nets were not held to M5 and above as intended: the flow
+reads no ``MIN_CLK_ROUTING_LAYER``, so that setting is gone.
+
+A hook ahead of the global route (``flow/scripts/grt_balance.tcl``) now routes
+the level, measures the lead on the routed wires and adds delay buffers at the
+register roots, or ahead of the trunk, before the stage's own route and repair.
+A first version routed incrementally between steps and stopped the stage's
+repair with EST-0104 (the estimator still held the edits); the hook now routes
+the whole level after each step. In t11 it measured 294.9 ps against 330 and
+added one delay buffer at the ``core_clk`` root and three at ``axil_clk``. The
+leads then read 297 to 315 ps, since each full route moves the feed's wires a
+little.
+
+================================  =========  =========
+Hold buffers                      t10        t11
+================================  =========  =========
+After the tree                    7,838      8,458
+After the global route            8,888      1,567
+Hold misses left at global route  0          69 (-16.8 ps)
+================================  =========  =========
+
+The 69 endpoints left are slice 4 and 5 inputs (``pkt_data``, ``reg_wdata``) at
+FF, where repair stopped with RSZ-0064 though setup has 754 ps to spare at SS and
+934 ps at FF. The path to ``u_slice5/pkt_data[11]`` at FF shows why the lead
+varies with the corner: the register roots' delay is made of cells (13.6 ps a
+buffer at FF, about 23 ps at SS), but the slices' feed has long wires whose
+delay does not scale with the corner (127 ps from the trunk's end to the first
+split buffer at FF). At FF the slice pin is clocked at 433 ps and the feeding
+register at 482 ps, a lead of 49 ps against the slice's own FF latency of
+198 ps. The next tree puts repeaters along the split wires so that the feed,
+like the register tree, is made of cells.
+
+Run t11 was stopped in its detailed route (25,843 markers after the first pass,
+4,338 after the second) once run t12 showed the cause of its misses.
+
+6. Run t12: a feed of cells
+===========================
+
+Run t12 adds ``flow/scripts/cts_feed.tcl`` as the top's tree finish: after
+``cts_clocks.tcl`` it puts a repeater (BUFx12f) every 60 um along the trunk and
+the split wires, 11 in all, then balances the taps and the roots again. The
+registers' mean arrival rose from 800 to 853 ps at SS with two more delay
+buffers at each root, and the slices led by 333 to 335 ps.
+
+=================================  =========  =========  =========
+Top, flow's figures                t10        t11        t12
+=================================  =========  =========  =========
+Hold buffers after the tree        7,838      8,458      10,610
+Lead on the global route (SS)      n/a        294.9 ps   303.1 ps
+Worst hold before repair (GRT)     -102.2 ps  -75.6 ps   -23.1 ps
+Hold buffers at the global route   8,888      1,567      1,956
+Hold left after repair             0          -16.8 ps   -1.2 ps
+                                              (69)       (1)
+Setup at the global route          +13.2 ps   +10.8 ps   +14.2 ps
+=================================  =========  =========  =========
+
+The misses left before repair at the global route are no longer the slices'
+inputs but landing-buffer registers in ``u_merge`` fed by the slices. More
+hold buffers went in after the tree, nearly all on the north-edge ingress
+inputs and the reset synchroniser: their minimum input delay counts from the
+mean register arrival, and 5% OCV on a longer latency takes more of it.
+
+7. Run t12 routed and signed off
+================================
+
+Run t12's detailed route ended clean after seven passes (24,927 markers after
+the first) in 98 minutes on eight threads. The route step carried the repair
+hook of run s09; it read setup -88.6 ps, hold -35.0 ps and 5 slew pins on the
+extracted wires and started a repair of 2,947 nets, which was stopped once s09
+showed that such a repair breaks the layout. Fill, the final report and the GDS
+were made from the routed database as it stood before the hook, so t12's layout
+is that of the flow without it. Its views are those of slice s08.
+
+The full ``signoff`` run (both modes) ended::
+
+    SIGNOFF FAIL rob_top (not signed off): 20 passed; failed: equiv, rtl,
+    structure, crossings, ir, slack, clocks, electrical, levels
+
+Routing, DRC (no error beyond a stock block's rules), LVS, the grid, power,
+bench, gate-level simulation and mutants pass. The failures:
+
+- slack: hold -35.0 ps at FF on 2,700 endpoints and -22.3 ps at SS on 255,
+  nearly all the slices' ``pkt_data`` and ``reg_wdata`` inputs and the
+  ``u_merge`` landing registers fed by the slices; output setup -81.3 ps from
+  ``u_slice7`` ``scan_out[3]`` to ``scan_out[6]``. Registers meet setup.
+- The cause of the hold misses: at SS the feeding register's clock arrives at
+  about 776 ps and slice 1's clock pin at about 553 ps, a lead of about
+  220 ps against the 330 ps set on the global route, where the register tree
+  read 926 ps. The extracted register tree is about 150 ps faster than both
+  estimates, while the slices' feed changed little. At FF the lead is 91 ps
+  against the slice's 198 ps of internal latency. The tree must be balanced
+  on extracted wires, or the estimates' layer resistance brought to the
+  extraction's, before the next run.
+- ir: VSS drops 3.98% (27.8 mV at ``clock_split_u_slice0_1``) against the
+  top's 2% share; VDD is within it. Not traced yet.
+- clocks: one clock pin's slew is 66 ps at TT against 60 ps; electrical: five
+  pins over 0.32 ns at SS.
+- rtl and equiv: seven slice ``scan_in[0]`` pins that the RTL ties to the
+  ``scan_in`` ports are driven by the top's flip-flops, since the stitch puts
+  the top's flip-flops ahead of each slice chain. ``[[inserted]]`` names only
+  ports, so the stitch must put them after the slices instead.
+- structure and crossings: the configuration lacked the unread header bits,
+  the constant response bits and the two related clocks. With the entries now
+  in ``signoff/rob_top.toml``, ``signoff run --only structure,crossings`` on
+  t12 passes both.
+- levels: slice s08's own run fails.
+
+The floorplan and scan check on the routed top passed (SLVT 0.4% of 50,730
+cells, aspect 2.50:1, channels 8.04 um, chain 7 on ``axil_clk`` alone), and the
+scan shift simulation of the routed netlists of t12 and s08 flushed all twelve
+chains intact.
+
+Flat timing (``make flat-timing``, both netlists, each slice's SPEF by
+instance) read::
+
+    FLAT func SS setup -42.8 ps hold -48.3 ps tns -130.2 ps
+    FLAT func FF setup 148.6 ps hold -44.0 ps tns 0.0 ps
+    FLAT shift SS setup 6350.1 ps hold -48.3 ps tns 0.0 ps
+    FLAT shift FF setup 6549.3 ps hold -42.1 ps tns 0.0 ps
+
+with the slices' own -8.6 ps paths among the setup misses. Each run also
+reported 6,470 drivers without parasitics, not yet traced, so its figures are
+incomplete; the script does not yet fail on them. Its self-test at a 700 ps
+period failed as it must. The IR drop of both levels sums to 4.44% (0.46% +
+3.98%) against 3%, and ``scripts/check_levels.py`` fails on it.

@@ -75,3 +75,9 @@ export CTS_BLOCK_LEAD      = 330
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_balance.tcl
 export CTS_TRUNK_BUFFER    = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_PITCH     = 100
+
+# Repeaters every 60 um along the blocks' feed, so that its delay scales
+# with the corner as the register tree's does (run t11: the lead of 330 ps
+# at SS was 49 ps at FF). At 60 um a BUFx12f's wire adds a few ps.
+export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_feed.tcl
+export CTS_FEED_PITCH      = 60

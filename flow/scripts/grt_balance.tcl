@@ -118,7 +118,7 @@ if {[llength $block_iterms] && $trunk ne "NULL"} {
     set root_net [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
     set heads {}
     foreach iterm [$root_net getITerms] {
-      if {[$iterm isInputSignal] && $iterm ne $trunk_input} {
+      if {[$iterm isInputSignal] && ![string match clock_trunk* [[$iterm getInst] getName]]} {
         lappend heads $iterm
       }
     }

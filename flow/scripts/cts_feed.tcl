@@ -1,0 +1,117 @@
+# -----------------------------------------------------------------------------
+# cts_feed.tcl
+# Clock tree finish of a level with hardened blocks
+# -----------------------------------------------------------------------------
+
+# The blocks' feed (cts_clocks.tcl) runs from the clock port on a trunk with
+# a buffer every CTS_TRUNK_PITCH um and splits in a binary tree whose
+# branches reach about 160 um. Those wires' delay is the same at every
+# corner, while the register tree, made of cells, is about 40% faster at FF
+# than at SS. The lead set at SS (330 ps) was 49 ps at FF on the global route
+# of run t11, and the blocks' inputs missed hold there. Repeaters every
+# CTS_FEED_PITCH um make the feed of cells as well; the taps and the clock
+# roots are then balanced again, and the constraints and repair follow as in
+# cts_finish.tcl.
+
+source $::env(FLOW_SCRIPTS_DIR)/cts_clocks.tcl
+
+if {[llength $block_iterms]} {
+  set feed_pitch [ord::microns_to_dbu $::env(CTS_FEED_PITCH)]
+  set feed_count 0
+
+  # Every wire of the trunk and the splits that runs longer than the pitch
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|split)_} [$inst getName]] && ![string match *delay_buffer* [$inst getName]]} {
+      lappend drivers $inst
+    }
+  }
+  foreach inst $drivers {
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    lassign [pin_center $output] x0 y0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach load $loads {
+      lassign [pin_center $load] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set count [expr {int(ceil(double($distance) / $feed_pitch)) - 1}]
+      set input $net
+      for {set k 1} {$k <= $count} {incr k} {
+        set fraction [expr {double($k) / ($count + 1)}]
+        set repeater [clock_buffer "clock_feed_$feed_count" $::env(CTS_TRUNK_BUFFER) \
+          [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}] $input]
+        set input [[$repeater findITerm Y] getNet]
+        incr feed_count
+      }
+      if {$count > 0} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 980 "blocks' feed: $feed_count repeaters"
+
+  # Taps to the latest one again
+  set latest 0.0
+  foreach entry $taps {
+    set latest [expr {max($latest, [arrival [lindex $entry 1]])}]
+  }
+  foreach entry $taps {
+    lassign $entry tap iterm
+    set input [$tap findITerm A]
+    delay_group [$input getNet] [list $input] "[$tap getName]_feed" $latest [list arrival $iterm]
+  }
+
+  # Roots, as in cts_clocks.tcl, on the new feed
+  set lead $::env(CTS_BLOCK_LEAD)
+  set target [expr {[mean_block_arrival $block_iterms] + $lead}]
+  foreach clock [all_clocks] {
+    set target [expr {max($target, [mean_register_arrival [get_name $clock]])}]
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set root_net [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+    set heads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clock_trunk* [[$iterm getInst] getName]]} {
+        lappend heads $iterm
+      }
+    }
+    set added [delay_group $root_net $heads "${name}_feed" $target [list mean_register_arrival $name]]
+    utl::info FLW 981 [format "%s: %d more delay buffers at the root, mean register arrival %.1f ps" \
+      $name $added [mean_register_arrival $name]]
+  }
+  delay_group [$trunk_input getNet] [list $trunk_input] clock_trunk_feed [expr {$target - $lead}] \
+    [list mean_block_arrival $block_iterms]
+  foreach iterm $block_iterms {
+    utl::info FLW 982 [format "%s/%s %.1f ps ahead of the registers" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [expr {[mean_register_arrival] - [arrival $iterm]}]]
+  }
+}
+
+source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
+
+# -----------------------------------------------------------------------------
+# Constraints and repair
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean register clock arrival once the tree is
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

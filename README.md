@@ -17,14 +17,25 @@ The routed slice is drawn by `flow/scripts/report_routed.tcl` at the end of
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS with the full
-`signoff` run made: every check passes but setup, 8.6 ps short on three
-endpoints, and the slew of two pins. The top is placed with its clock tree
-and globally routed on the slice's views; its detailed route was stopped in
-its second pass (26,799 markers after the first), so the top's GDS, its
-`signoff` run and the flat timing across the levels are not made yet. Figures
-come from commit `f3fe7aa` (slice run s08 and its `signoff` run, top run t10)
-and the runs named in the last column (table and records in `runs/`).
+The design is not signed off. Both levels are routed to GDS and each has a full
+`signoff` run in both modes; neither passes.
+
+- Slice, run s08: every check passes but setup, 8.6 ps short on three
+  endpoints, and the slew of two pins. A repair inside the routing step
+  (run s09) met both but broke the layout (21,535 router markers), so s08
+  stays the slice of record and its misses stay open.
+- Top, run t12, on the views of slice s08: routed clean (no router marker,
+  no DRC error beyond a stock block's, LVS passes), but hold misses by up to
+  35 ps at the slices' boundary, one scan output misses setup by 81 ps, VSS
+  drops 3.98% against its 2% share, and the scan stitch rewires seven slice
+  scan inputs that the RTL ties to ports (`rtl`, `equiv`).
+
+Figures come from commit `2afed2d` and the flow changes of the commit that
+adds this text (slice runs s08 and s09, top run t12, their `signoff` runs,
+flat timing of t12), named in the last column; tables and records are in
+`runs/`. Run t12 was routed at eight threads, s09 at five.
+
+![Routed top level, run t12](doc/images/top_routed.png)
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -33,38 +44,54 @@ and the runs named in the last column (table and records in `runs/`).
 | Slice static IR drop | at most 1.0% (slice share of 3%) | 0.46% (3.2 mV) | s08 |
 | Slice slew | at most 0.32 ns | 0.337 ns on 2 pins (open) | s08 |
 | Slice DRC and router markers | none beyond a stock block's | none | s08 |
+| Slice repaired on routed wires | met, layout clean | +5.2 ps setup, no slew pin, but 21,535 router markers (not adopted) | s09 |
 | SRAM clocks ahead of their flip-flops | 20 to 40 ps | 21.1 to 36.3 ps, all 20 pins | s08 |
 | Slice clock | latency, skew, slew | 334 ps, 73 ps, 48 ps | s08 |
-| SLVT share | at most 25% of cells | 0.0% (slice), 0.0% (top) | s08, t02 |
+| SLVT share | at most 25% of cells | 0.0% (slice), 0.4% (top) | s08, t12 |
 | Slice starting utilization | 52% | 52.0% | s08 |
 | Slice placed cells | about 25,000 (plan), `INGRESS_DEPTH` within 8 to 20 | 30,798 at `INGRESS_DEPTH` 8 | s08 |
-| Top placed cells | about 16,000 (plan) | 34,896 placed, 54,994 after tree and global route (16,726 hold buffers) | t10 |
-| Top setup and hold at global route | met | +13.2 ps, +8.0 ps (flow's estimate, margin 8 ps) | t10 |
-| Scan shift, every chain | flushed intact | 4 slice chains of 1,586; top chains of 8,378 to 14,721 and 84 | t10 |
-| Channels between slices | at most 12 um | 8 um | t02 |
-| Top aspect ratio | about 2.5:1 | 2.50:1 | t02 |
-| Throughput, bench workload | 900 Mpps | 900.1 Mpps | s08 |
-| In-order latency, every slice | at most 20 cycles | 17 cycles | `make bench` |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19, slice passes both | m07, s08 |
+| Top placed cells | about 16,000 (plan) | 50,730 routed, of them about 12,600 hold buffers | t12 |
+| Top setup at SS, routed, extracted | met | registers met; output `scan_out[6]` -81.3 ps (open) | t12 |
+| Top hold, routed, extracted | met | -35.0 ps at FF on 2,700 endpoints, -22.3 ps at SS on 255 (open) | t12 |
+| Top static IR drop | at most 2% (top share of 3%) | VSS 3.98% (open), VDD within | t12 |
+| Sum of both levels' IR drop | at most 3% | 4.44% (open) | s08, t12 |
+| Top DRC, router markers, LVS | clean | clean | t12 |
+| Top clock | latency, skew, slew | 849 ps, 86 ps; slew 66 ps on one pin at TT against 60 (open) | t12 |
+| Flat timing, both levels | met | SS setup -42.8 ps, hold -48.3 ps; FF hold -44.0 ps (open; 6,470 drivers unannotated) | s08, t12 |
+| Scan shift, every chain, routed netlists | flushed intact | 4 slice chains of 1,586; top chains of 8,378 to 14,721 and 84 | s08, t12 |
+| Channels between slices | at most 12 um | 8.04 um | t12 |
+| Top aspect ratio | about 2.5:1 | 2.50:1 | t12 |
+| Throughput, bench workload | 900 Mpps | 900.1 Mpps | s08, t12 |
+| In-order latency, every slice | at most 20 cycles | 17 cycles | t12 |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | both levels pass both bars | s08, t12 |
 | Coverage, lines and branches | 90% | 99.8% and 99.7% | s08, CI |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
-| Top setup, hold, IR drop, DRC | clean | not run yet | - |
 
-Closed: the slice's clock tree, routing, GDS, views at SS, TT and FF, and every
-`signoff` check of the slice but setup and slew; the floorplans of both levels,
-the pin file, the scan chains of both levels with the top's `axil_clk` chain of
-its own, the top's clock tree against the slices' latency, the bench with its
-twelve runs, the mutant bars of both levels, coverage in CI, the Murphi models,
-the trace match, and the four-state reset checks of both levels.
+Closed: routing, GDS and DRC of both levels, the slice's views at SS, TT and
+FF, the floorplans and scan chains of both levels (checked on the routed
+databases), the bench, mutants and coverage at both levels, the Murphi models,
+the trace match and the four-state reset checks. The top's structure and
+crossings checks failed in t12's full run for want of configuration (unread
+header bits, constant response bits, the two related clocks); with the entries
+now in `signoff/rob_top.toml` both pass (`signoff run --only
+structure,crossings` on t12).
 
-Open (each with its figure in `signoff/pending` or in the run records): the
-slice's last 8.6 ps of setup and two slew pins, the top's detailed route, GDS
-and `signoff` run, flat timing and the two levels' IR drop sum, the top's size
-against the plan (about 2.2 times the estimate before the tree, and 16,726
-hold buffers after it), the slice cell count against the plan's
-25,000 (`INGRESS_DEPTH` is 8, the value nearest to it; the fragment map still
-adds about 8,000 cells, see `runs/slice-01`), and the window-update loop, 2 ps
-short of the plan's 60 ps ECO margin at placement.
+Open, each with its figure in `signoff/pending` and the run records:
+- the slice's 8.6 ps of setup and two slew pins (three repairs missed);
+- the top's hold at the slices' boundary and the `scan_out[6]` setup: the
+  tree was balanced on global-route estimates, and the extracted register
+  tree is about 150 ps faster at SS, so the slices' lead shrank
+  (`runs/top-02-clock-tree.rst`, section 7);
+- the top's VSS drop, one clock slew pin and five slew pins;
+- the scan stitch order at the top (`rtl`, `equiv`), and with the slice open,
+  the top's `levels` check;
+- flat timing, which also leaves 6,470 drivers without parasitics;
+- the sizes against the plan (the top about three times its estimate, the
+  slice 30,798 cells against 25,000) and the window-update loop, 2 ps short
+  of the plan's 60 ps ECO margin at placement.
+
+`make signoff` is written but has not been run end to end; its steps have
+each been run on their own.
 
 The RTL is frozen at commit `d226007`, the last change to `rtl/`, which gave the
 top's `axil_clk` registers their own scan chain.
