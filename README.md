@@ -30,9 +30,8 @@ The design is not signed off. Both levels are routed to GDS and each has a full
   drops 3.98% against its 2% share, and the scan stitch rewires seven slice
   scan inputs that the RTL ties to ports (`rtl`, `equiv`).
 
-Figures come from commit `2afed2d` and the flow changes of the commit that
-adds this text (slice runs s08 and s09, top run t12, their `signoff` runs,
-flat timing of t12), named in the last column; tables and records are in
+Figures come from commit `a9b3781` (slice runs s08 and s09, top run t12,
+their `signoff` runs, flat timing of t12), named in the last column; tables and records are in
 `runs/`. Run t12 was routed at eight threads, s09 at five.
 
 ![Routed top level, run t12](doc/images/top_routed.png)
