@@ -36,3 +36,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Die outline at RTL freeze, 70.20 x 209.52 um, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 14700.0
+max    = 14710.0

@@ -97,3 +97,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_mpps"
 min    = 900.0
+
+# Die outline at RTL freeze, 671.004 x 268.38 um (2.5:1), eight slices in one row
+[[goal]]
+figure = "die_area_um2"
+min    = 180000.0
+max    = 180090.0
