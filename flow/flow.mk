@@ -151,7 +151,9 @@ $(2)/6_final.gds: $(2)/6_final.odb
 	$$(call orfs,$(1),$(4) do-gds)
 endef
 
-$(eval $(call later_stages,rob_slice,$(SLICE_RESULTS),$(SLICE_KEYS),))
+SLICE_ROUTE       = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_margins.tcl
+
+$(eval $(call later_stages,rob_slice,$(SLICE_RESULTS),$(SLICE_KEYS),$(SLICE_ROUTE),flow/scripts/grt_margins.tcl))
 
 .PHONY: slice-cts slice-grt slice-route slice-final slice-gds
 slice-cts: $(SLICE_RESULTS)/4_cts.odb

@@ -57,6 +57,10 @@ export IO_PLACER_V         = M5
 export PLACE_DENSITY       = 0.55
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 export SCAN_CHAINS         = 8
+
+# The top's flops follow the slices' chains and end each chain near the
+# scan ports on the west edge.
+export SCAN_CHAIN_ORDER    = lanes
 export SCAN_CHAIN_CLOCKS   = core_clk core_clk core_clk core_clk core_clk core_clk core_clk axil_clk
 
 # -----------------------------------------------------------------------------

@@ -30,6 +30,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slice grid
 # The M7 straps cross every slice and drop onto its M6 pins.
+# The north halo must end between two rails. At 1.0 um its edge lay 35 nm
+# under the VSS rail at y 211.14 um, and pdngen dropped that rail's M5 vias
+# over every slice (27.8 mV VSS drop, run t12). At 0.9 um the edge sits
+# midway between the rails at 210.87 and 211.14 um.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells rob_slice \
-  -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+  -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 0.9}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -16,6 +16,11 @@
 
 set block [ord::get_db_block]
 
+# Five top pins came out up to 15% over the slew limit once extracted (run
+# t12), so the repair on the global route aims 20% below it.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
 proc balance_arrival {iterm} {
   sta::pin_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }

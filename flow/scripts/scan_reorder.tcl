@@ -28,11 +28,32 @@ proc scan_input_of {net} {
   return ""
 }
 
+# The net after a hardened block's chain, where the flops of a top's chain
+# begin
+proc past_blocks {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set pin [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
+        set next [[[$iterm getInst] findITerm $pin] getNet]
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+  return $net
+}
+
 set moved 0
 set steps_before 0
 set steps_after 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set first [scan_input_of [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set first [scan_input_of [past_blocks [[$block findBTerm "scan_in\[$chain\]"] getNet]]]
   if {$first eq ""} continue
   set head_net [$first getNet]
 

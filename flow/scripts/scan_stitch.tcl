@@ -137,14 +137,19 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
   }
 }
 
-# Flops of a domain are cut into vertical strips of equal count, and each
-# strip is walked in 10 um bands, alternating direction.
+# Flops of a domain are cut into strips of equal count. In the default
+# order the strips are vertical and each is walked in 10 um bands of rows,
+# alternating direction. With SCAN_CHAIN_ORDER = lanes the strips are
+# horizontal and each is walked from east to west in 10 um columns, so that
+# every chain ends near the scan ports on the west edge.
 set band [ord::microns_to_dbu 10.0]
+set lanes [expr {[info exists ::env(SCAN_CHAIN_ORDER)] && $::env(SCAN_CHAIN_ORDER) eq "lanes"}]
+set east [lindex [[$block getCoreArea] ur] 0]
 set chains {}
 foreach root $roots {
   set numbers [lsearch -all -exact $chain_clocks $root]
   set share [llength $numbers]
-  set flops [lsort -integer -index 0 [dict get $domains $root]]
+  set flops [lsort -integer -index [expr {$lanes ? 1 : 0}] [dict get $domains $root]]
   set size [expr {int(ceil(double([llength $flops]) / $share))}]
   for {set part 0} {$part < $share} {incr part} {
     set chain [lindex $numbers $part]
@@ -152,9 +157,13 @@ foreach root $roots {
     set keyed {}
     foreach flop $strip {
       lassign $flop x y inst
-      set row [expr {$y / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along $inst]
+      if {$lanes} {
+        set column [expr {($east - $x) / $band}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+      } else {
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      }
     }
     set ordered [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
 
@@ -176,18 +185,65 @@ foreach root $roots {
 # Stitching
 # -----------------------------------------------------------------------------
 
-# A chain runs from its scan_in port through its flops to whatever the
-# port fed before: a hardened block's chain, or else the scan_out port,
-# which the RTL ties low.
-dict for {chain flops} $chains {
-  set head [through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-  set block_input NULL
-  foreach iterm [$head getITerms] {
+# A chain without a hardened block runs from its scan_in port through its
+# flops to the scan_out port, which the RTL ties low. Where the RTL ties
+# scan_in to a block's chain, that tie stays, and the flops follow the last
+# block of the chain, ahead of the scan_out port.
+
+# The scan input of a hardened block that a net reaches past buffers
+proc block_scan_input {net} {
+  foreach iterm [[through_buffers $net] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set block_input $iterm
-    } elseif {[$iterm isInputSignal]} {
-      utl::error FLW 933 "scan_in\[$chain\] already feeds [[$iterm getInst] getName]"
+      return $iterm
     }
+  }
+  return NULL
+}
+
+dict for {chain flops} $chains {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set block_input [block_scan_input $head]
+  if {$block_input eq "NULL"} {
+    foreach iterm [[through_buffers $head] getITerms] {
+      if {[$iterm isInputSignal]} {
+        utl::error FLW 933 "scan_in\[$chain\] already feeds [[$iterm getInst] getName]"
+      }
+    }
+  }
+
+  # Through the blocks' own chains
+  set blocks {}
+  while {$block_input ne "NULL"} {
+    set inst [$block_input getInst]
+    if {[lindex $blocks end] ne [$inst getName]} {
+      lappend blocks [$inst getName]
+    }
+    set pin [string map {scan_in scan_out} [[$block_input getMTerm] getName]]
+    set head [[$inst findITerm $pin] getNet]
+    set block_input [block_scan_input $head]
+  }
+
+  # Back from the port through its buffers to the tie or the last block
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  set buffer_input NULL
+  set driver [driver_of $old_net]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer_input [[$driver getInst] findITerm A]
+    set old_net [$buffer_input getNet]
+    set driver [driver_of $old_net]
+  }
+  if {[llength $blocks]} {
+    if {$old_net ne $head} {
+      utl::error FLW 937 "scan_out\[$chain\] is not fed by the chain of [lindex $blocks end]"
+    }
+  } elseif {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 934 "scan_out\[$chain\] is driven by [[$driver getInst] getName]"
+  }
+  if {$buffer_input ne "NULL"} {
+    $buffer_input disconnect
+  } else {
+    $port disconnect
   }
 
   set previous $head
@@ -198,31 +254,9 @@ dict for {chain flops} $chains {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  if {$block_input ne "NULL"} {
-    $block_input disconnect
-    $block_input connect $previous
-    utl::info FLW 932 "scan chain $chain: [llength $flops] flops, then [[$block_input getInst] getName]"
-    continue
-  }
-
-  # Back from the port through its buffers to the tie
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$port getNet]
-  set buffer_input NULL
-  set driver [driver_of $old_net]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set buffer_input [[$driver getInst] findITerm A]
-    set old_net [$buffer_input getNet]
-    set driver [driver_of $old_net]
-  }
-  if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-    utl::error FLW 934 "scan_out\[$chain\] is driven by [[$driver getInst] getName]"
-  }
   if {$buffer_input ne "NULL"} {
-    $buffer_input disconnect
     $buffer_input connect $previous
   } else {
-    $port disconnect
     set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
     $port connect $port_net
     set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
@@ -231,8 +265,10 @@ dict for {chain flops} $chains {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
   }
-  remove_unloaded_tie $old_net
-  utl::info FLW 932 "scan chain $chain: [llength $flops] flops"
+  if {![llength $blocks]} {
+    remove_unloaded_tie $old_net
+  }
+  utl::info FLW 932 "scan chain $chain: [join [concat $blocks [list "[llength $flops] flops"]] {, then }]"
 }
 
 # Port buffers added here need their supplies.
