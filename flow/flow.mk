@@ -153,7 +153,7 @@ endef
 
 SLICE_ROUTE       = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_margins.tcl
 
-$(eval $(call later_stages,rob_slice,$(SLICE_RESULTS),$(SLICE_KEYS),$(SLICE_ROUTE),flow/scripts/grt_margins.tcl))
+$(eval $(call later_stages,rob_slice,$(SLICE_RESULTS),$(SLICE_KEYS),$(SLICE_ROUTE),flow/scripts/grt_margins.tcl flow/scripts/set_rc_route.tcl))
 
 .PHONY: slice-cts slice-grt slice-route slice-final slice-gds
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
@@ -210,7 +210,7 @@ top-check: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 	$(call orfs,rob_top,$(TOP_SLICE) CHECK_ODB=$(CHECK_STAGE).odb \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run)
 
-$(eval $(call later_stages,rob_top,$(TOP_RESULTS),$(TOP_KEYS),$(TOP_SLICE),flow/scripts/grt_balance.tcl,flow/scripts/cts_feed.tcl))
+$(eval $(call later_stages,rob_top,$(TOP_RESULTS),$(TOP_KEYS),$(TOP_SLICE),flow/scripts/grt_balance.tcl flow/scripts/set_rc_route.tcl,flow/scripts/cts_feed.tcl))
 
 .PHONY: top-cts top-grt top-route top-final top-gds
 top-cts: $(TOP_RESULTS)/4_cts.odb

@@ -68,10 +68,10 @@ export SCAN_CHAIN_CLOCKS   = core_clk core_clk core_clk core_clk core_clk core_c
 # -----------------------------------------------------------------------------
 
 # Each slice's clock pin leads the top's registers by about the slice's own
-# mean register clock arrival (352 ps at SS behind a BUFx4, run s06).
-# A lead of 375 ps put the slices' outputs out of hold at the tree and
-# stopped repair at RSZ-0060 (run t09).
-export CTS_BLOCK_LEAD      = 330
+# mean register clock arrival: 357.5 ps at SS and 211.7 ps at FF behind a
+# BUFx4, extracted (run s08). The feed scales with the corner as the slice's
+# tree does (t12 extracted: 273 ps at SS, 158 ps at FF).
+export CTS_BLOCK_LEAD      = 350
 
 # The blocks' feed is measured again on the global route, and the lead
 # restored there before timing repair (run t10 lost 115 ps of it between the

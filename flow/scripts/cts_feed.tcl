@@ -15,6 +15,21 @@
 
 source $::env(FLOW_SCRIPTS_DIR)/cts_clocks.tcl
 
+# The tree builder routes the register tree's upper levels at double
+# spacing, which the global-route estimate does not model. Those nets
+# extracted at 0.74 of their estimated capacitance (run t12), so the
+# registers were clocked about 45 ps earlier than balanced, and the slices'
+# inputs missed hold. The rule is taken off, and the nets route at default
+# spacing as estimated.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::info FLW 983 "$ruled clock nets set to the default routing rule"
+
 if {[llength $block_iterms]} {
   set feed_pitch [ord::microns_to_dbu $::env(CTS_FEED_PITCH)]
   set feed_count 0

@@ -21,6 +21,8 @@ set block [ord::get_db_block]
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 
+source $::env(FLOW_SCRIPTS_DIR)/set_rc_route.tcl
+
 proc balance_arrival {iterm} {
   sta::pin_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }

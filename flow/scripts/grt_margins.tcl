@@ -9,3 +9,5 @@
 set ::env(SETUP_SLACK_MARGIN) 30
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+source $::env(FLOW_SCRIPTS_DIR)/set_rc_route.tcl
