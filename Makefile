@@ -43,6 +43,7 @@ include tests/trace/trace.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/flat/flat.mk
+include tests/bench/bench.mk
 
 # -----------------------------------------------------------------------------
 # CI

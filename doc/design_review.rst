@@ -53,8 +53,11 @@ with its state in the current tree.
        (specification, section 4.2).
      - Bench run ``test=windows``: back-to-back packets of one window into the
        farthest slices at one packet per cycle, at the default ``INGRESS_DEPTH``.
-       The slice unit bench runs the slice at depths 8, 16 and 20. The top-level
-       runs at 8 and 20 need a rebuild with another default and are not made.
+       The slice unit bench runs the slice at depths 8, 16 and 20, and
+       ``make bench-depth`` runs every top-level bench run at depths 8 and 20.
+       Bench run ``test=timeouts`` also streams into slice 7 while
+       ``INGRESS_DEPTH`` minus 5 windows expire and checks that no packet is
+       refused.
    * - R4
      - SRAM clock pins clocked after their flip-flops make SRAM hold worse and
        need thousands of hold buffers.

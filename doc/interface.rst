@@ -311,13 +311,37 @@ dropped, which makes timeouts later, never earlier.
 
 Each slice decides one packet or one timer expiry per core cycle. An expiry uses a
 cycle in which no packet is waiting, and one that has waited 64 cycles takes the
-next cycle ahead of the waiting packet. A stream of back-to-back packets into one
-window, or into one slice, is therefore accepted at one per cycle while it is in
-sequence, for as long as the ingress queue absorbs the expiry cycles. The release
-sequencer handles one beat or one slot write per cycle. When its queue is nearly
-full, the window update stops and packets wait in the ingress queue. An
-in-sequence packet leaves ``rel_data`` within 20 core cycles of its ingress
-transfer when no other traffic contends with it (specification, section 4).
+next cycle ahead of the waiting packet. The release sequencer handles one beat or
+one slot write per cycle. When its queue is nearly full, the window update stops
+and packets wait in the ingress queue. A stream of back-to-back packets into one
+window, or into one slice, is accepted at one per cycle while it is in sequence and
+the slice loses at most ``INGRESS_DEPTH`` minus 5 cycles to expiries and stalls
+during the stream. Seven credits cover the credit loop (specification, section
+4.2) and the skid buffer takes two more packets, so the stream absorbs 3 lost
+cycles at ``INGRESS_DEPTH`` 8 and 15 at 20. The next lost cycle holds ``in_tready``
+low for 6 cycles, after which the stream absorbs 6 more. ``rob_top`` is built with
+``INGRESS_DEPTH`` 8. An in-sequence packet leaves ``rel_data`` within 20 core
+cycles of its ingress transfer when no other traffic contends with it
+(specification, section 4).
+
+The release bus carries one beat per cycle. The merge grants the eight slices and
+the bypass buffer in round-robin order, so a source with a beat waits for at most
+eight other grants. Every accepted packet leaves in exactly one beat. A packet
+released on arrival (in sequence with nothing held after it, duplicate, late or
+bypass) takes a beat of its own, and held packets leave later, up to four to a
+beat, when their gap is filled, on a flush or on a timeout. Allowed traffic can
+therefore make beats due faster than one per cycle, for example when one wheel row
+expires many windows. Note that a long bucket, such as the first one after a core
+reset (section 3.4), puts every window that a slice arms during it into one row.
+While beats are due faster than the bus carries them, the landing buffers fill. A
+slice that has spent its eight release credits sends no beat, its release
+sequencer's queue fills and its window update stops, and its packets wait in its
+ingress queue. A packet for that slice at the head of the skid buffer, or a bypass
+packet while the four-entry bypass buffer is full, then stops ``steer``, and
+``in_tready`` falls although ``rel_ready`` is high. Acceptance at one packet per
+cycle is therefore guaranteed only while the release bus has idle cycles. This
+bound belongs to the single release bus, and a larger ``INGRESS_DEPTH`` only
+lengthens the burst of beats that is absorbed.
 
 An expiry that waits behind a stream of packets takes at most 65 cycles. A wheel
 row with *n* windows to expire therefore drains in at most 65 *n* cycles while the

@@ -33,9 +33,9 @@ Throughput                     1 packet per core cycle (900 Mpps)
 Windows                        1,024 (8 slices of 128)
 Window span                    16 sequence numbers
 In-order latency               17 core cycles (limit 20)
-Slice size                     About 32,000 placed cells, 14 SRAMs (plan
-                               25,000)
-Top size                       About 53,000 placed cells (plan 16,000)
+Slice size                     28,000 placed cells, 14 SRAMs (section 7.3)
+Top size                       35,000 placed cells (section 7.3)
+Engine size                    259,000 placed cells, 112 SRAMs (section 7.3)
 Process                        ASAP7, setup at SS (0.63 V, 100 C)
 =============================  ==================================================
 
@@ -346,6 +346,15 @@ facing inward, the west column mirrored, and the release sequencer between them.
 Macros sit flush with the core edge or at least 14 um from it so that every row
 gets taps.
 
+The routed slice of run s08 is shown below with its cells coloured by unit and
+its wires and supplies hidden. The fragment map and its read multiplexer fill the
+southern half of the core between the two slot bank columns.
+
+.. figure:: images/slice_routed.png
+
+   Routed slice, run s08, drawn by ``flow/scripts/draw_layout.tcl``. The port
+   edge is north.
+
 7.2 Top
 -------
 
@@ -364,6 +373,116 @@ Slice row width               617.6        8 x 70.20 + 7 x 8
 Top width                     671.0        Row plus 26.7 on each side
 Top height                    268.4        209.5 + strip of 50 + margins
 ============================  ===========  ====================================
+
+The placed top of run t12 is shown below, drawn the same way. The landing buffers
+fill most of the strip. The parser, ``steer`` and the merge sit at its middle, and
+the slice feeders line the port edges of the slices.
+
+.. figure:: images/top_placed.png
+
+   Placed top, run t12, drawn by ``flow/scripts/draw_layout.tcl``.
+
+7.3 Planned size
+----------------
+
+The requirements estimate each slice at about 25,000 placed cells and the top at
+about 16,000, so the engine at about 216,000 cells and 112 SRAMs (8 slices of 14).
+The size setting of each level's sign-off is twice its estimate (50,000 cells for
+the slice and 32,000 for the top). It is the ceiling of the size check, which
+allows synthesized cells other than buffers and ties up to one and a half times
+the setting, and it is not the planned size. At sign-off the check counted 26,078
+such cells in the slice (run s08) and 31,822 in the top (run t12).
+
+The planned sizes are built from the units of the placed and routed databases.
+Cells are assigned to units by instance name. The fragment map's read multiplexer
+has no names of its own, so it is taken as the fan-in of the map's read register,
+counting only cells that feed nothing else. A unit keeps its cells from placement
+to routing, which adds the clock tree, hold buffers and a few repair buffers.
+
+The slice at an ``INGRESS_DEPTH`` of 8 is counted in the following table (run s08).
+
+=====================================  =======  ==========================================
+Part                                   Cells    Derivation
+=====================================  =======  ==========================================
+Fragment map flip-flops                4,096    128 windows x 16 slots x 2 bits
+Fragment map row clock gates           128      One for each window
+Fragment map read multiplexer          7,329    32 bits from 128 rows, with 193
+                                                buffers from placement
+Fragment map write data buffers        126      Fan-out of 32 bits to 128 rows
+Fragment map read and bypass copies    96       Read register and both write-back
+                                                registers, 32 flip-flops each
+Fragment map, total                    11,775
+Other units                            14,796   Window update decision, release
+                                                sequencer, timer wheel, registers,
+                                                ingress queue, context store
+Other buffers from placement           1,662
+Placed slice                           28,233
+Clock tree                             1,561    Tree and delay buffers, balancing
+                                                loads, 14 SRAM clock buffers
+Hold buffers                           937
+Repair buffers after placement         67
+Routed slice                           30,798
+=====================================  =======  ==========================================
+
+The requirements keep the fragment flags only in the slot store. Section 3.1 adds
+a flip-flop copy of them, the fragment map, so that the new base is known within
+the update cycle. The map holds 2 bits for each of the 16 slots of the 128 windows
+and takes 11,775 placed cells, more than half of them in its read multiplexer. The
+logic that merges its three copies and inserts the arrival is counted with the
+window update (about 260 cells in the synthesized netlist of run s08). Without the
+map the slice places 16,458 cells, well under the estimate. The planned slice is
+therefore 28,000 placed cells and 31,000 routed cells. Run s05, the first
+placement at an ``INGRESS_DEPTH`` of 8, placed 28,134 cells.
+
+The top is counted in the following table (run t12).
+
+=====================================  =======  ==========================================
+Part                                   Cells    Derivation
+=====================================  =======  ==========================================
+Landing buffers                        15,576   8 buffers of 8 entries x 125 bits (8,000
+                                                flip-flops), 160 pointer and count
+                                                flip-flops, 64 clock gates, 7,352 write
+                                                and read cells
+Ingress register                       385      1 + 512 + 50 flip-flops, less 178 header
+                                                bits that the parser never reads
+Parser stages                          1,805    Three stages of 166, 166 and 54
+                                                flip-flops, with the checks and the
+                                                header walk between them
+Landing buffers, ingress and parser    17,766
+Other units                            13,701   Slice feeders (6,920), release output,
+                                                merge, bypass buffer, skid buffer,
+                                                ``steer``, registers, bridge,
+                                                AXI4-Lite slave
+Buffers from placement                 3,422
+Placed top                             34,889
+Clock tree                             3,254    Tree and delay buffers, balancing
+                                                loads, slice clock trunk
+Hold buffers                           12,566
+Repair buffers after placement         21
+Routed top                             50,730
+=====================================  =======  ==========================================
+
+Without the landing buffers, the ingress register and the parser stages, the top
+places 17,123 cells, close to the estimate of 16,000. These three parts add 17,766
+cells, 8,000 of them as the data flip-flops of the landing buffers, whose depth
+follows from the release credit loop (section 4.3). The planned top is therefore
+35,000 placed cells. Routing adds the clock tree and the hold buffers, for a
+planned 51,000 routed cells. The hold of run t12 at the slices' boundary is still
+open, so the hold buffer count can change. Run t02 placed 34,915 cells.
+
+The engine is summed in the following table, eight slices and the top.
+
+=========  =========  ==========  ==========  ============  ============  =========
+Level      Estimate   Planned,    Planned,    Placed        Routed        Runs
+                      placed      routed
+=========  =========  ==========  ==========  ============  ============  =========
+Slice      25,000     28,000      31,000      28,233        30,798        s08
+Top        16,000     35,000      51,000      34,889        50,730        t12
+Engine     216,000    259,000     299,000     260,753       297,114       s08, t12
+SRAMs      112        112         112         112           112
+=========  =========  ==========  ==========  ============  ============  =========
+
+The engine places about 21% more cells than the estimate, with the same 112 SRAMs.
 
 8. Power
 ========

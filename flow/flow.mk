@@ -218,3 +218,14 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Pictures of the specification
+# -----------------------------------------------------------------------------
+
+.PHONY: doc-pictures
+doc-pictures:
+	LAYOUT_ODB=$(SLICE_RESULTS)/6_final.odb LAYOUT_PNG=doc/images/slice_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/draw_layout.tcl
+	LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb LAYOUT_PNG=doc/images/top_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/draw_layout.tcl

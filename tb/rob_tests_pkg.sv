@@ -75,12 +75,16 @@ package rob_tests_pkg;
     longint        offered;
     longint        ingress_stalls;
     longint        accepted_total;
+    longint        first_refusal;
+    longint        first_refusal_busy;
+    int            ingress_depth;
 
     // release
     int            ready_percent;
     bit            ready_forced_low;
     longint        ready_low_cycles;
     int            latency_limit;
+    longint        release_busy;
     bit            last_valid;
     bit            last_ready;
     logic [127:0]  last_data;
@@ -123,12 +127,16 @@ package rob_tests_pkg;
       void'($urandom(seed));
       period_ns        = 1.111;
       void'($value$plusargs("period_ns=%f", period_ns));
+      ingress_depth    = 8;
+      void'($value$plusargs("ingress_depth=%d", ingress_depth));
 
       watchdog_limit   = 400000;
       judging          = 1'b0;
       offered          = 0;
       ingress_stalls   = 0;
       accepted_total   = 0;
+      first_refusal    = NEVER;
+      release_busy     = 0;
       ready_low_cycles = 0;
       last_valid       = 1'b0;
       last_ready       = 1'b0;
@@ -249,6 +257,10 @@ package rob_tests_pkg;
         presenting = 1'b0;
       end else if (bus.in_tvalid) begin
         ingress_stalls++;
+        if (bus.cycle >= measure_from && bus.cycle < measure_to && first_refusal == NEVER) begin
+          first_refusal      = bus.cycle;
+          first_refusal_busy = release_busy;
+        end
       end
 
       if (!presenting) begin
@@ -307,9 +319,10 @@ package rob_tests_pkg;
         end
       end
 
-      last_valid = bus.rel_valid;
-      last_ready = bus.rel_ready;
-      last_data  = bus.rel_data;
+      release_busy = (bus.rel_valid && bus.rel_ready) ? release_busy + 1 : 0;
+      last_valid   = bus.rel_valid;
+      last_ready   = bus.rel_ready;
+      last_data    = bus.rel_data;
       if (!bus.rel_ready)
         ready_low_cycles++;
       inputs.rel_ready = !ready_forced_low && ($urandom_range(99, 0) < ready_percent);
@@ -1144,6 +1157,9 @@ package rob_tests_pkg;
       $display("FIGURE workload_end_ns %0d", longint'(real'(end_cycle) * period_ns));
       $display("workload: %0d packets in %0d cycles, %0d in_tready low cycles, latency max %0d",
                measured, end_cycle - start_cycle, ingress_stalls, max_latency());
+      if (first_refusal != NEVER)
+        $display("workload: first refusal in cycle %0d, after %0d cycles with a release beat in each",
+                 first_refusal, first_refusal_busy);
       if (mpps < 900.0)
         fail($sformatf("throughput %0.1f Mpps below 900", mpps));
 
@@ -1734,6 +1750,30 @@ package rob_tests_pkg;
         settle();
         wait_cycles($urandom_range(9, 1));
       end
+
+      // expiries that a line-rate stream into a far slice absorbs
+      program_timers(15, 8);
+      wait_tick_settled();
+      held_windows.delete();
+      for (int i = 0; i < ingress_depth - 5; i++) begin
+        held_windows.push_back(fresh_window(7));
+        push_steps(held_windows[i], '{step(100), step(102), step(103)});
+      end
+      wait_sent();
+      foreach (held_windows[i])
+        void'(expire_window(held_windows[i]));
+      stream_window = fresh_window(7);
+      base          = 16'($urandom);
+      void'(push_packet(stream_window, base));
+      wait_sent();
+      stalls = ingress_stalls;
+      push_run(stream_window, base + 16'd1, 65 * (ingress_depth - 5) + 200);
+      wait_sent();
+      stream_end = bus.cycle;
+      expect_full_rate(stalls, $sformatf("in-order stream into slice 7 with %0d expiries", ingress_depth - 5));
+      foreach (held_windows[i])
+        if (last_release[held_windows[i]] == 0 || last_release[held_windows[i]] > stream_end)
+          fail($sformatf("expiry of window %0d waited for the stream into its slice to end", held_windows[i]));
     endtask
 
     // -------------------------------------------------------------------------

@@ -11,6 +11,7 @@ build=${BUILD:-build/bench}
 rtl=${RTL:-rtl}
 period_ns=1.111
 jobs=${JOBS:-8}
+extra=${PLUSARGS:-}
 
 # runs, one plusargs set to a line; arguments pick some by test name
 runs='+test=workload
@@ -43,7 +44,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # Runs
 # -----------------------------------------------------------------------------
 
-echo "$runs" | while IFS= read -r plusargs; do
+status=0
+while IFS= read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   case " $* " in
     "  ") ;;
@@ -52,11 +54,17 @@ echo "$runs" | while IFS= read -r plusargs; do
   esac
   log="$build/$(echo "$name" | tr '=,' '__').log"
   start=$(date +%s.%N)
-  "$build/obj/Vrob_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1 || true
+  "$build/obj/Vrob_tb" $plusargs $extra +period_ns=$period_ns > "$log" 2>&1 || true
   finish=$(date +%s.%N)
   seconds=$(echo "$finish - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   printf '%-24s %-12s %6.2f s\n' "$name" "${verdict:-CRASH}" "$seconds"
   grep -E '^FIGURE' "$log" | sed 's/^/    /' || true
   grep -B1 '^BENCH FAIL' "$log" | head -1 | sed 's/^/    /' || true
-done
+  if [ "$verdict" != "BENCH PASS" ] || grep -q '^%Error' "$log"; then
+    status=1
+  fi
+done <<EOF
+$runs
+EOF
+exit $status

@@ -8,12 +8,11 @@ release bus. It is built in ASAP7 with OpenROAD-flow-scripts and the project's o
 Tcl: a top level `rob_top` and eight instances of the partition `rob_slice`, each
 with 14 SRAMs.
 
-![Routed slice](doc/images/slice_routed.png)
-![Placed top level with its eight slices](doc/images/top_placed.png)
+![Routed top level, run t12](doc/images/top_routed.png)
 
-The routed slice is drawn by `flow/scripts/report_routed.tcl` at the end of
-`make slice-final`; the placed top by `flow/scripts/report_placed.tcl` during
-`make top-place`.
+The routed top is drawn into the run's reports by `flow/scripts/report_routed.tcl`
+at the end of `make top-final`. The specification, section 7, shows the routed
+slice and the placed top with their cells coloured by unit.
 
 ## Status
 
@@ -34,8 +33,6 @@ Figures come from commit `a9b3781` (slice runs s08 and s09, top run t12,
 their `signoff` runs, flat timing of t12), named in the last column; tables and records are in
 `runs/`. Run t12 was routed at eight threads, s09 at five.
 
-![Routed top level, run t12](doc/images/top_routed.png)
-
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slice setup at SS, routed, extracted | met | -8.6 ps on 3 of 13,610 endpoints (open) | s08 |
@@ -48,8 +45,9 @@ their `signoff` runs, flat timing of t12), named in the last column; tables and 
 | Slice clock | latency, skew, slew | 334 ps, 73 ps, 48 ps | s08 |
 | SLVT share | at most 25% of cells | 0.0% (slice), 0.4% (top) | s08, t12 |
 | Slice starting utilization | 52% | 52.0% | s08 |
-| Slice placed cells | about 25,000 (plan), `INGRESS_DEPTH` within 8 to 20 | 30,798 at `INGRESS_DEPTH` 8 | s08 |
-| Top placed cells | about 16,000 (plan) | 50,730 routed, of them about 12,600 hold buffers | t12 |
+| Slice cells | about 25,000 placed (estimate), `INGRESS_DEPTH` within 8 to 20 | 28,233 placed, 30,798 routed at `INGRESS_DEPTH` 8 | s08 |
+| Top cells | about 16,000 placed (estimate) | 34,889 placed, 50,730 routed, of them 12,566 hold buffers | t12 |
+| Engine cells and SRAMs | about 216,000 placed, 112 SRAMs | 260,753 placed (8 x 28,233 + 34,889), 297,114 routed (8 x 30,798 + 50,730), 112 SRAMs | s08, t12 |
 | Top setup at SS, routed, extracted | met | registers met; output `scan_out[6]` -81.3 ps (open) | t12 |
 | Top hold, routed, extracted | met | -35.0 ps at FF on 2,700 endpoints, -22.3 ps at SS on 255 (open) | t12 |
 | Top static IR drop | at most 2% (top share of 3%) | VSS 3.98% (open), VDD within | t12 |
