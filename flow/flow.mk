@@ -151,9 +151,10 @@ $(2)/6_final.gds: $(2)/6_final.odb
 	$$(call orfs,$(1),$(4) do-gds)
 endef
 
-SLICE_ROUTE       = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_margins.tcl
+SLICE_ROUTE       = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_margins.tcl \
+                    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_restore.tcl
 
-$(eval $(call later_stages,rob_slice,$(SLICE_RESULTS),$(SLICE_KEYS),$(SLICE_ROUTE),flow/scripts/grt_margins.tcl flow/scripts/set_rc_route.tcl))
+$(eval $(call later_stages,rob_slice,$(SLICE_RESULTS),$(SLICE_KEYS),$(SLICE_ROUTE),flow/scripts/grt_margins.tcl flow/scripts/grt_restore.tcl flow/scripts/set_rc_route.tcl))
 
 .PHONY: slice-cts slice-grt slice-route slice-final slice-gds
 slice-cts: $(SLICE_RESULTS)/4_cts.odb

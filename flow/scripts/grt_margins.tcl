@@ -11,3 +11,9 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 
 source $::env(FLOW_SCRIPTS_DIR)/set_rc_route.tcl
+
+# The window-update loop keeps 60 ps for the slide ECO's second compare
+# (specification, section 9), so its registers are repaired against 60 ps
+# more setup uncertainty. grt_restore.tcl takes it off before the stage
+# writes its constraints.
+set_clock_uncertainty -setup [expr {35 + 60}] [get_pins u_window_update/newest*/CLK]
