@@ -19,28 +19,55 @@ for file in "$FLAT_SLICE/layout/final.v" "$FLAT_TOP/layout/final.v"; do
   [ -f "$file" ] || { echo "FLAT FAIL: no netlist $file"; exit 1; }
 done
 
-# One sta session for each mode and corner, side by side
-runs=${FLAT_RUNS:-func:SS func:FF shift:SS shift:FF}
-pids=()
-for run in $runs; do
+# One sta session for each mode and corner, FLAT_THREADS threads in all
+runs=(${FLAT_RUNS:-func:SS func:FF shift:SS shift:FF})
+threads=${FLAT_THREADS:-4}
+sessions=$(( ${#runs[@]} < threads ? ${#runs[@]} : threads ))
+session_threads=$(( threads / sessions ))
+running=0
+for run in "${runs[@]}"; do
   mode=${run%:*}
   corner=${run#*:}
+  if [ "$running" -ge "$sessions" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
   rm -f "$build/${mode}_$corner.log"
-  FLAT_MODE=$mode FLAT_CORNER=$corner timeout 1800 sta -threads 2 -exit tests/flat/flat_timing.tcl \
+  FLAT_MODE=$mode FLAT_CORNER=$corner timeout 1800 sta -threads "$session_threads" -exit tests/flat/flat_timing.tcl \
     > "$build/${mode}_$corner.log" 2>&1 &
-  pids+=($!)
+  running=$((running + 1))
 done
-for pid in "${pids[@]}"; do
-  wait "$pid"
-done
+wait
 
-# Every run must finish without an error, with setup and hold met.
+# Every run must finish without an error, with every loaded driver
+# annotated, and with setup and hold met.
 failed=0
-for run in $runs; do
+for run in "${runs[@]}"; do
   mode=${run%:*}
   corner=${run#*:}
   log=$build/${mode}_$corner.log
-  line=$(grep "^FLAT $mode $corner " "$log")
+  if grep -qi "error" "$log"; then
+    echo "FLAT FAIL: $mode $corner logged an error, see $log"
+    failed=1
+  fi
+
+  read -r unannotated partial floating <<< \
+    "$(awk -v key="$mode $corner" '$1 == "FLAT" && $2 == "ANNOTATION" && $3 " " $4 == key { print $6, $8, $10 }' "$log")"
+  if ! [[ "${unannotated:-}" =~ ^[0-9]+$ && "${partial:-}" =~ ^[0-9]+$ && "${floating:-}" =~ ^[0-9]+$ ]]; then
+    echo "FLAT FAIL: $mode $corner annotation report missing or unreadable (unannotated drivers unknown), see $log"
+    tail -n 5 "$log"
+    failed=1
+    continue
+  fi
+  loaded=$((unannotated - floating))
+  echo "FLAT $mode $corner annotation: $unannotated unannotated drivers, $floating of them floating, $partial partly annotated"
+  if [ "$loaded" -ne 0 ] || [ "$partial" -ne 0 ]; then
+    echo "FLAT FAIL: $mode $corner has $loaded unannotated drivers with loads and $partial partly annotated, see $log"
+    failed=1
+    continue
+  fi
+
+  line=$(grep "^FLAT $mode $corner setup " "$log")
   if [ -z "$line" ]; then
     echo "FLAT FAIL: $mode $corner did not finish, see $log"
     tail -n 5 "$log"
@@ -48,10 +75,6 @@ for run in $runs; do
     continue
   fi
   echo "$line"
-  if grep -qi "error" "$log"; then
-    echo "FLAT FAIL: $mode $corner logged an error, see $log"
-    failed=1
-  fi
   read -r setup hold <<< "$(echo "$line" | awk '{print $5, $8}')"
   if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
     echo "FLAT FAIL: $mode $corner has negative slack"

@@ -32,6 +32,10 @@ link_design rob_top
 # Parasitics
 # -----------------------------------------------------------------------------
 
+# The top goes first. A slice's boundary nets are then stitched onto the
+# top's nets at the slice pins, whereas the top's SPEF read last would
+# replace those nets and drop the slice side. Nothing is timed before the
+# last SPEF is in, because a net reduced earlier keeps its partial model.
 read_spef $top/parasitics/$corner.spef
 set slices [get_cells -filter "ref_name == rob_slice" *]
 if {[llength $slices] != 8} {
@@ -50,10 +54,76 @@ source $::env(FLAT_PROJECT)/constraints/rob_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
+# Annotation
+# -----------------------------------------------------------------------------
+
+# OpenSTA also counts a driver with nothing to load (a clock tree's dummy
+# load, an unread SRAM output or input port) as unannotated, though it has
+# no wire to extract. Those are counted apart as floating, and flat_timing.sh
+# fails on every other unannotated or partly annotated driver.
+sta::with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated unread
+set partial unread
+regexp -line {^Found (\d+) unannotated drivers\.$} $annotation -> unannotated
+regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation -> partial
+
+set floating [dict create]
+set loaded {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
+    continue
+  }
+  if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set kind port
+  if {$pin ne ""} {
+    set kind [get_property [get_cells -of_objects $pin] ref_name]
+  } else {
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+      set pin [sta::get_port_pin $port]
+    }
+  }
+  set loads 0
+  if {$pin ne ""} {
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      if {[[$iterator next] is_load]} {
+        incr loads
+      }
+    }
+    $iterator finish
+  }
+  if {$pin ne "" && $loads == 0} {
+    dict incr floating $kind
+  } else {
+    lappend loaded $name
+  }
+}
+
+set floating_count 0
+dict for {kind count} $floating {
+  puts [format "floating drivers %6d %s" $count $kind]
+  incr floating_count $count
+}
+foreach name [lrange $loaded 0 49] {
+  puts "unannotated driver with loads: $name"
+}
+if {[string is digit -strict $partial] && $partial > 0} {
+  set first [string first "Found $partial partially" $annotation]
+  puts [join [lrange [split [string range $annotation $first end] "\n"] 0 99] "\n"]
+}
+puts "FLAT ANNOTATION $mode $corner unannotated $unannotated partial $partial floating $floating_count"
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
-report_parasitic_annotation
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 set setup [worst_slack -max]

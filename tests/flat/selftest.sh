@@ -1,27 +1,95 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
 # selftest.sh
-# Flat timing must fail on a clock it cannot meet
+# Flat timing must fail on a missed clock or a missing net
 # -----------------------------------------------------------------------------
 set -uo pipefail
 
-# The same layouts are timed against a copy of the constraints with the core
-# period cut to 700 ps, which no register-to-register path of the engine
-# meets.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-copy=build/flat_selftest/project
-rm -rf "$copy"
-mkdir -p "$copy"
-cp -r constraints "$copy/"
-sed -i "s/-name core_clk -period 1111/-name core_clk -period 700/" "$copy/constraints/rob_top_func.sdc"
-grep -q -- "-name core_clk -period 700" "$copy/constraints/rob_top_func.sdc" || { echo "SELFTEST ERROR: period not found"; exit 1; }
+slice=$(realpath -m "${1:-build/signoff/rob_slice}")
+top=$(realpath -m "${2:-build/signoff/rob_top}")
+scratch=${FLAT_SELFTEST_BUILD:-build/flat_selftest}
+rm -rf "$scratch"
+mkdir -p "$scratch/period/project" "$scratch/spef/slice/parasitics"
 
-if FLAT_PROJECT_OVERRIDE=$(realpath "$copy") FLAT_BUILD=build/flat_selftest FLAT_RUNS="func:SS" \
-    bash tests/flat/flat_timing.sh "$@" > build/flat_selftest/run.log 2>&1; then
+# -----------------------------------------------------------------------------
+# Period cut to 700 ps
+# -----------------------------------------------------------------------------
+
+# No register-to-register path of the engine meets 700 ps.
+cp -r constraints "$scratch/period/project/"
+sdc=$scratch/period/project/constraints/rob_top_func.sdc
+sed -i "s/-name core_clk -period 1111/-name core_clk -period 700/" "$sdc"
+grep -q -- "-name core_clk -period 700" "$sdc" || { echo "SELFTEST ERROR: period not found"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# One slice net withheld
+# -----------------------------------------------------------------------------
+
+[ -f "$slice/parasitics/SS.spef" ] || { echo "SELFTEST ERROR: no slice SPEF in $slice"; exit 1; }
+ln -s "$slice/layout" "$scratch/spef/slice/layout"
+
+# The first net with a driver, a load and no slice port is dropped, which
+# leaves exactly one loaded driver without parasitics in each of the 8
+# copies.
+awk -v withheld="$scratch/spef/withheld.txt" '
+  /^\*[0-9]+ / && !nets { names[$1] = $2 }
+  /^\*D_NET / { nets = 1; block = $0 ORS; name = $2; port = 0; driver = 0; load = 0; next }
+  block != "" {
+    block = block $0 ORS
+    if ($1 == "*P") port = 1
+    if ($1 == "*I" && $3 == "O") driver = 1
+    if ($1 == "*I" && $3 == "I") load = 1
+    if ($1 == "*END") {
+      if (!done && !port && driver && load) { done = 1; print (name in names ? names[name] : name) > withheld }
+      else printf "%s", block
+      block = ""
+    }
+    next
+  }
+  { print }
+' "$slice/parasitics/SS.spef" > "$scratch/spef/slice/parasitics/SS.spef"
+[ -s "$scratch/spef/withheld.txt" ] || { echo "SELFTEST ERROR: no net withheld"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Both runs, two threads each
+# -----------------------------------------------------------------------------
+
+FLAT_PROJECT_OVERRIDE=$(realpath "$scratch/period/project") FLAT_BUILD=$scratch/period FLAT_RUNS="func:SS" \
+  FLAT_THREADS=2 bash tests/flat/flat_timing.sh "$slice" "$top" > "$scratch/period/run.log" 2>&1 &
+period_pid=$!
+FLAT_BUILD=$scratch/spef FLAT_RUNS="func:SS" \
+  FLAT_THREADS=2 bash tests/flat/flat_timing.sh "$scratch/spef/slice" "$top" > "$scratch/spef/run.log" 2>&1 &
+spef_pid=$!
+wait "$period_pid"
+period_status=$?
+wait "$spef_pid"
+spef_status=$?
+
+failed=0
+if [ "$period_status" -eq 0 ]; then
   echo "SELFTEST FAIL: flat timing passed at a 700 ps period"
-  exit 1
+  failed=1
+elif awk '$1 == "FLAT" && $2 == "func" && $3 == "SS" && $4 == "setup" { found = 1; bad = ($5 < 0) }
+           END { exit !(found && bad) }' "$scratch/period/run.log" \
+     && grep -q "FLAT FAIL: func SS has negative slack" "$scratch/period/run.log"; then
+  echo "SELFTEST PASS: flat timing failed on setup at a 700 ps period"
+else
+  echo "SELFTEST FAIL: flat timing failed at 700 ps for another reason"
+  tail -n 5 "$scratch/period/run.log"
+  failed=1
 fi
-grep -q "FLAT FAIL: func SS has negative slack" build/flat_selftest/run.log || {
-  echo "SELFTEST FAIL: flat timing failed for another reason"; tail -n 5 build/flat_selftest/run.log; exit 1; }
-echo "SELFTEST PASS: flat timing failed at a 700 ps period"
+
+net=$(cat "$scratch/spef/withheld.txt")
+if [ "$spef_status" -eq 0 ]; then
+  echo "SELFTEST FAIL: flat timing passed with slice net $net withheld"
+  failed=1
+elif grep -q "FLAT FAIL: func SS has 8 unannotated drivers with loads" "$scratch/spef/run.log"; then
+  echo "SELFTEST PASS: flat timing failed with slice net $net withheld (8 unannotated drivers)"
+else
+  echo "SELFTEST FAIL: flat timing failed with slice net $net withheld, but not on its 8 drivers"
+  tail -n 5 "$scratch/spef/run.log"
+  failed=1
+fi
+exit "$failed"
