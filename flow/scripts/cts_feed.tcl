@@ -232,10 +232,7 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold is left to the global route. Placement estimates put the ingress
-# registers' clock up to 130 ps late against the extracted tree, and the
-# hold repair here added 10,610 buffers (run t12).
-repair_timing_helper -setup
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
