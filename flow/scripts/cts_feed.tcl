@@ -232,7 +232,12 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# The boundary paths and the input ports take about 11,000 hold buffers
+# (run t13), over the repair's default cap of a fifth of the cells
+# (RSZ-0060). Every register pair across the boundary diverges at the clock
+# port, so 5% OCV on about 1.9 ns of unshared clock path costs about 95 ps
+# of hold on paths with a single wire.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
