@@ -17,31 +17,31 @@ the stage reached, at the slow and fast corners with propagated clocks. Cell
 area excludes macros, taps and fill. A record names the run that decided
 something.
 
-=======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  =========================
-Run      Level  Setting                    Stage           WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Cells   Area (um2)  Record
-=======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  =========================
-s01      slice  4f609bd, depth 16          place           -469.9    -60,925.5  +4.3       n/a       n/a     30,050  4,638.1     slice-01-first-placement
-s02-v2   slice  loop restructuring         place           -236.8    -35,532.0  -1.8       n/a       n/a     32,987  n/a         slice-02-loop-restructure
-s02-v5   slice  loop restructuring         place           +2.5      0.0        n/a        n/a       n/a     30,034  n/a         slice-02-loop-restructure
-s02-v11  slice  loop restructuring         place           +2.5      0.0        -0.6       n/a       n/a     30,128  n/a         slice-02-loop-restructure
-s03      slice  f60baf3, depth 16          place           +2.8      0.0        +1.4       n/a       n/a     29,443  4,604.7     slice-02-loop-restructure
-s04      slice  depth 8, 73.2 um core      place           +19.7     0.0        +2.0       n/a       n/a     28,047  4,393.7     (utilization 49.1%)
-s05      slice  c5d57f0, depth 8, 69.1 um  place           +17.9     0.0        -1.7       n/a       n/a     28,134  4,398.6     this table
-t01      top    RTL before de86d1c         place           +119.4    0.0        n/a        n/a       n/a     52,970  n/a         top-01-first-placement
-t02      top    c5d57f0, slice s05         place           +151.0    0.0        +14.6      n/a       n/a     34,915  7,186.2     top-01-first-placement
-s06a     slice  tree, hold margin 15 ps    tree, failed    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         slice-03-clock-tree
-s06b     slice  hold margin 8 ps           detailed route  +11.8     0.0        +8.0       0         6       30,600  n/a         slice-03-clock-tree
-s07      slice  cf061af, scan reorder      sign-off        +4.8      0.0        +3.3       0         0       30,600  4,710.6     slice-03-clock-tree
-t03      top    stock tree, slice s06b     tree, failed    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         top-02-clock-tree
-t05      top    trunk, slice s06b views    global route    +11.3     0.0        +8.0       0         n/a     47,381  n/a         top-02-clock-tree
-t08      top    binary feed, slice s07     global route    +10.5     0.0        -40.1      0         n/a     n/a     n/a         top-02-clock-tree
-t09      top    lead 375 ps                tree, failed    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         top-02-clock-tree
-s08      slice  f3fe7aa, grid 2.16 um      sign-off        -8.6      -9.9       +5.0       0         0       30,798  4,727.1     slice-04-ir-drop
-t10      top    f3fe7aa, slice s08 views   global route    +13.2     0.0        +8.0       0         n/a     54,994  n/a         top-02-clock-tree
-s09      slice  s08 + repair in routing    sign-off        +5.2      0.0        +5.7       0         7,612   30,803  n/a         slice-05-routed-repair
-t11      top    2afed2d, lead at GRT       detailed route  +10.8     0.0        -16.8      0         n/a     n/a     n/a         top-02-clock-tree
-t12      top    feed repeaters, s08 views  sign-off        -81.3     -87.0      -35.0      0         0       50,730  8,680.9     top-02-clock-tree
-=======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  =========================
+=======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
+Run      Level  Setting                    Stage           WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Cells   Area (um2)  Hold buffers  Record
+=======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
+s01      slice  4f609bd, depth 16          place           -469.9    -60,925.5  +4.3       n/a       n/a     30,050  4,638.1     n/a           slice-01-first-placement
+s02-v2   slice  loop restructuring         place           -236.8    -35,532.0  -1.8       n/a       n/a     32,987  n/a         n/a           slice-02-loop-restructure
+s02-v5   slice  loop restructuring         place           +2.5      0.0        n/a        n/a       n/a     30,034  n/a         n/a           slice-02-loop-restructure
+s02-v11  slice  loop restructuring         place           +2.5      0.0        -0.6       n/a       n/a     30,128  n/a         n/a           slice-02-loop-restructure
+s03      slice  f60baf3, depth 16          place           +2.8      0.0        +1.4       n/a       n/a     29,443  4,604.7     n/a           slice-02-loop-restructure
+s04      slice  depth 8, 73.2 um core      place           +19.7     0.0        +2.0       n/a       n/a     28,047  4,393.7     n/a           (utilization 49.1%)
+s05      slice  c5d57f0, depth 8, 69.1 um  place           +17.9     0.0        -1.7       n/a       n/a     28,134  4,398.6     n/a           this table
+t01      top    RTL before de86d1c         place           +119.4    0.0        n/a        n/a       n/a     52,970  n/a         n/a           top-01-first-placement
+t02      top    c5d57f0, slice s05         place           +151.0    0.0        +14.6      n/a       n/a     34,915  7,186.2     n/a           top-01-first-placement
+s06a     slice  tree, hold margin 15 ps    tree, failed    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         n/a           slice-03-clock-tree
+s06b     slice  hold margin 8 ps           detailed route  +11.8     0.0        +8.0       0         6       30,600  n/a         n/a           slice-03-clock-tree
+s07      slice  cf061af, scan reorder      sign-off        +4.8      0.0        +3.3       0         0       30,600  4,710.6     n/a           slice-03-clock-tree
+t03      top    stock tree, slice s06b     tree, failed    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         n/a           top-02-clock-tree
+t05      top    trunk, slice s06b views    global route    +11.3     0.0        +8.0       0         n/a     47,381  n/a         n/a           top-02-clock-tree
+t08      top    binary feed, slice s07     global route    +10.5     0.0        -40.1      0         n/a     n/a     n/a         n/a           top-02-clock-tree
+t09      top    lead 375 ps                tree, failed    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         n/a           top-02-clock-tree
+s08      slice  f3fe7aa, grid 2.16 um      sign-off        -8.6      -9.9       +5.0       0         0       30,798  4,727.1     937           slice-04-ir-drop
+t10      top    f3fe7aa, slice s08 views   global route    +13.2     0.0        +8.0       0         n/a     54,994  n/a         n/a           top-02-clock-tree
+s09      slice  s08 + repair in routing    sign-off        +5.2      0.0        +5.7       0         7,612   30,803  n/a         n/a           slice-05-routed-repair
+t11      top    2afed2d, lead at GRT       detailed route  +10.8     0.0        -16.8      0         n/a     n/a     n/a         n/a           top-02-clock-tree
+t12      top    feed repeaters, s08 views  sign-off        -81.3     -87.0      -35.0      0         0       50,730  8,680.9     12,566        top-02-clock-tree
+=======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every
 floorplan target of the top: starting utilization 69.1% with the slices, 8 um
