@@ -164,6 +164,44 @@ slice-final: $(SLICE_RESULTS)/6_final.odb
 slice-gds: $(SLICE_RESULTS)/6_final.gds
 
 # -----------------------------------------------------------------------------
+# Repair of the routed slice
+# -----------------------------------------------------------------------------
+
+# A session of its own on the routed slice (eco_route.tcl), written as the
+# variant eco, then the stock final report and GDS, and the views of the
+# repaired slice, which sign-off and the top's sign-off read.
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rob_slice/eco
+SLICE_ECO_ABSTRACT = $(SLICE_ECO_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_ECO_RESULTS)/rob_slice_$(corner).lib)
+
+$(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl FORCE
+	$(update_key)
+
+# The router can stop with DRT-1231 on a pin of a net that the repair did not
+# touch; such nets are routed again too (s08: a scan-enable net of the
+# fragment map).
+SLICE_ECO_NETS   ?=
+
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/eco $(SLICE_RESULTS)/6_final.odb
+	$(call orfs,rob_slice,FLOW_VARIANT=eco ECO_REROUTE_NETS='$(SLICE_ECO_NETS)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb
+	$(call orfs,rob_slice,FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+
+eco_abstract = $(call orfs,rob_slice,FLOW_VARIANT=eco ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1) \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run)
+
+$(SLICE_ECO_ABSTRACT) &: $(SLICE_KEYS)/abstract $(SLICE_ECO_RESULTS)/6_final.gds
+	$(call eco_abstract,slow)
+	$(call eco_abstract,typ)
+	$(call eco_abstract,fast)
+
+.PHONY: slice-eco slice-eco-abstract
+slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
+slice-eco-abstract: $(SLICE_ECO_ABSTRACT)
+
+# -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 

@@ -11,10 +11,13 @@ logs=build/signoff_all
 mkdir -p "$logs"
 source scripts/steps.sh
 
-# Slice to GDS and its views, then its sign-off
+# Slice to GDS and its views, its repair on the routed layout, then the
+# repaired slice's sign-off and loop slack
 step slice_layout   make --no-print-directory slice-gds slice-abstract FLOW_CORES="$threads"
+step slice_eco      make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
 step slice_signoff  signoff run signoff/rob_slice.toml -j "$threads"
 step slice_targets  make --no-print-directory slice-check CHECK_STAGE=6_final
+step loop_slack     make --no-print-directory loop-slack
 
 # Top to GDS on the slice's views, then its sign-off
 step top_layout     make --no-print-directory top-gds FLOW_CORES="$threads"

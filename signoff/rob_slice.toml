@@ -6,14 +6,17 @@
 include = "signoff/rob_slice.limits.toml"
 design  = "designs/rob_slice.json"
 
-# The flow's build folder; -D flow=FOLDER judges another build.
+# The flow's build folder; -D flow=FOLDER judges another build. The slice of
+# record is the routed slice after its repair (variant eco); -D variant=base
+# judges the route before it.
 [vars]
-flow = "build/flow"
+flow    = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/rob_slice/results/asap7/rob_slice/base/1_2_yosys.v"
-odb   = "$flow/rob_slice/results/asap7/rob_slice/base/6_final.odb"
-gds   = "$flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
+odb   = "$flow/rob_slice/results/asap7/rob_slice/$variant/6_final.odb"
+gds   = "$flow/rob_slice/results/asap7/rob_slice/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -11,9 +11,11 @@ design  = "design.json"
 # interface specification, section 1.1).
 related_clocks = [["axil_clk", "core_clk"]]
 
-# The flow's build folder; -D flow=FOLDER judges another build.
+# The flow's build folder; -D flow=FOLDER judges another build. The slices
+# are the repaired slice of record (variant eco).
 [vars]
-flow = "build/flow"
+flow          = "build/flow"
+slice_variant = "eco"
 
 [files]
 synth = "$flow/rob_top/results/asap7/rob_top/base/1_2_yosys.v"
@@ -119,13 +121,13 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # to a session.
 [[macro]]
 name = "rob_slice"
-lef  = "$flow/rob_slice/results/asap7/rob_slice/base/rob_slice.lef"
-gds  = "$flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
+lef  = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/rob_slice.lef"
+gds  = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/6_final.gds"
 
 [macro.lib]
-slow    = "$flow/rob_slice/results/asap7/rob_slice/base/rob_slice_slow.lib"
-typical = "$flow/rob_slice/results/asap7/rob_slice/base/rob_slice_typ.lib"
-fast    = "$flow/rob_slice/results/asap7/rob_slice/base/rob_slice_fast.lib"
+slow    = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/rob_slice_slow.lib"
+typical = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/rob_slice_typ.lib"
+fast    = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/rob_slice_fast.lib"
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -314,10 +314,10 @@ def measure(stimulus, response, fill):
 # Levels
 # -----------------------------------------------------------------------------
 
-def netlist_of(level, stage, build, given):
+def netlist_of(level, stage, build, given, variant="base"):
     if given:
         return Path(given)
-    source = ROOT / f"build/flow/{level}/results/asap7/{level}/base/{stage}.odb"
+    source = ROOT / f"build/flow/{level}/results/asap7/{level}/{variant}/{stage}.odb"
     if not source.is_file():
         sys.exit(f"SCAN FAIL: {source.relative_to(ROOT)} does not exist")
     copy = build / f"{stage}.odb"
@@ -333,6 +333,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--levels", default="rob_slice,rob_top")
+    parser.add_argument("--slice-variant", default="eco",
+                        help="flow variant of the slice's layout (the repaired slice of record)")
     parser.add_argument("--slice-netlist")
     parser.add_argument("--top-netlist")
     parser.add_argument("--build", default=str(ROOT / "build/scan"))
@@ -346,7 +348,8 @@ def main():
     paths = {}
     for level in order:
         (build / level).mkdir(parents=True, exist_ok=True)
-        paths[level] = netlist_of(level, options.stage, build / level, given[level])
+        variant = options.slice_variant if level == "rob_slice" else "base"
+        paths[level] = netlist_of(level, options.stage, build / level, given[level], variant)
     netlists = {level: Netlist(path) for level, path in paths.items()}
     sources = cell_models(build, netlists.values())
     directions = {}
