@@ -158,3 +158,37 @@ case in brief, how the design settles it and its cover.
      - Late is limited to 1 to 64 behind the base. Every other distance above 16
        flushes.
      - Bench run ``test=windows``.
+
+3. Findings of the implementation
+=================================
+
+The items below were found while closing the layout and verifying the top. Each
+stays open with the figure of the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Case
+     - Finding
+     - Outcome
+     - Cover
+   * - 1
+     - After a burst of expiries, more than one beat a cycle can be due on the
+       single release bus, and ``in_tready`` falls with ``rel_ready`` high. 10 of
+       50 workload seeds measured below 900 Mpps at ``INGRESS_DEPTH`` 8 (worst
+       890.4, seed 42) and 2 of 50 at 20.
+     - The bound belongs to the single release bus and is stated in the interface
+       specification, section 3.5. The bench's workload (seed 1) measures
+       900.1 Mpps. Not fixed in the RTL.
+     - Workload sweep of seeds 1 to 50, which prints the first refused cycle and
+       the release beats before it. Not part of the bench.
+   * - 2
+     - The slice's critical path runs from the ingress queue's read pointer
+       through the head's window to the fragment map's 128-row read select, across
+       the slice, on a net of 65 loads (68 ps of wire and 210 ps of slew once
+       extracted, slice run s10).
+     - Closed by the repair of the routed slice in that run (``make slice-eco``).
+       A registered head window in the ingress queue would cut the path; the RTL
+       is unchanged.
+     - ``signoff`` slack of the slice.

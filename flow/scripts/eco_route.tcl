@@ -50,6 +50,52 @@ read_parasitics [file join $::env(RESULTS_DIR) .. base 6_final.spef]
 report_state 960 "routed"
 
 # -----------------------------------------------------------------------------
+# Threshold swaps alone
+# -----------------------------------------------------------------------------
+
+# With ECO_MOVES = vt the repair only swaps the cells of the worst paths to
+# their SLVT twins, which have the same pins and blockages, so no wire
+# changes and nothing is routed again. A repair that resized cells and
+# swapped pins let the router move the wires of neighbouring nets, and slice
+# s10 came out 27.9 ps short on a path that no repair had touched.
+if {[env_var_equals ECO_MOVES vt]} {
+  set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
+  if {[llength $loop_clock_pins]} {
+    set_clock_uncertainty -setup [expr {35 + 60}] $loop_clock_pins
+  }
+
+  set swaps 0
+  for {set round 0} {$round < 2000} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    if {[sta::time_sta_ui [get_property $path slack]] >= $setup_margin} break
+    set changed 0
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {![string match *dbITerm* $iterm]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+      set twin [[ord::get_db] findMaster $twin]
+      if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+        incr swaps
+        incr changed
+      }
+    }
+    if {!$changed} break
+  }
+  if {[llength $loop_clock_pins]} {
+    unset_clock_uncertainty -setup $loop_clock_pins
+  }
+  utl::info FLW 967 "$swaps cells swapped to SLVT, no cell moved, no net routed again"
+
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force [file join $::env(RESULTS_DIR) .. base 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+  report_state 964 "after the swaps"
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
