@@ -181,8 +181,12 @@ $(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl FORCE
 # fragment map).
 SLICE_ECO_NETS   ?=
 
+# Threshold swaps alone (vt) change no wire; empty runs the full repair and
+# routes the nets it touches.
+SLICE_ECO_MOVES  ?= vt
+
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/eco $(SLICE_RESULTS)/6_final.odb
-	$(call orfs,rob_slice,FLOW_VARIANT=eco ECO_REROUTE_NETS='$(SLICE_ECO_NETS)' \
+	$(call orfs,rob_slice,FLOW_VARIANT=eco ECO_MOVES=$(SLICE_ECO_MOVES) ECO_REROUTE_NETS='$(SLICE_ECO_NETS)' \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
 
 $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb
