@@ -213,7 +213,10 @@ TOP_WORK          = $(FLOW_BUILD)/rob_top
 TOP_RESULTS       = $(TOP_WORK)/results/asap7/rob_top/base
 TOP_LOGS          = $(TOP_WORK)/logs/asap7/rob_top/base
 TOP_KEYS          = $(TOP_WORK)/keys
-TOP_SLICE         = SLICE_RESULTS=$(SLICE_RESULTS)
+# The top is placed and routed on the routed slice's views; its GDS takes
+# the repaired slice's layout (variant eco), which differs only in the Vt of
+# swapped cells.
+TOP_SLICE         = SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds
 
 $(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(SLICE_ABSTRACT) FORCE
 	$(update_key)
@@ -254,6 +257,8 @@ top-check: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run)
 
 $(eval $(call later_stages,rob_top,$(TOP_RESULTS),$(TOP_KEYS),$(TOP_SLICE),flow/scripts/grt_balance.tcl flow/scripts/set_rc_route.tcl,flow/scripts/cts_feed.tcl))
+
+$(TOP_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds
 
 .PHONY: top-cts top-grt top-route top-final top-gds
 top-cts: $(TOP_RESULTS)/4_cts.odb

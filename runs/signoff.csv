@@ -3,32 +3,32 @@ rob_slice,bench_cycles,18725
 rob_slice,bench_mpps,900.1
 rob_slice,bench_workload_end_ns,5021
 rob_slice,bench_workload_start_ns,577
-rob_slice,cell_area_um2,4727.11
+rob_slice,cell_area_um2,4728.6
 rob_slice,core_area_um2,14407.4
 rob_slice,die_area_um2,14708.3
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.00496
+rob_slice,hold_slack_ns,0.004245
 rob_slice,period_ns,1.111
-rob_slice,power_mw,70.0529
-rob_slice,setup_slack_ns,-0.008612
+rob_slice,power_mw,70.0519
+rob_slice,setup_slack_ns,0.000235
 rob_slice,synth_cells,28635
 rob_slice,timed_endpoints,27548
-rob_slice,wire_length_um,252661
+rob_slice,wire_length_um,251925
 rob_top,bench_cycles,18725
 rob_top,bench_latency_max,17
 rob_top,bench_mpps,900.1
 rob_top,bench_workload_end_ns,5021
 rob_top,bench_workload_start_ns,577
-rob_top,cell_area_um2,8680.87
+rob_top,cell_area_um2,8675.8
 rob_top,core_area_um2,179071
 rob_top,die_area_um2,180084
 rob_top,excepted_endpoints,0
 rob_top,exceptions,2
-rob_top,hold_slack_ns,-0.034966
+rob_top,hold_slack_ns,-0.020182
 rob_top,period_ns,1.111
-rob_top,power_mw,574.837
-rob_top,setup_slack_ns,-0.081346
+rob_top,power_mw,14.3171
+rob_top,setup_slack_ns,-0.001186
 rob_top,synth_cells,33919
 rob_top,timed_endpoints,59354
-rob_top,wire_length_um,586617
+rob_top,wire_length_um,608943

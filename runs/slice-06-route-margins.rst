@@ -125,3 +125,42 @@ Cells swapped to SLVT              0            91
 The path that the slice's setup hangs on is still the ingress queue's read
 pointer into the fragment map's read select. Its margin after the swaps is
 0.2 ps, and an RTL change that registers the head's window would give it room.
+
+With the two rows removed, the full run of s10e (``signoff run
+signoff/rob_slice.toml -j 4``) reads::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  equiv        6 of 6 items passed, 97 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  lvs          7 of 7 items passed, 106 s
+    PASS  crossings    2 of 2 items passed, 232 s
+    PASS  bench        4 of 4 items passed, 314 s
+    PASS  electrical   13 of 13 items passed, 341 s
+    PASS  parasitics   3 of 3 items passed, 343 s
+    PASS  corners      11 of 11 items passed, 344 s
+    PASS  slack        36 of 36 items passed, 344 s
+    PASS  coverage     3 of 3 items passed, 430 s
+    PASS  placement    4 of 4 items passed, 431 s
+    PASS  grid         7 of 7 items passed, 529 s
+    PASS  power        3 of 3 items passed, 535 s
+    PASS  exceptions   3 of 3 items passed, 605 s
+    PASS  constrained  19 of 19 items passed, 606 s
+    PASS  clocks       10 of 10 items passed, 606 s
+    PASS  sdc          20 of 20 items passed, 606 s
+    PASS  ir           2 of 2 items passed, 639 s
+    PASS  gatesim      2 of 2 items passed, 650 s
+    PASS  routing      6 of 6 items passed, 742 s
+    PASS  macros       15 of 15 items passed, 742 s
+    PASS  rtl          7 of 7 items passed, 776 s
+    PASS  drc          3 of 3 items passed, 846 s
+    PASS  mutants      2 of 2 items passed, 914 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

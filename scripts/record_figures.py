@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# record_figures.py
+# Main sign-off figures of both levels into runs/signoff.csv
+# -----------------------------------------------------------------------------
+"""Usage: record_figures.py SLICE_SIGNOFF_DIR TOP_SIGNOFF_DIR > runs/signoff.csv"""
+
+import json
+import sys
+from pathlib import Path
+
+FIGURES = {
+    "rob_slice": ["bench_cycles", "bench_mpps", "bench_workload_end_ns", "bench_workload_start_ns",
+                  "cell_area_um2", "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions",
+                  "hold_slack_ns", "period_ns", "power_mw", "setup_slack_ns", "synth_cells",
+                  "timed_endpoints", "wire_length_um"],
+    "rob_top": ["bench_cycles", "bench_latency_max", "bench_mpps", "bench_workload_end_ns",
+                "bench_workload_start_ns", "cell_area_um2", "core_area_um2", "die_area_um2",
+                "excepted_endpoints", "exceptions", "hold_slack_ns", "period_ns", "power_mw",
+                "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"],
+}
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    print("name,figure,value")
+    for level, folder in zip(FIGURES, sys.argv[1:]):
+        report = json.loads((Path(folder) / "report.json").read_text())
+        figures = report["figures"]
+        for name in FIGURES[level]:
+            if name not in figures:
+                sys.exit(f"record_figures: {folder} has no figure {name}")
+            print(f"{level},{name},{figures[name]:.6g}")
+
+
+if __name__ == "__main__":
+    main()
