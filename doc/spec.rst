@@ -519,7 +519,48 @@ Total                               1,111
 ==================================  ==========
 
 The slack covers the 60 ps that the plan keeps for the slide ECO's second
-compare. The SRAM views are typical only, so the figures are estimates.
+compare. The SRAM views are typical only, so the figures are estimates. Routed
+and extracted, the loop keeps 69.8 ps at SS in the slice of record (run s10e,
+``make loop-slack``), so the 60 ps margin stands. The flow keeps it by repairing
+the loop's registers against 60 ps more setup uncertainty, on the global route
+and in the repair of the routed slice.
+
+The flow estimates wire parasitics before routing, and the top's clock plan
+rests on those estimates. The layer figures of the global-route estimate were
+fitted to the sign-off extraction of top run t12, which uses the kit's RCX rules
+at every corner. For every routed net, the wire length on each layer came from
+the routed database and the net's resistance and capacitance from the extracted
+SPEF. Resistance is the rules' value at the layer's minimum width, which a
+least-squares fit over the 49,154 signal nets confirms within 1% (M3 within 5%).
+Capacitance is the least-squares fit of extracted net capacitance to routed
+length. The figures are given in the following table, with the platform's for
+comparison.
+
+=======  ==================  ==================  ==================  ==================
+Layer    R, platform         R, used             C, platform         C, used
+         (ohm/um)            (ohm/um)            (fF/um)             (fF/um)
+=======  ==================  ==================  ==================  ==================
+M2       46.2                29.7                0.185               0.154
+M3       36.3                31.3                0.154               0.153
+M4       20.3                18.0                0.189               0.189
+M5       19.3                19.0                0.172               0.168
+M6       11.9                11.9                0.176               0.216
+M7       12.5                12.5                0.147               0.147
+=======  ==================  ==================  ==================  ==================
+
+The clock nets that the tree builder routes at double spacing extracted at 0.74
+of their estimated capacitance, which no layer figure can express, so the top's
+tree nets are routed at default spacing. On t12's databases the corrected
+estimate gave the slices' clock lead within 1.5 ps of extraction at SS and FF
+(274.9 against 273.4 ps, 157.4 against 158.2 ps). The figures leave out vias, so
+a net with many loads still extracts slower than estimated (slice run s10: 47 ps
+on the fragment map's read select), and the slice keeps a 30 ps setup margin on
+the global route.
+
+The slices lead the top's registers by the slice's own mean register clock
+arrival, 357.5 ps at SS and 211.7 ps at FF (slice s08, extracted, behind a
+BUFx4), and the flow sets the lead to 350 ps at SS. The feed is built of
+repeaters, so the lead scales with the corner as the slice's tree does.
 
 The SRAMs need 50 ps of hold on every input at every corner. Their clock pins are
 driven 20 to 40 ps ahead of their launching flip-flops, which meets hold with few
