@@ -41,6 +41,10 @@ t10      top    f3fe7aa, slice s08 views   global route    +13.2     0.0        
 s09      slice  s08 + repair in routing    sign-off        +5.2      0.0        +5.7       0         7,612   30,803  n/a         n/a           slice-05-routed-repair
 t11      top    2afed2d, lead at GRT       detailed route  +10.8     0.0        -16.8      0         n/a     n/a     n/a         n/a           top-02-clock-tree
 t12      top    feed repeaters, s08 views  sign-off        -81.3     -87.0      -35.0      0         0       50,730  8,680.9     12,566        top-02-clock-tree
+s10      slice  s08 tree, margins, fit RC  sign-off        -17.9     -84.2      +4.2       0         0       30,807  4,728.6     924           slice-06-route-margins
+s10e     slice  s10, 91 SLVT swaps         sign-off, pass  +0.2      0.0        +4.2       0         0       30,807  4,728.6     924           slice-06-route-margins
+t13      top    fit RC, no NDR, lead 350   global route    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         11,233        top-03-closure
+t14      top    t13 flow, s10 views        sign-off        -1.2      -1.2       -20.2      0         0       50,593  8,675.8     10,803        top-03-closure
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every

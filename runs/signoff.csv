@@ -27,7 +27,7 @@ rob_top,excepted_endpoints,0
 rob_top,exceptions,2
 rob_top,hold_slack_ns,-0.020182
 rob_top,period_ns,1.111
-rob_top,power_mw,14.3171
+rob_top,power_mw,574.732
 rob_top,setup_slack_ns,-0.001186
 rob_top,synth_cells,33919
 rob_top,timed_endpoints,59354

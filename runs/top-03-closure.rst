@@ -176,3 +176,86 @@ derated paths (388 checks, counted). On ``u_slice1``'s 92 inputs the top then
 read within -6.1 to +1.4 ps of flat at SS and -2.1 to +1.5 ps at FF. The
 clock-to-output arcs stay max-analysis values, so hold at the slices' outputs
 still reads about 23 ps optimistic at SS; flat timing covers it.
+
+6. Sign-off of t14
+==================
+
+The first run of t14 read the slice's GDS before its repair, so ``drc``,
+``lvs`` and ``levels`` found the slice drawn unlike its library (the Vt swaps)
+and the slices' power was left out of the drop analysis. The top's GDS was merged
+again with the repaired slice's layout, and the run repeated.
+
+The slices' lead on t14's extracted wires, against the flow's estimate on the
+global route (FLW-0977, after balancing, 311 to 353 ps):
+
+======  ===========  ==============  =========  ===============
+Corner  Slices (ps)  Registers (ps)  Lead (ps)  Lead per slice
+======  ===========  ==============  =========  ===============
+SS      582.9        918.0           335.1      308.9 to 348.9
+FF      380.2        570.3           190.2      167.8 to 201.3
+======  ===========  ==============  =========  ===============
+
+The estimate now holds at SS. At FF the lead is about 21 ps short of the slice's
+own 211.7 ps, since the feed scales with the corner a little less than the
+slice's tree, and that is the hold that fails at FF: the worst endpoint sits
+behind slice 1, whose lead is 189 ps. Flat timing of t14 with s10e agrees with
+the top's sign-off at the boundary (hold -2.4 ps at SS, -20.6 ps at FF).
+
+The repeated run (``signoff run signoff/rob_top.toml -j 12``) reads::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 19 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  crossings    2 of 2 items passed, 69 s
+    PASS  equiv        6 of 6 items passed, 76 s
+    PASS  coverage     3 of 3 items passed, 86 s
+    OPEN  electrical   11 of 13 items passed, 132 s
+    PASS  parasitics   3 of 3 items passed, 135 s
+    OPEN  slack        23 of 30 items passed, 136 s
+    PASS  corners      11 of 11 items passed, 136 s
+    PASS  grid         7 of 7 items passed, 141 s
+    PASS  macros       7 of 7 items passed, 276 s
+    PASS  power        4 of 4 items passed, 374 s
+    PASS  rtl          6 of 6 items passed, 376 s
+    PASS  exceptions   3 of 3 items passed, 486 s
+    PASS  constrained  19 of 19 items passed, 487 s
+    OPEN  clocks       14 of 16 items passed, 487 s
+    PASS  sdc          21 of 21 items passed, 488 s
+    PASS  gatesim      24 of 24 items passed, 506 s
+    PASS  lvs          7 of 7 items passed, 571 s
+    PASS  ir           2 of 2 items passed, 588 s
+    PASS  routing      6 of 6 items passed, 714 s
+    PASS  mutants      2 of 2 items passed, 1169 s
+    PASS  drc          3 of 3 items passed, 1808 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       18 of 19 items passed, 0 s
+    SIGNOFF FAIL rob_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical; not applicable: froze
+
+``record`` failed because ``runs/signoff.csv`` held the first run's power,
+without the slices'; it now holds this run's figures. The open items are in
+``signoff/pending``. ``scripts/check_levels.py`` on the two runs::
+
+    IR drop: slice 0.46% + top 1.59% = 2.05%, limit 3.0%
+    in-order latency: 17 core cycles, limit 20
+    levels: targets met
+
+=================================  ===============  ===============
+Figure                             t12              t14
+=================================  ===============  ===============
+Hold at FF                         -35.0 ps, 2,700  -20.2 ps, 651
+Hold at SS                         -22.3 ps, 255    -2.9 ps, 1
+Setup at SS                        -81.3 ps         -1.2 ps
+Static drop, worst net             3.98% (VSS)      1.59%          
+Hold buffers                       12,566           10,803
+Placed cells                       50,730           50,593
+Pins over the slew limit           5                7
+Clock slew at TT                   66.1 ps, 1 pin   82.5 ps, 5 pins
+=================================  ===============  ===============

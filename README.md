@@ -8,7 +8,7 @@ release bus. It is built in ASAP7 with OpenROAD-flow-scripts and the project's o
 Tcl: a top level `rob_top` and eight instances of the partition `rob_slice`, each
 with 14 SRAMs.
 
-![Routed top level, run t12](doc/images/top_routed.png)
+![Routed top level, run t14](doc/images/top_routed.png)
 
 The routed top is drawn into the run's reports by `flow/scripts/report_routed.tcl`
 at the end of `make top-final`. The specification, section 7, shows the routed
@@ -16,82 +16,93 @@ slice and the placed top with their cells coloured by unit.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and each has a full
-`signoff` run in both modes; neither passes.
+The design is not signed off. The slice is: run s10e gives `SIGNOFF PASS
+rob_slice`. The top level, run t14 on the views of slice s10, is routed clean
+and passes 26 checks, DRC, LVS, IR and levels among them. Hold at the slices'
+inputs, one setup endpoint, clock slew at TT on five pins and signal slew on
+seven stay open, each in `signoff/pending` with its figure and cause. The run's
+record check failed on `runs/signoff.csv`, which held an earlier figure and now
+holds this run's.
 
-- Slice, run s08: every check passes but setup, 8.6 ps short on three
-  endpoints, and the slew of two pins. A repair inside the routing step
-  (run s09) met both but broke the layout (21,535 router markers), so s08
-  stays the slice of record and its misses stay open.
-- Top, run t12, on the views of slice s08: routed clean (no router marker,
-  no DRC error beyond a stock block's, LVS passes), but hold misses by up to
-  35 ps at the slices' boundary, one scan output misses setup by 81 ps, VSS
-  drops 3.98% against its 2% share, and the scan stitch rewires seven slice
-  scan inputs that the RTL ties to ports (`rtl`, `equiv`).
+- Slice, run s10e: run s10 repaired on the global route with a 30 ps setup
+  margin, slew and capacitance margins of 20% and layer parasitics fitted to the
+  extraction, then 91 cells of the worst paths swapped to SLVT on the routed
+  layout, which changes no wire (`make slice-eco`). Setup +0.2 ps, hold +4.2 ps,
+  the window-update loop 69.8 ps against the 60 ps kept for the slide ECO.
+- Top, run t14: the VSS drop is fixed at its cause (a halo edge that cost one
+  rail its vias), the scan chains keep the RTL's ties to the slices (`rtl` and
+  `equiv` pass) and end near the scan ports, the global-route estimate follows
+  the extraction, and the slices' views carry derated input checks. Hold misses
+  by 20.2 ps at FF on 651 endpoints at the slices' inputs (t12: 35.0 ps on 2,700).
+  A hold repair of the routed top stopped twice on pins without access
+  (DRT-1231) and was not finished.
 
-Figures come from commit `a9b3781` (slice runs s08 and s09, top run t12,
-their `signoff` runs, flat timing of t12), named in the last column; tables and records are in
-`runs/`. Run t12 was routed at eight threads, s09 at five.
+Figures come from commit `3136660`, at which the `signoff` runs of s10e and
+t14, flat timing and the scan shift were made; the layouts were built by the
+flow as committed from `9afadb0` on, each stage at the commit its record names.
+Tables and records are in `runs/`. The top was routed at eight threads, the
+slice's detailed route at six.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, routed, extracted | met | -8.6 ps on 3 of 13,610 endpoints (open) | s08 |
-| Slice hold at SS and FF, routed | met | +5.0 ps | s08 |
-| Slice static IR drop | at most 1.0% (slice share of 3%) | 0.46% (3.2 mV) | s08 |
-| Slice slew | at most 0.32 ns | 0.337 ns on 2 pins (open) | s08 |
-| Slice DRC and router markers | none beyond a stock block's | none | s08 |
-| Slice repaired on routed wires | met, layout clean | +5.2 ps setup, no slew pin, but 21,535 router markers (not adopted) | s09 |
-| SRAM clocks ahead of their flip-flops | 20 to 40 ps | 21.1 to 36.3 ps, all 20 pins | s08 |
-| Slice clock | latency, skew, slew | 334 ps, 73 ps, 48 ps | s08 |
-| SLVT share | at most 25% of cells | 0.0% (slice), 0.4% (top) | s08, t12 |
-| Slice starting utilization | 52% | 52.0% | s08 |
-| Slice cells | about 25,000 placed (estimate), `INGRESS_DEPTH` within 8 to 20 | 28,233 placed, 30,798 routed at `INGRESS_DEPTH` 8 | s08 |
-| Top cells | about 16,000 placed (estimate) | 34,889 placed, 50,730 routed, of them 12,566 hold buffers | t12 |
-| Engine cells and SRAMs | about 216,000 placed, 112 SRAMs | 260,753 placed (8 x 28,233 + 34,889), 297,114 routed (8 x 30,798 + 50,730), 112 SRAMs | s08, t12 |
-| Top setup at SS, routed, extracted | met | registers met; output `scan_out[6]` -81.3 ps (open) | t12 |
-| Top hold, routed, extracted | met | -35.0 ps at FF on 2,700 endpoints, -22.3 ps at SS on 255 (open) | t12 |
-| Top static IR drop | at most 2% (top share of 3%) | VSS 3.98% (open), VDD within | t12 |
-| Sum of both levels' IR drop | at most 3% | 4.44% (open) | s08, t12 |
-| Top DRC, router markers, LVS | clean | clean | t12 |
-| Top clock | latency, skew, slew | 849 ps, 86 ps; slew 66 ps on one pin at TT against 60 (open) | t12 |
-| Flat timing, both levels | met | SS setup -42.8 ps, hold -48.3 ps; FF hold -44.0 ps (open; 6,470 drivers unannotated) | s08, t12 |
-| Scan shift, every chain, routed netlists | flushed intact | 4 slice chains of 1,586; top chains of 8,378 to 14,721 and 84 | s08, t12 |
-| Channels between slices | at most 12 um | 8.04 um | t12 |
-| Top aspect ratio | about 2.5:1 | 2.50:1 | t12 |
-| Throughput, bench workload | 900 Mpps | 900.1 Mpps | s08, t12 |
-| In-order latency, every slice | at most 20 cycles | 17 cycles | t12 |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | both levels pass both bars | s08, t12 |
-| Coverage, lines and branches | 90% | 99.8% and 99.7% | s08, CI |
+| Slice `signoff` | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice`, 29 checks | s10e |
+| Slice setup at SS, routed, extracted | met | +0.2 ps | s10e |
+| Slice hold at SS and FF, routed | met | +4.2 ps | s10e |
+| Window-update loop setup at SS | at least 60 ps (slide ECO) | 69.8 ps (`make loop-slack`) | s10e |
+| Slice static IR drop | at most 1.0% (slice share of 3%) | 0.46% (3.2 mV) | s10e |
+| Slice clock | latency, skew, slew | 333 ps, 74 ps, 52 ps | s10e |
+| Slice cells | about 25,000 placed (estimate), `INGRESS_DEPTH` within 8 to 20 | 28,233 placed, 30,807 routed at `INGRESS_DEPTH` 8, of them 924 hold buffers | s08, s10e |
+| Top `signoff` | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass (DRC, LVS, IR, levels among them); slack, clocks and electrical open; record failed on a stale figure file, now rewritten | t14 |
+| Top setup at SS, routed, extracted | met | -1.2 ps on 1 endpoint (open) | t14 |
+| Top hold, routed, extracted | met | -20.2 ps at FF on 651 endpoints, -2.9 ps at SS on 1 (open) | t14 |
+| Top hold buffers | hundreds (review aim) | 10,803 (open: unshared clock paths, see `runs/top-03-closure.rst`) | t14 |
+| Top static IR drop | at most 2% (top share of 3%) | 1.59% (11.1 mV), VSS within | t14 |
+| Sum of both levels' IR drop | at most 3% | 2.05% (`scripts/check_levels.py`) | s10e, t14 |
+| Top slew | at most 0.32 ns | 0.352 ns on 7 pins at SS (open) | t14 |
+| Top clock slew at TT | at most 60 ps | 82.5 ps on 5 pins (open) | t14 |
+| Top DRC, router markers, LVS | clean | clean; LVS passes | t14 |
+| Top cells | about 16,000 placed (estimate) | 34,889 placed (t12), 50,593 routed, of them 10,803 hold buffers | t14 |
+| Engine cells and SRAMs | about 216,000 placed, 112 SRAMs | 297,049 routed (8 x 30,807 + 50,593), 112 SRAMs | s10e, t14 |
+| Flat timing, both levels | met | SS hold -2.4 ps, FF hold -20.6 ps; SS setup -51.9 ps at ports only (open); every loaded driver annotated | s10e, t14 |
+| Scan shift, every chain, routed netlists | flushed intact | 4 slice chains of 1,586; 8 top chains, all intact | s10e, t14 |
+| Channels between slices | at most 12 um | 8.04 um | t14 |
+| Top aspect ratio | about 2.5:1 | 2.50:1 | t14 |
+| Throughput, bench workload | 900 Mpps | 900.1 Mpps; 10 of 50 other seeds below 900 (release bus bound, open) | s10e, t14 |
+| In-order latency, every slice | at most 20 cycles | 17 cycles | t14 |
+| Top bench at `INGRESS_DEPTH` 8 and 20 | passes | 24 of 24 runs (`make bench-depth`) | CI |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | both levels pass both bars | s10e, t14 |
+| Coverage, lines and branches | 90% | 100% and 99.5% (slice) | s10e |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
 
-Closed: routing, GDS and DRC of both levels, the slice's views at SS, TT and
-FF, the floorplans and scan chains of both levels (checked on the routed
-databases), the bench, mutants and coverage at both levels, the Murphi models,
-the trace match and the four-state reset checks. The top's structure and
-crossings checks failed in t12's full run for want of configuration (unread
-header bits, constant response bits, the two related clocks); with the entries
-now in `signoff/rob_top.toml` both pass (`signoff run --only
-structure,crossings` on t12).
+Closed in this round: the slice's setup, slew and loop margin; the top's VSS
+drop; the scan stitch order (`rtl`, `equiv`) and the `scan_out[6]` setup; the
+slices' views at the boundary (top hold at the slices' inputs now reads within
+a few ps of flat timing); flat timing's annotation, which now fails on any
+loaded driver without parasitics; the planned sizes in the specification.
 
 Open, each with its figure in `signoff/pending` and the run records:
-- the slice's 8.6 ps of setup and two slew pins (three repairs missed);
-- the top's hold at the slices' boundary and the `scan_out[6]` setup: the
-  tree was balanced on global-route estimates, and the extracted register
-  tree is about 150 ps faster at SS, so the slices' lead shrank
-  (`runs/top-02-clock-tree.rst`, section 7);
-- the top's VSS drop, one clock slew pin and five slew pins;
-- the scan stitch order at the top (`rtl`, `equiv`), and with the slice open,
-  the top's `levels` check;
-- flat timing, which also leaves 6,470 drivers without parasitics;
-- the sizes against the plan (the top about three times its estimate, the
-  slice 30,798 cells against 25,000) and the window-update loop, 2 ps short
-  of the plan's 60 ps ECO margin at placement.
+- the top's hold at the slices' inputs and one setup endpoint. Every register
+  pair across the slice boundary parts at the clock port, and 5% OCV on about
+  1.9 ns of unshared clock path costs about 95 ps of hold, which takes about
+  10,800 hold buffers. A tree that shares the trunk between the top's registers
+  and the slices is the next step; the routed repair needs the feeders'
+  scan-enable nets routed again (DRT-1231);
+- the top's clock slew at TT (5 pins) and signal slew at SS (7 pins);
+- flat timing's port paths: flat runs refer the port budgets to a register
+  inside a slice, so setup at `scan_in` and the register bus reads 52 ps short;
+- the workload's throughput over seeds, bounded by the single release bus
+  (interface specification, section 3.5; design review, section 3).
 
-`make signoff` is written but has not been run end to end; its steps have
-each been run on their own.
+`make signoff` runs the whole chain, but the figures above come from its
+steps run one by one in a build that was also used for trials; it has not
+been run end to end from a clean checkout. Three gaps between that build and
+`make`: the top was placed and routed on the views of s10 before its repair
+(`make` gives it the same base views, and its sign-off reads the repaired
+ones); the repair of s10e ran with `eco_route.tcl` before its guard against the
+base variant and its message texts were added; and the top's hold repair of the
+routed layout (t14, 1,311 buffers) is not in the flow.
 
-The RTL is frozen at commit `d226007`, the last change to `rtl/`, which gave the
-top's `axil_clk` registers their own scan chain.
+The RTL is frozen at commit `d226007`, the last change to `rtl/`.
 
 ## Layout of the repository
 
@@ -121,7 +132,7 @@ also needs the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants at both levels; trace match and four-state checks with their self-tests; slice flow through global placement with its early sign-off; floorplan and scan targets; top synthesis with its early sign-off |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants at both levels; trace match and four-state checks with their self-tests; the top bench at both ingress depths; slice flow through global placement with its early sign-off; floorplan and scan targets; top synthesis with its early sign-off; in three lanes side by side |
 | `make signoff` | Both levels to GDS, `signoff` at both levels, and the project's own checks: flat timing, scan shift, four-state reset, floorplan targets, the two levels' IR drop and latency |
 | `make bench` | The top bench through `signoff run --only lock,design,bench` |
 | `make model` | Murphi models of the window protocol and the window-update pipeline (outside CI) |
@@ -131,6 +142,11 @@ also needs the Debian package `rumur`.
 | `make flat-timing` | Flat timing of the top with all eight slices in `sta`, both modes at SS and FF, from the two levels' `signoff` outputs |
 | `make slice-gds`, `make top-gds` | Physical flow of each level to GDS (also `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make slice-abstract` | The slice's LEF and its Liberty views at SS, TT and FF, one corner a session |
+| `make slice-eco`, `make slice-eco-abstract` | Repair of the routed slice (variant `eco`: SLVT swaps by default, `SLICE_ECO_MOVES=` for the full repair with routing) and its views |
+| `make loop-slack` | Window-update loop slack at SS of the routed slice against the 60 ps kept for the slide ECO |
+| `make bench-depth` | Every top bench run at `INGRESS_DEPTH` 8 and 20 |
+| `make doc-pictures` | The layout pictures of the specification |
+| `python3 scripts/record_figures.py SLICE TOP` | `runs/signoff.csv` from two `signoff` folders, for sign-off's record check |
 | `make slice-check`, `make top-check` | Floorplan and scan targets of a level (`CHECK_STAGE=6_final` for the routed one) |
 
 Set `build/` as a link to a folder under `/var/cache` before long runs, so that
