@@ -188,7 +188,7 @@ stays open with the figure of the run named.
        through the head's window to the fragment map's 128-row read select, across
        the slice, on a net of 65 loads (68 ps of wire and 210 ps of slew once
        extracted, slice run s10).
-     - Closed by the repair of the routed slice in that run (``make slice-eco``).
-       A registered head window in the ingress queue would cut the path; the RTL
-       is unchanged.
+     - Met in run s10e (+0.2 ps) by swaps to SLVT on the routed slice
+       (``make slice-eco``). A registered head window in the ingress queue would
+       cut the path; the RTL is unchanged.
      - ``signoff`` slack of the slice.
