@@ -377,6 +377,80 @@ Register access in the first cycle after a reset    Accepted within two ``axil_c
                                                     cycles and completed normally
 ==================================================  ==================================
 
+3.7 Slide revision
+------------------
+
+The engine ships in two revisions, base and slide, with the same ports, timing and
+register map. The slide revision changes only the decision for distances 17 to 64
+and adds the slide counter (section 4.3). Everything else in this document holds
+for both revisions.
+
+In the slide revision a packet at distance 17 to 64 slides its window.
+
+1. Every held packet is released in order, exactly as on a flush: kind flush, or
+   incomplete for an unfinished run, with runs split as in section 3.3.
+2. The base becomes the higher of s-16 and the last number released. When the
+   window held nothing, the base becomes s-16.
+3. The packet is then decided by section 3.2 with its new distance d' (1 to 16)
+   from the new base. Nothing is held at that point, so at d' = 1 the packet is at
+   the first gap and the release scan runs, and at any other distance it is held.
+
+A number 65 to 65,471 past the base still flushes the window. The table below
+gives the outcomes for base 10 and a packet with sequence number s.
+
+=============================  ==========================================  ========
+Held, then arrival             Released                                    Base
+=============================  ==========================================  ========
+nothing, then 26 U             Nothing. 26 is held                         10
+nothing, then 27 U             Nothing. 27 is held                         11
+nothing, then 74 U             Nothing. 74 is held                         58
+nothing, then 75 U             75 in sequence (a flush)                    75
+12 U, 20 U, then 30 U          12, then 20, kind flush. 30 is held         20
+12 U, 26 U, then 27 U          12, then 26, kind flush, then 27 in         27
+                               sequence
+12 F, 13 M, then 40 L          Run 12 to 13 incomplete. 40 is held         24
+=============================  ==========================================  ========
+
+At d' = 1, which needs distance 17 with base+16 held, the outcome equals that of
+a flush. In every other slide the packet is held, and it is not released by the
+slide's own scan even when it would continue a run that the slide released.
+
+The timer follows the window's contents across the slide. When the window held
+packets before the slide and holds the arrival after it, the timer stays armed for
+the bucket it had. When the window held nothing, the timer is armed as for any
+window that starts to hold a packet (section 3.4).
+
+Each slide increments SLIDES once, and a slide does not count as a flush. The
+packet counts in PACKETS, and in HELD when it is held. The handles that the slide
+releases count in RELEASED.
+
+The outcome where a slide meets another request is listed below.
+
+==================================================  ==================================
+Requests that meet                                  Outcome
+==================================================  ==================================
+A slide and a held fragment run                     The run is released, complete with
+                                                    the run flag or else incomplete.
+                                                    The arrival never joins it
+A slide whose arrival takes the slot of a packet    The released handle is read before
+that the slide releases, or that is not yet read    the new one is written
+A slide while the release bus is stalled            The released beats wait in the
+                                                    slice and the landing buffers in
+                                                    order, and the window update stops
+                                                    as in section 3.5. Nothing is lost
+Timer expiry and a slide of one window in one       Serialized in the window update as
+slice                                               for any packet. An expiry taken
+                                                    after the slide releases the held
+                                                    arrival as timeout when its bucket
+                                                    is reached
+Register read of SLIDES and a slide in one cycle    The read returns the value before
+                                                    the increment
+A slide at SLIDES = 255                             SLIDES stays 255
+Core reset                                          SLIDES reads 0. A slide is counted
+                                                    from the first packet decided after
+                                                    the reset
+==================================================  ==================================
+
 4. Registers
 ============
 
@@ -434,12 +508,14 @@ a     Name         Type  Reset   Function
 3     HELD         RW    0       Packets still held after their own decision
                                    (written to a slot)
 4     RELEASED     RW    0       Handles released, duplicate and late included
-5     FLUSHES      RW    0       Packets at distance 17 to 65,471, whether or
-                                   not the window held anything
+5     FLUSHES      RW    0       Packets at distance 17 to 65,471 (slide
+                                   revision: 65 to 65,471), whether or not the
+                                   window held anything
 6     EXPIRIES     RW    0       Timer expiries acted on
 7     DUPLICATES   RW    0       Packets released as duplicate
 8     LATE         RW    0       Packets released as late
-9     SLIDES       RO    0       Reserved for the slide counter of the ECO revision
+9     SLIDES       RO    0       Slide revision: slides (section 3.7), bits 7:0,
+                                   saturating at 255. Base revision: reads 0
 ====  ===========  ====  ======  ==================================================
 
 Words 10 to 63 read 0. Register bits outside the fields read 0. TIMEOUT reads back
