@@ -45,6 +45,7 @@ include tests/scan/scan.mk
 include tests/flat/flat.mk
 include tests/bench/bench.mk
 include tests/loop/loop.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # CI
