@@ -19,7 +19,17 @@ for file in "$FLAT_SLICE/layout/final.v" "$FLAT_TOP/layout/final.v"; do
   [ -f "$file" ] || { echo "FLAT FAIL: no netlist $file"; exit 1; }
 done
 
-# One sta session for each mode and corner, FLAT_THREADS threads in all
+# The top alone sees each slice as its Liberty view, as in its own sign-off.
+# FLAT_REFERENCE_DIR takes the reference pins of an earlier run instead.
+export FLAT_SLICE_VIEWS=$(realpath -m "${FLAT_SLICE_VIEWS:-build/flow/rob_slice/results/asap7/rob_slice/eco}")
+references=${FLAT_REFERENCE_DIR:-}
+if [ -z "$references" ]; then
+  references=$build
+  [ -d "$FLAT_SLICE_VIEWS" ] || { echo "FLAT FAIL: no slice views in $FLAT_SLICE_VIEWS"; exit 1; }
+fi
+
+# Two sta sessions for each mode and corner, the top alone and then flat,
+# FLAT_THREADS threads in all
 runs=(${FLAT_RUNS:-func:SS func:FF shift:SS shift:FF})
 threads=${FLAT_THREADS:-4}
 sessions=$(( ${#runs[@]} < threads ? ${#runs[@]} : threads ))
@@ -32,20 +42,45 @@ for run in "${runs[@]}"; do
     wait -n
     running=$((running - 1))
   fi
-  rm -f "$build/${mode}_$corner.log"
-  FLAT_MODE=$mode FLAT_CORNER=$corner timeout 1800 sta -threads "$session_threads" -exit tests/flat/flat_timing.tcl \
-    > "$build/${mode}_$corner.log" 2>&1 &
+  rm -f "$build/${mode}_$corner.log" "$build/${mode}_${corner}_top.log"
+  [ -n "${FLAT_REFERENCE_DIR:-}" ] || rm -f "$build/${mode}_$corner.reference"
+  (
+    export FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REFERENCE=$references/${mode}_$corner.reference
+    if [ -z "${FLAT_REFERENCE_DIR:-}" ]; then
+      timeout 900 sta -threads "$session_threads" -exit tests/flat/flat_reference.tcl \
+        > "$build/${mode}_${corner}_top.log" 2>&1 || exit 1
+    fi
+    timeout 1800 sta -threads "$session_threads" -exit tests/flat/flat_timing.tcl > "$build/${mode}_$corner.log" 2>&1
+  ) &
   running=$((running + 1))
 done
 wait
 
-# Every run must finish without an error, with every loaded driver
-# annotated, and with setup and hold met.
+# Every run must finish without an error, with the top's reference pins,
+# with every loaded driver annotated, and with setup and hold met.
 failed=0
 for run in "${runs[@]}"; do
   mode=${run%:*}
   corner=${run#*:}
   log=$build/${mode}_$corner.log
+  top_log=$build/${mode}_${corner}_top.log
+  reference=$references/${mode}_$corner.reference
+  if [ -z "${FLAT_REFERENCE_DIR:-}" ] && { [ ! -f "$top_log" ] || grep -qi "error" "$top_log"; }; then
+    echo "FLAT FAIL: $mode $corner top alone logged an error, see $top_log"
+    tail -n 5 "$top_log"
+    failed=1
+    continue
+  fi
+  if ! awk 'NF != 2 { bad = 1 } END { exit bad || NR == 0 }' "$reference" 2> /dev/null; then
+    echo "FLAT FAIL: $mode $corner reference pins missing or unreadable in $reference"
+    failed=1
+    continue
+  fi
+  if [ ! -f "$log" ]; then
+    echo "FLAT FAIL: $mode $corner flat session did not start, see $top_log"
+    failed=1
+    continue
+  fi
   if grep -qi "error" "$log"; then
     echo "FLAT FAIL: $mode $corner logged an error, see $log"
     failed=1
@@ -59,6 +94,14 @@ for run in "${runs[@]}"; do
     failed=1
     continue
   fi
+  applied=$(grep -c "^FLAT REFERENCE $mode $corner " "$log")
+  if [ "$applied" -ne "$(wc -l < "$reference")" ]; then
+    echo "FLAT FAIL: $mode $corner applied $applied of the top's reference pins in $reference, see $log"
+    failed=1
+    continue
+  fi
+  grep "^FLAT REFERENCE $mode $corner " "$log"
+
   loaded=$((unannotated - floating))
   echo "FLAT $mode $corner annotation: $unannotated unannotated drivers, $floating of them floating, $partial partly annotated"
   if [ "$loaded" -ne 0 ] || [ "$partial" -ne 0 ]; then

@@ -4,12 +4,15 @@
 # -----------------------------------------------------------------------------
 
 # Read by sta. FLAT_MODE, FLAT_CORNER (SS or FF), FLAT_SLICE and FLAT_TOP
-# (sign-off output folders) come from flat_timing.sh.
-set mode   $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
-set slice  $::env(FLAT_SLICE)
-set top    $::env(FLAT_TOP)
-set kit    $::env(FLAT_KIT_LIB)
+# (sign-off output folders) and FLAT_REFERENCE (the top's reference pins)
+# come from flat_timing.sh.
+set mode      $::env(FLAT_MODE)
+set corner    $::env(FLAT_CORNER)
+set slice     $::env(FLAT_SLICE)
+set top       $::env(FLAT_TOP)
+set kit       $::env(FLAT_KIT_LIB)
+set reference $::env(FLAT_REFERENCE)
+set helper    /opt/signoff/sdc.tcl
 
 # -----------------------------------------------------------------------------
 # Libraries and netlists
@@ -27,6 +30,31 @@ foreach sram {fakeram7_256x32 fakeregfile_32x46 fakeregfile_64x64} {
 read_verilog $slice/layout/final.v
 read_verilog $top/layout/final.v
 link_design rob_top
+
+# -----------------------------------------------------------------------------
+# Reference pins
+# -----------------------------------------------------------------------------
+
+# Here at_mean_arrival would take the slices' registers into the mean and
+# pick one of them, which shifts every port budget away from the top's own
+# sign-off. The SDC gets the registers that the top alone chose instead.
+set file [open $reference]
+set lines [string trim [read $file]]
+close $file
+if {$lines eq ""} {
+  error "no reference pins in $reference"
+}
+set references [dict create]
+foreach line [split $lines "\n"] {
+  if {![regexp {^(\S+) (\S+)$} $line -> clock name]} {
+    error "unreadable reference line '$line' in $reference"
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+    error "reference pin $name of $clock is not in the flat netlist"
+  }
+  dict set references $clock $pin
+}
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -49,9 +77,34 @@ foreach instance $slices {
 # Constraints
 # -----------------------------------------------------------------------------
 
+# The helper's at_mean_arrival is replaced as soon as the SDC has sourced
+# it. A clock without a reference pin fails, and so does a reference that
+# the SDC never asks for.
+set referred [dict create]
+proc refer_arrival {command code result operation} {
+  if {$code != 0 || [file normalize [lindex $command end]] ne $::helper} {
+    return
+  }
+  proc ::at_mean_arrival {clock} {
+    if {![dict exists $::references $clock]} {
+      error "no reference pin of the top alone for $clock"
+    }
+    dict set ::referred $clock 1
+    return [list -clock $clock -reference_pin [dict get $::references $clock]]
+  }
+}
+trace add execution source leave refer_arrival
+
 set ::clock_tree_built 1
 source $::env(FLAT_PROJECT)/constraints/rob_top_$mode.sdc
 set_propagated_clock [all_clocks]
+
+dict for {clock pin} $references {
+  if {![dict exists $referred $clock]} {
+    error "the $mode constraints never took the reference pin of $clock"
+  }
+  puts "FLAT REFERENCE $mode $corner $clock [get_full_name $pin]"
+}
 
 # -----------------------------------------------------------------------------
 # Annotation

@@ -1,7 +1,7 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
 # selftest.sh
-# Flat timing must fail on a missed clock or a missing net
+# Flat timing must fail on a missed clock, net or reference pin
 # -----------------------------------------------------------------------------
 set -uo pipefail
 
@@ -11,7 +11,7 @@ slice=$(realpath -m "${1:-build/signoff/rob_slice}")
 top=$(realpath -m "${2:-build/signoff/rob_top}")
 scratch=${FLAT_SELFTEST_BUILD:-build/flat_selftest}
 rm -rf "$scratch"
-mkdir -p "$scratch/period/project" "$scratch/spef/slice/parasitics"
+mkdir -p "$scratch/period/project" "$scratch/spef/slice/parasitics" "$scratch/reference/pins"
 
 # -----------------------------------------------------------------------------
 # Period cut to 700 ps
@@ -53,7 +53,19 @@ awk -v withheld="$scratch/spef/withheld.txt" '
 [ -s "$scratch/spef/withheld.txt" ] || { echo "SELFTEST ERROR: no net withheld"; exit 1; }
 
 # -----------------------------------------------------------------------------
-# Both runs, two threads each
+# Reference pin missing from the netlist
+# -----------------------------------------------------------------------------
+
+# This run stops at the reference pins, before any parasitics are read, so
+# it goes first and alone.
+missing=u_absent/stage_reg/CLK
+printf 'core_clk %s\naxil_clk %s\n' "$missing" "$missing" > "$scratch/reference/pins/func_SS.reference"
+FLAT_REFERENCE_DIR=$(realpath "$scratch/reference/pins") FLAT_BUILD=$scratch/reference FLAT_RUNS="func:SS" \
+  FLAT_THREADS=1 bash tests/flat/flat_timing.sh "$slice" "$top" > "$scratch/reference/run.log" 2>&1
+reference_status=$?
+
+# -----------------------------------------------------------------------------
+# Period and net runs, two threads each
 # -----------------------------------------------------------------------------
 
 FLAT_PROJECT_OVERRIDE=$(realpath "$scratch/period/project") FLAT_BUILD=$scratch/period FLAT_RUNS="func:SS" \
@@ -90,6 +102,19 @@ elif grep -q "FLAT FAIL: func SS has 8 unannotated drivers with loads" "$scratch
 else
   echo "SELFTEST FAIL: flat timing failed with slice net $net withheld, but not on its 8 drivers"
   tail -n 5 "$scratch/spef/run.log"
+  failed=1
+fi
+
+if [ "$reference_status" -eq 0 ]; then
+  echo "SELFTEST FAIL: flat timing passed with reference pin $missing"
+  failed=1
+elif grep -q "FLAT FAIL: func SS logged an error" "$scratch/reference/run.log" \
+     && grep -q "reference pin $missing of core_clk is not in the flat netlist" "$scratch/reference/func_SS.log" \
+     && ! grep -q "^FLAT func SS setup " "$scratch/reference/run.log"; then
+  echo "SELFTEST PASS: flat timing failed with reference pin $missing"
+else
+  echo "SELFTEST FAIL: flat timing failed with reference pin $missing, but not on that pin"
+  tail -n 5 "$scratch/reference/run.log"
   failed=1
 fi
 exit "$failed"
