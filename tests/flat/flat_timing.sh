@@ -12,12 +12,14 @@ export FLAT_SLICE=$(realpath -m "${1:-build/signoff/rob_slice}")
 export FLAT_TOP=$(realpath -m "${2:-build/signoff/rob_top}")
 export FLAT_PROJECT=${FLAT_PROJECT_OVERRIDE:-$root}
 export FLAT_KIT_LIB=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+export FLAT_UNCLOCKED=$(realpath -m "${FLAT_UNCLOCKED:-tests/flat/unclocked.txt}")
 build=${FLAT_BUILD:-build/flat}
 mkdir -p "$build"
 
 for file in "$FLAT_SLICE/layout/final.v" "$FLAT_TOP/layout/final.v"; do
   [ -f "$file" ] || { echo "FLAT FAIL: no netlist $file"; exit 1; }
 done
+[ -f "$FLAT_UNCLOCKED" ] || { echo "FLAT FAIL: no list of unclocked registers $FLAT_UNCLOCKED"; exit 1; }
 
 # The top alone sees each slice as its Liberty view, as in its own sign-off.
 # FLAT_REFERENCE_DIR takes the reference pins of an earlier run instead.
@@ -57,7 +59,8 @@ done
 wait
 
 # Every run must finish without an error, with the top's reference pins,
-# with every loaded driver annotated, and with setup and hold met.
+# with every loaded driver annotated, with every register clocked unless
+# listed, and with setup and hold met.
 failed=0
 for run in "${runs[@]}"; do
   mode=${run%:*}
@@ -106,6 +109,21 @@ for run in "${runs[@]}"; do
   echo "FLAT $mode $corner annotation: $unannotated unannotated drivers, $floating of them floating, $partial partly annotated"
   if [ "$loaded" -ne 0 ] || [ "$partial" -ne 0 ]; then
     echo "FLAT FAIL: $mode $corner has $loaded unannotated drivers with loads and $partial partly annotated, see $log"
+    failed=1
+    continue
+  fi
+
+  read -r registers unclocked listed <<< \
+    "$(awk -v key="$mode $corner" '$1 == "FLAT" && $2 == "CLOCKS" && $3 " " $4 == key { print $6, $8, $10 }' "$log")"
+  if ! [[ "${registers:-}" =~ ^[0-9]+$ && "${unclocked:-}" =~ ^[0-9]+$ && "${listed:-}" =~ ^[0-9]+$ ]]; then
+    echo "FLAT FAIL: $mode $corner clocked register count missing or unreadable, see $log"
+    tail -n 5 "$log"
+    failed=1
+    continue
+  fi
+  echo "FLAT $mode $corner clocks: $unclocked of $registers registers unclocked, $listed of them listed"
+  if [ "$unclocked" -ne "$listed" ]; then
+    echo "FLAT FAIL: $mode $corner has $((unclocked - listed)) registers without a clock, see $log"
     failed=1
     continue
   fi

@@ -4,22 +4,33 @@
 # -----------------------------------------------------------------------------
 
 # Read by sta. FLAT_MODE, FLAT_CORNER (SS or FF), FLAT_SLICE and FLAT_TOP
-# (sign-off output folders) and FLAT_REFERENCE (the top's reference pins)
-# come from flat_timing.sh.
+# (sign-off output folders), FLAT_REFERENCE (the top's reference pins) and
+# FLAT_UNCLOCKED (registers allowed without a clock) come from
+# flat_timing.sh.
 set mode      $::env(FLAT_MODE)
 set corner    $::env(FLAT_CORNER)
 set slice     $::env(FLAT_SLICE)
 set top       $::env(FLAT_TOP)
 set kit       $::env(FLAT_KIT_LIB)
 set reference $::env(FLAT_REFERENCE)
+set allowed   $::env(FLAT_UNCLOCKED)
 set helper    /opt/signoff/sdc.tcl
 
 # -----------------------------------------------------------------------------
 # Libraries and netlists
 # -----------------------------------------------------------------------------
 
+# The sequential cells come from the top's sign-off copy, as in
+# flat_reference.tcl. With the kit's own copy, a clock gate whose enable or
+# scan enable is held high passes no rising edge, and in shift mode most
+# registers would go unclocked.
+set sequential $top/liberty$kit
 foreach vt {LVT SLVT} {
-  foreach file [glob $kit/asap7sc7p5t_*_${vt}_${corner}_nldm_*] {
+  set copy [glob -nocomplain $sequential/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*]
+  if {[llength $copy] != 1} {
+    error "expected one sequential Liberty for $vt $corner in $sequential, found [llength $copy]"
+  }
+  foreach file [concat [glob $kit/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_*] $copy] {
     read_liberty $file
   }
 }
@@ -172,6 +183,79 @@ if {[string is digit -strict $partial] && $partial > 0} {
   puts [join [lrange [split [string range $annotation $first end] "\n"] 0 99] "\n"]
 }
 puts "FLAT ANNOTATION $mode $corner unannotated $unannotated partial $partial floating $floating_count"
+
+# -----------------------------------------------------------------------------
+# Clocked registers
+# -----------------------------------------------------------------------------
+
+# A register is clocked when a clock reaches its clock pin with every edge
+# on which its Liberty launches or checks data. Names in FLAT_UNCLOCKED
+# (a pin pattern and its reason a line) may go without a clock, and
+# flat_timing.sh fails on every other unclocked register.
+set exempt {}
+set file [open $allowed]
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S} $line -> pattern]} {
+    error "no reason given for unclocked register $line in $allowed"
+  }
+  lappend exempt $pattern
+}
+close $file
+
+set edges [dict create]
+set registers 0
+set listed 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set port [get_property $pin lib_pin_name]
+  set key [get_property $cell ref_name]/$port
+  if {![dict exists $edges $key]} {
+    set found {}
+    foreach arcs [[get_lib_cells -of_objects $cell] timing_arc_sets] {
+      if {[get_name [$arcs from]] eq $port && [$arcs role] in {{Reg Clk to Q} setup}} {
+        foreach arc [$arcs timing_arcs] {
+          lappend found [$arc from_edge_name]
+        }
+      }
+    }
+    if {![llength $found]} {
+      error "no clock-to-output or setup arc from $key in its Liberty"
+    }
+    dict set edges $key [lsort -unique $found]
+  }
+  incr registers
+  set clocked 1
+  foreach edge [dict get $edges $key] {
+    if {!([get_property $pin arrival_max_$edge] > -1e30)} {
+      set clocked 0
+    }
+  }
+  if {$clocked} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set match 0
+  foreach pattern $exempt {
+    if {[string match $pattern $name]} {
+      set match 1
+    }
+  }
+  if {$match} {
+    incr listed
+  } else {
+    lappend unclocked $name
+  }
+}
+
+foreach name [lrange $unclocked 0 49] {
+  puts "register without a clock: $name"
+}
+puts "FLAT CLOCKS $mode $corner registers $registers unclocked [expr {[llength $unclocked] + $listed}] listed $listed"
 
 # -----------------------------------------------------------------------------
 # Report

@@ -1,7 +1,7 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
 # selftest.sh
-# Flat timing must fail on a missed clock, net or reference pin
+# Flat timing must fail on a missed clock, net, reference pin or Liberty
 # -----------------------------------------------------------------------------
 set -uo pipefail
 
@@ -11,7 +11,8 @@ slice=$(realpath -m "${1:-build/signoff/rob_slice}")
 top=$(realpath -m "${2:-build/signoff/rob_top}")
 scratch=${FLAT_SELFTEST_BUILD:-build/flat_selftest}
 rm -rf "$scratch"
-mkdir -p "$scratch/period/project" "$scratch/spef/slice/parasitics" "$scratch/reference/pins"
+mkdir -p "$scratch/period/project" "$scratch/spef/slice/parasitics" "$scratch/reference/pins" \
+  "$scratch/missing/top" "$scratch/missing/pins" "$scratch/kit/top"
 
 # -----------------------------------------------------------------------------
 # Period cut to 700 ps
@@ -65,6 +66,28 @@ FLAT_REFERENCE_DIR=$(realpath "$scratch/reference/pins") FLAT_BUILD=$scratch/ref
 reference_status=$?
 
 # -----------------------------------------------------------------------------
+# Sequential Liberty missing, or the kit's own
+# -----------------------------------------------------------------------------
+
+# A top folder without its liberty copy stops the flat session before the
+# netlists, so the reference pins are given and that run is short. With
+# the kit's copy, whose clock gates pass no rising edge while scan enable
+# is high, shift mode leaves most registers unclocked.
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+ls "$kit"/asap7sc7p5t_SEQ_*_nldm_*.lib > /dev/null || { echo "SELFTEST ERROR: no sequential Liberty in $kit"; exit 1; }
+for variant in missing kit; do
+  ln -s "$top/layout" "$scratch/$variant/top/layout"
+  ln -s "$top/parasitics" "$scratch/$variant/top/parasitics"
+done
+mkdir -p "$scratch/kit/top/liberty$kit"
+ln -s "$kit"/asap7sc7p5t_SEQ_*_nldm_*.lib "$scratch/kit/top/liberty$kit/"
+
+printf 'core_clk %s\naxil_clk %s\n' "$missing" "$missing" > "$scratch/missing/pins/func_SS.reference"
+FLAT_REFERENCE_DIR=$(realpath "$scratch/missing/pins") FLAT_BUILD=$scratch/missing FLAT_RUNS="func:SS" \
+  FLAT_THREADS=1 bash tests/flat/flat_timing.sh "$slice" "$scratch/missing/top" > "$scratch/missing/run.log" 2>&1
+missing_status=$?
+
+# -----------------------------------------------------------------------------
 # Period and net runs, two threads each
 # -----------------------------------------------------------------------------
 
@@ -78,6 +101,11 @@ wait "$period_pid"
 period_status=$?
 wait "$spef_pid"
 spef_status=$?
+
+# Then the kit's Liberty in shift mode, alone
+FLAT_BUILD=$scratch/kit FLAT_RUNS="shift:SS" \
+  FLAT_THREADS=4 bash tests/flat/flat_timing.sh "$slice" "$scratch/kit/top" > "$scratch/kit/run.log" 2>&1
+kit_status=$?
 
 failed=0
 if [ "$period_status" -eq 0 ]; then
@@ -115,6 +143,30 @@ elif grep -q "FLAT FAIL: func SS logged an error" "$scratch/reference/run.log" \
 else
   echo "SELFTEST FAIL: flat timing failed with reference pin $missing, but not on that pin"
   tail -n 5 "$scratch/reference/run.log"
+  failed=1
+fi
+
+if [ "$missing_status" -eq 0 ]; then
+  echo "SELFTEST FAIL: flat timing passed without the top's sequential Liberty"
+  failed=1
+elif grep -q "FLAT FAIL: func SS logged an error" "$scratch/missing/run.log" \
+     && grep -q "expected one sequential Liberty for LVT SS in .*, found 0" "$scratch/missing/func_SS.log"; then
+  echo "SELFTEST PASS: flat timing failed without the top's sequential Liberty"
+else
+  echo "SELFTEST FAIL: flat timing failed without the top's sequential Liberty, but not on it"
+  tail -n 5 "$scratch/missing/run.log"
+  failed=1
+fi
+
+unclocked=$(sed -n 's/^FLAT FAIL: shift SS has \([0-9]*\) registers without a clock.*/\1/p' "$scratch/kit/run.log")
+if [ "$kit_status" -eq 0 ]; then
+  echo "SELFTEST FAIL: flat timing passed in shift mode with the kit's sequential Liberty"
+  failed=1
+elif [ -n "$unclocked" ] && [ "$unclocked" -gt 0 ]; then
+  echo "SELFTEST PASS: flat timing failed in shift mode with the kit's sequential Liberty ($unclocked registers without a clock)"
+else
+  echo "SELFTEST FAIL: flat timing failed in shift mode with the kit's sequential Liberty, but not on unclocked registers"
+  tail -n 5 "$scratch/kit/run.log"
   failed=1
 fi
 exit "$failed"
