@@ -46,6 +46,7 @@ include tests/flat/flat.mk
 include tests/bench/bench.mk
 include tests/loop/loop.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # CI
