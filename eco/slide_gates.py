@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# slide_gates.py
+# Generator of the slide ECO's gate-level patch
+# -----------------------------------------------------------------------------
+
+import argparse
+import collections
+import gzip
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LIBERTY = ["asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+           "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+           "asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+           "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz"]
+DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFFHQx4_ASAP7*"]
+FLOP = "DFFHQNx1_ASAP7_75t_L"
+BUFFER = "BUFx2_ASAP7_75t_L"
+
+WINDOW = "u_window_update/"
+REGS = "u_slice_regs/"
+
+# Fields of the window update's newest register (parts_t), by bit
+NEWEST_BASE_LOW  = 75
+NEWEST_BITMAP    = 59
+NEWEST_BASE_HIGH = 100
+NEWEST_FIELDS = {"from_seq": 99, "flush_down": 95, "low_back": 94, "base_up": 93, "expiry": 83,
+                 "only_arrival": 54, "held_flush": 4}
+
+# Nets of the window update's own logic that the patch reads: below_arrival
+# by residue, base_wrapped, any_low and a buffered copy of is_flush. They
+# were found by simulating the routed netlist against the RTL terms, and the
+# equivalence check of the patched slice proves them.
+BELOW_NETS = {1: "_11963_", 2: "_11971_", 3: "_11954_", 4: "_11942_", 5: "_11962_", 6: "_11934_",
+              7: "_11938_", 9: "_11967_", 11: "_11953_", 12: "_11957_", 13: "_11970_", 14: "_11958_"}
+BASE_WRAPPED_NET = "_05987_"
+ANY_LOW_NET      = "_06282_"
+IS_FLUSH_NET     = "net4719"
+
+# More new pins than this on an existing net go behind a buffer
+SHARED_PINS = 4
+
+
+# -----------------------------------------------------------------------------
+# Routed netlist
+# -----------------------------------------------------------------------------
+
+class Routed:
+    def __init__(self, path):
+        text = open(path).read()
+        body = re.search(r"module\s+rob_slice\b(.*?)endmodule", text, re.S).group(1)
+        self.insts = {}
+        self.by_output = collections.defaultdict(list)
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.S | re.M):
+            cell, name, conns = match.groups()
+            if cell in ("wire", "input", "output", "inout", "assign"):
+                continue
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)", conns):
+                if pin.group(2):
+                    pins[pin.group(1)] = pin.group(2).strip().lstrip("\\")
+            name = name.lstrip("\\")
+            self.insts[name] = (cell, pins)
+            for out in ("Y", "QN"):
+                if out in pins:
+                    self.by_output[pins[out]].append(name)
+
+    def pin(self, inst, pin):
+        if inst not in self.insts:
+            sys.exit(f"slide_gates: no instance {inst} in the routed netlist")
+        pins = self.insts[inst][1]
+        if pin not in pins:
+            sys.exit(f"slide_gates: {inst} has no connected pin {pin}")
+        return pins[pin]
+
+    def net(self, name):
+        if name not in self.by_output:
+            sys.exit(f"slide_gates: no driven net {name} in the routed netlist")
+        return name
+
+    def driver(self, net):
+        drivers = self.by_output.get(net, [])
+        if len(drivers) != 1:
+            sys.exit(f"slide_gates: net {net} has {len(drivers)} drivers")
+        return drivers[0]
+
+
+# -----------------------------------------------------------------------------
+# Mapping of the ECO logic
+# -----------------------------------------------------------------------------
+
+def map_module(top, parameters, work):
+    libs = []
+    for lib in LIBERTY:
+        plain = os.path.join(work, lib[:-3])
+        if not os.path.exists(plain):
+            with gzip.open(os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM", lib), "rb") as src, \
+                 open(plain, "wb") as dst:
+                shutil.copyfileobj(src, dst)
+        libs.append(plain)
+    out = os.path.join(work, f"{top}.json")
+    chparam = "".join(f" -chparam {key} {value}" for key, value in parameters.items())
+    script = "".join(f"read_liberty -lib {lib}; " for lib in libs)
+    script += (f"read_verilog -defer {os.path.join(HERE, 'slide_terms.v')}; hierarchy -top {top}{chparam}; "
+               f"synth -flatten; "
+               f"abc {' '.join('-liberty ' + lib for lib in libs)} {' '.join('-dont_use ' + cell for cell in DONT_USE)}; "
+               f"opt_clean -purge; check -assert; write_json {out}")
+    subprocess.run(["yosys", "-q", "-p", script], check=True)
+    modules = {name: module for name, module in json.load(open(out))["modules"].items()
+               if "blackbox" not in module.get("attributes", {})}
+    if len(modules) != 1:
+        sys.exit(f"slide_gates: {top} maps to {len(modules)} modules")
+    return next(iter(modules.values()))
+
+
+def module_cells(module, ports, prefix):
+    """Cells of a mapped module, with each port bit on its net of the
+    database and each inner net named under prefix"""
+    bit_net = {}
+    unused = set()
+    for name, port in module["ports"].items():
+        for index, bit in enumerate(port["bits"]):
+            if isinstance(bit, str):
+                sys.exit(f"slide_gates: port {name}[{index}] is the constant {bit}")
+            if (name, index) not in ports:
+                if port["direction"] != "input":
+                    sys.exit(f"slide_gates: output {name}[{index}] has no net")
+                unused.add(bit)
+                continue
+            if port["direction"] == "output" and bit in bit_net:
+                sys.exit(f"slide_gates: output {name}[{index}] repeats another port bit")
+            bit_net[bit] = ports[(name, index)]
+    cells = []
+    for index, (name, cell) in enumerate(sorted(module["cells"].items())):
+        if not cell["type"].endswith("_ASAP7_75t_L"):
+            sys.exit(f"slide_gates: unmapped cell {cell['type']}")
+        pins = {}
+        for pin, bits in sorted(cell["connections"].items()):
+            bit = bits[0]
+            if isinstance(bit, str):
+                sys.exit(f"slide_gates: {name} pin {pin} is tied to {bit}")
+            if bit in unused:
+                sys.exit(f"slide_gates: {name} pin {pin} reads a port with no net")
+            pins[pin] = bit_net.setdefault(bit, f"{prefix}slide_{bit}")
+        cells.append((f"{prefix}slide_cell_{index}", cell["type"], pins))
+    return cells
+
+
+def isolate(groups, routed):
+    """Buffer every existing net that the new cells read more than
+    SHARED_PINS times"""
+    readers = collections.defaultdict(list)
+    for cells in groups.values():
+        for cell in cells:
+            name, master, pins = cell
+            for pin, net in pins.items():
+                if pin not in ("Y", "QN", "CLK") and net in routed.by_output:
+                    readers[net].append((cell, pin))
+    buffers = []
+    for index, (net, cells) in enumerate(sorted(readers.items())):
+        if len(cells) <= SHARED_PINS:
+            continue
+        prefix = REGS if all(cell[0].startswith(REGS) for cell, _ in cells) else WINDOW
+        copy = f"{prefix}slide_copy_{index}"
+        buffers.append((f"{prefix}slide_copy_cell_{index}", BUFFER, {"A": net, "Y": copy}))
+        for cell, pin in cells:
+            cell[2][pin] = copy
+    return buffers
+
+
+# -----------------------------------------------------------------------------
+# Patch
+# -----------------------------------------------------------------------------
+
+def expect(routed, inst, master, pin, net):
+    if routed.insts[inst][0] != master or routed.pin(inst, pin) != net:
+        sys.exit(f"slide_gates: {inst} is no longer a {master} with {pin} on {net}")
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def add_line(name, master, pins):
+    conns = " ".join(f"{pin} {{{odb_name(net)}}}" for pin, net in pins.items())
+    return f"eco_add {{{odb_name(name)}}} {master} {{{conns}}}"
+
+
+def main(work):
+    parser = argparse.ArgumentParser(description="Write the slide ECO's gate-level patch")
+    parser.add_argument("--netlist", default="build/flow/rob_slice/results/asap7/rob_slice/eco/6_final.v")
+    parser.add_argument("--out", default=os.path.join(HERE, "slide_gates.tcl"))
+    args = parser.parse_args()
+
+    routed = Routed(args.netlist)
+    newest = lambda bit: routed.pin(f"{WINDOW}newest[{bit}]$_DFF_P_", "D")
+    rdata = [next(f"{REGS}rdata[{bit}]{kind}" for kind in ("$_SDFF_PN0_", "$_SDFF_PP0_")
+                  if f"{REGS}rdata[{bit}]{kind}" in routed.insts) for bit in range(8)]
+    count_flush = f"{WINDOW}count_flush$_SDFF_PN0_"
+    groups = {}
+    splices = []
+
+    # Decision terms
+    ports = {}
+    for bit in range(4):
+        ports[("base_low", bit)] = newest(NEWEST_BASE_LOW + bit)
+    for bit in range(12):
+        ports[("base_high", bit)] = newest(NEWEST_BASE_HIGH + bit)
+    for bit in range(16):
+        ports[("bitmap", bit)] = newest(NEWEST_BITMAP + bit)
+        ports[("seq_n", bit)] = routed.pin(f"{WINDOW}rec_seq[{bit}]$_DFFE_PN_", "QN")
+        if bit in BELOW_NETS:
+            ports[("below_net", bit)] = routed.net(WINDOW + BELOW_NETS[bit])
+    ports[("base_wrapped", 0)] = routed.net(WINDOW + BASE_WRAPPED_NET)
+    ports[("any_low", 0)] = routed.net(WINDOW + ANY_LOW_NET)
+    for name in ("near", "near_n", "back_pre", "held_pre", "held_pre_n", "low_pre", "arm_pre"):
+        ports[(name, 0)] = f"{WINDOW}slide_{name}"
+    kept = sum(1 << bit for bit in BELOW_NETS)
+    groups["Decision terms"] = module_cells(map_module("slide_decision", {"BELOW_KEPT": kept}, work), ports, WINDOW)
+
+    # Final gates in front of the D nets, one level each. The flush decision
+    # arrives late, so it enters here and not in the terms above.
+    is_flush = routed.net(WINDOW + IS_FLUSH_NET)
+    held = f"{WINDOW}slide_held"
+    held_n = f"{WINDOW}slide_held_n"
+    back_n = f"{WINDOW}slide_back_n"
+    final = [
+        (f"{WINDOW}slide_held_gate", "AND2x2_ASAP7_75t_L", {"A": is_flush, "B": f"{WINDOW}slide_held_pre", "Y": held}),
+        (f"{WINDOW}slide_held_n_gate", "NAND2x1_ASAP7_75t_L", {"A": is_flush, "B": f"{WINDOW}slide_held_pre", "Y": held_n}),
+        (f"{WINDOW}slide_back_n_gate", "NAND2x1_ASAP7_75t_L", {"A": is_flush, "B": f"{WINDOW}slide_back_pre", "Y": back_n}),
+    ]
+    merges = {
+        "from_seq":     ("AND2x2_ASAP7_75t_L", {"A": None, "B": back_n}),
+        "expiry":       ("AO21x1_ASAP7_75t_L", {"A1": is_flush, "A2": f"{WINDOW}slide_back_pre", "B": None}),
+        "base_up":      ("AO21x1_ASAP7_75t_L", {"A1": is_flush, "A2": f"{WINDOW}slide_low_pre", "B": None}),
+        "low_back":     ("AND2x2_ASAP7_75t_L", {"A": None, "B": held_n}),
+        "flush_down":   ("OR2x2_ASAP7_75t_L",  {"A": None, "B": held}),
+        "only_arrival": ("OR2x2_ASAP7_75t_L",  {"A": None, "B": held}),
+        "held_flush":   ("OR2x2_ASAP7_75t_L",  {"A": None, "B": held}),
+    }
+    for field, (master, pins) in merges.items():
+        flop = f"{WINDOW}newest[{NEWEST_FIELDS[field]}]$_DFF_P_"
+        new = f"{WINDOW}slide_{field}"
+        pins = {pin: newest(NEWEST_FIELDS[field]) if net is None else net for pin, net in pins.items()}
+        pins["Y"] = new
+        final.append((f"{WINDOW}slide_{field}_gate", master, pins))
+        splices.append((flop, "D", new))
+
+    # The record's tail and slot write take the slide at a pin whose partner
+    # is is_flush, which keeps their timing-critical paths as they are:
+    # rec_tail = (~frag_first & is_flush) | other kinds, and
+    # rec_write = insert terms | (frag_first & is_flush).
+    tail_gate = routed.driver(routed.net("rec_tail"))
+    write_gate = routed.driver(routed.net("rec_write"))
+    expect(routed, tail_gate, "AO21x1_ASAP7_75t_L", "A2", "rec_kind[1]")
+    expect(routed, write_gate, "AO32x1_ASAP7_75t_SL", "B2", WINDOW + IS_FLUSH_NET)
+    final.append((f"{WINDOW}slide_rec_tail_gate", "AND2x2_ASAP7_75t_L",
+                  {"A": routed.pin(tail_gate, "A1"), "B": f"{WINDOW}slide_held_pre_n", "Y": f"{WINDOW}slide_tail_open"}))
+    splices.append((tail_gate, "A1", f"{WINDOW}slide_tail_open"))
+    final.append((f"{WINDOW}slide_rec_write_gate", "OR2x2_ASAP7_75t_L",
+                  {"A": routed.pin(write_gate, "B1"), "B": f"{WINDOW}slide_held_pre", "Y": f"{WINDOW}slide_write_held"}))
+    splices.append((write_gate, "B1", f"{WINDOW}slide_write_held"))
+    final.append((f"{WINDOW}slide_count_flush_gate", "AND2x2_ASAP7_75t_L",
+                  {"A": routed.pin(count_flush, "D"), "B": f"{WINDOW}slide_near_n", "Y": f"{WINDOW}slide_count_flush"}))
+    splices.append((count_flush, "D", f"{WINDOW}slide_count_flush"))
+    final.append((f"{WINDOW}slide_count_slide_gate", "AND2x2_ASAP7_75t_L",
+                  {"A": routed.pin(count_flush, "D"), "B": f"{WINDOW}slide_near", "Y": f"{WINDOW}slide_count_slide"}))
+
+    # arming keeps its net, which a new gate then drives, so that both of its
+    # loads (newest and arm_valid) see the slide
+    driver_splices = []
+    arming = routed.net(WINDOW + "arming")
+    final.append((f"{WINDOW}slide_arming_gate", "AO21x1_ASAP7_75t_L",
+                  {"A1": is_flush, "A2": f"{WINDOW}slide_arm_pre", "B": f"{WINDOW}slide_arming_base", "Y": arming}))
+    driver_splices.append((routed.driver(arming), "Y", f"{WINDOW}slide_arming_base"))
+    groups["Final gates"] = final
+
+    # Slide counter and its read, with the new flip-flops on the clock leaves
+    # of count_flush and of the read register bits
+    flops = [(f"{WINDOW}count_slide$_SDFF_PN0_", FLOP,
+              {"CLK": routed.pin(count_flush, "CLK"), "D": f"{WINDOW}slide_count_slide",
+               "QN": f"{WINDOW}count_slide_n"})]
+    ports = {("rst_n_n", 0): routed.pin("rst_n$_DFF_P_", "QN"),
+             ("count_slide_n", 0): f"{WINDOW}count_slide_n",
+             ("access_n", 0): routed.pin("reg_valid_q$_SDFF_PN0_", "QN"),
+             ("write_n", 0): routed.pin("reg_write_q$_DFFE_PP_", "QN")}
+    for bit in range(6):
+        ports[("addr_n", bit)] = routed.pin(f"reg_addr_q[{bit}]$_DFFE_PP_", "QN")
+    for bit in range(8):
+        ports[("slides_n", bit)] = f"{REGS}slides_{bit}_n"
+        ports[("rdata_old", bit)] = routed.pin(rdata[bit], "D")
+        ports[("slides_next", bit)] = f"{REGS}slides_{bit}_next"
+        ports[("rdata_new", bit)] = f"{REGS}slide_rdata_{bit}"
+        flops.append((f"{REGS}slides[{bit}]$_SDFFE_PN0P_", FLOP,
+                      {"CLK": routed.pin(rdata[bit], "CLK"), "D": f"{REGS}slides_{bit}_next",
+                       "QN": f"{REGS}slides_{bit}_n"}))
+        splices.append((rdata[bit], "D", f"{REGS}slide_rdata_{bit}"))
+    groups["Slide counter and its read"] = module_cells(map_module("slide_counter", {}, work), ports, REGS)
+    groups["Slide counter and its read"] += flops
+
+    groups["Buffers of shared nets"] = isolate(groups, routed)
+
+    # Patch file
+    total = sum(len(cells) for cells in groups.values())
+    moved = len(driver_splices) + len(splices)
+    out = ["# " + "-" * 77,
+           "# slide_gates.tcl",
+           "# Gate-level patch of the slide revision",
+           "# " + "-" * 77,
+           "",
+           "# Generated by eco/slide_gates.py from eco/slide_terms.v and the netlist of",
+           "# the slice of record (variant eco). Do not edit; run the generator again.",
+           "# Sourced after flow/scripts/eco_patch.tcl on that slice's database.",
+           "#",
+           f"# {total} cells and {moved} pins moved.",
+           "# " + ", ".join(f"{title.lower()}: {len(cells)}" for title, cells in groups.items()) + ".",
+           "# New flip-flops are DFFHQNx1 on the clock leaf of a neighbouring register.",
+           "# The physical script swaps them to SDFHx1 and stitches their scan pins."]
+    for title, cells in groups.items():
+        out.append("")
+        out.append(f"# {title}")
+        out.extend(add_line(*cell) for cell in cells)
+    out.append("")
+    out.append("# Old drivers onto nets of their own, then the D pins onto the new terms")
+    for inst, pin, net in driver_splices + splices:
+        out.append(f"eco_connect {{{odb_name(inst)}}} {pin} {{{odb_name(net)}}}")
+    out.append("")
+    out.append("eco_report")
+    open(args.out, "w").write("\n".join(out) + "\n")
+    print(f"slide_gates: {args.out}: {total} cells, {moved} pins moved")
+
+
+if __name__ == "__main__":
+    with tempfile.TemporaryDirectory() as work:
+        main(work)
