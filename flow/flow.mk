@@ -206,6 +206,59 @@ slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
 slice-eco-abstract: $(SLICE_ECO_ABSTRACT)
 
 # -----------------------------------------------------------------------------
+# Slide ECO of the routed slice
+# -----------------------------------------------------------------------------
+
+# The slide revision is the repaired slice with the gates of
+# eco/slide_gates.tcl added in a session of its own (eco_slide.tcl), written
+# as the variant slide, then the stock final report and GDS, and its views.
+# Its synthesis netlist, from the patched copy of the RTL (make slide-source),
+# is the netlist that sign-off proves the layout against.
+SLIDE_SRC           ?= $(CURDIR)/build/slide/src
+SLIDE_RTL            = $(addprefix $(SLIDE_SRC)/,$(filter rtl/%,$(FLOW_RTL)))
+SLICE_SLIDE_RESULTS  = $(SLICE_WORK)/results/asap7/rob_slice/slide
+SLICE_SLIDE_ABSTRACT = $(SLICE_SLIDE_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_SLIDE_RESULTS)/rob_slice_$(corner).lib)
+
+$(SLIDE_RTL): $(SLIDE_SRC)/.applied ;
+
+$(SLICE_KEYS)/slide-synth: $(SLIDE_SRC)/.applied $(SLIDE_RTL) $(FLOW_COMMON) flow/rob_slice/config.mk constraints/rob_slice_func.sdc FORCE
+	$(update_key)
+
+$(SLICE_SLIDE_RESULTS)/1_2_yosys.v: $(SLICE_KEYS)/slide-synth
+	$(call orfs,rob_slice,FLOW_VARIANT=slide VERILOG_FILES='$(SLIDE_RTL)' do-yosys-canonicalize do-yosys)
+
+# The final database of the eco variant is written with its GDS.
+$(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_final.gds ;
+
+$(SLICE_KEYS)/slide: $(SLICE_ECO_RESULTS)/6_final.odb eco/slide_gates.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_slide.tcl FORCE
+	$(update_key)
+
+# Nets that stop the router with DRT-1231 although the patch left them alone
+SLICE_SLIDE_NETS    ?=
+
+$(SLICE_SLIDE_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/slide
+	$(call orfs,rob_slice,FLOW_VARIANT=slide ECO_PATCH_PROCS=$(CURDIR)/flow/scripts/eco_patch.tcl \
+	  ECO_PATCH=$(CURDIR)/eco/slide_gates.tcl ECO_REROUTE_NETS='$(SLICE_SLIDE_NETS)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slide.tcl RUN_LOG_NAME_STEM=eco_slide run)
+
+$(SLICE_SLIDE_RESULTS)/6_final.gds: $(SLICE_SLIDE_RESULTS)/6_1_fill.odb
+	$(call orfs,rob_slice,FLOW_VARIANT=slide do-6_report do-gds)
+	cp $(SLICE_SLIDE_RESULTS)/6_1_fill.sdc $(SLICE_SLIDE_RESULTS)/6_final.sdc
+
+slide_abstract = $(call orfs,rob_slice,FLOW_VARIANT=slide ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1) \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run)
+
+$(SLICE_SLIDE_ABSTRACT) &: $(SLICE_KEYS)/abstract $(SLICE_SLIDE_RESULTS)/6_final.gds
+	$(call slide_abstract,slow)
+	$(call slide_abstract,typ)
+	$(call slide_abstract,fast)
+
+.PHONY: slide-synth slice-slide slice-slide-abstract
+slide-synth: $(SLICE_SLIDE_RESULTS)/1_2_yosys.v
+slice-slide: $(SLICE_SLIDE_RESULTS)/6_final.gds
+slice-slide-abstract: $(SLICE_SLIDE_ABSTRACT)
+
+# -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 
@@ -266,6 +319,50 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Repair of the routed top
+# -----------------------------------------------------------------------------
+
+# The same stage as the slice's (variant eco), with hold and slew repair and a
+# clock buffer beside far sinks of leaf nets. Every signal net is routed again
+# from its guides, because routing only the touched nets stopped twice at
+# DRT-1231 on pins beside new hold buffers.
+TOP_ECO_RESULTS   = $(TOP_WORK)/results/asap7/rob_top/eco
+TOP_ECO           = $(TOP_SLICE) FLOW_VARIANT=eco ECO_MOVES= ECO_REROUTE_ALL=1 \
+                    ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L ECO_BLOCK_INPUT_SLEW=75 \
+                    ECO_BLOCK_INPUT_BUFFER=BUFx4_ASAP7_75t_L ECO_SETUP_MARGIN=20 \
+                    ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=20
+
+$(TOP_KEYS)/eco: $(TOP_KEYS)/route flow/scripts/eco_route.tcl FORCE
+	$(update_key)
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_KEYS)/eco $(TOP_RESULTS)/6_final.odb
+	$(call orfs,rob_top,$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/6_final.gds
+	$(call orfs,rob_top,$(TOP_ECO) do-6_report do-gds)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Top of the slide revision
+# -----------------------------------------------------------------------------
+
+# The top's routed layout is the same in both revisions. The slide revision's
+# top is the top of record with the slide slice's layout merged in.
+TOP_SLIDE_RESULTS = $(TOP_WORK)/results/asap7/rob_top/slide
+
+$(TOP_SLIDE_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(SLICE_SLIDE_RESULTS)/6_final.gds
+	mkdir -p $(TOP_SLIDE_RESULTS)
+	cp $(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_SLIDE_RESULTS)/
+	$(call orfs,rob_top,SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_SLIDE_RESULTS)/6_final.gds \
+	  FLOW_VARIANT=slide do-gds)
+
+.PHONY: top-slide
+top-slide: $(TOP_SLIDE_RESULTS)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Pictures of the specification

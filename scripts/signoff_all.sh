@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
 # signoff_all.sh
-# Both levels to GDS, sign-off and the project's checks
+# Both levels and both revisions to GDS, sign-off and checks
 # -----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -11,7 +11,9 @@ logs=build/signoff_all
 mkdir -p "$logs"
 source scripts/steps.sh
 
-# Slice to GDS and its views, its repair on the routed layout, then the
+slide_top=(-D revision=_slide -D design_file=design_slide.json -D top_variant=slide -D slice_variant=slide)
+
+# Base slice to GDS and its views, its repair on the routed layout, then the
 # repaired slice's sign-off and loop slack
 step slice_layout   make --no-print-directory slice-gds slice-abstract FLOW_CORES="$threads"
 step slice_eco      make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
@@ -19,17 +21,36 @@ step slice_signoff  signoff run signoff/rob_slice.toml -j "$threads"
 step slice_targets  make --no-print-directory slice-check CHECK_STAGE=6_final
 step loop_slack     make --no-print-directory loop-slack
 
-# Top to GDS on the slice's views, then its sign-off
+# Top to GDS on the slice's views, its repair on the routed layout, then its
+# sign-off
 step top_layout     make --no-print-directory top-gds FLOW_CORES="$threads"
+step top_eco        make --no-print-directory top-eco FLOW_CORES="$threads"
 step top_signoff    signoff run signoff/rob_top.toml -j "$threads"
 step top_targets    make --no-print-directory top-check CHECK_STAGE=6_final
 
-# The project's own checks across the levels
+# Slide revision: the ECO on the routed slice of record, its sign-off, and
+# the top with the slide slice's views and layout
+step slide_slice    make --no-print-directory slice-slide slice-slide-abstract FLOW_CORES="$threads"
+step slide_signoff  signoff run signoff/rob_slice_slide.toml -j "$threads"
+step slide_loop     make --no-print-directory loop-slack LOOP_SIGNOFF=build/signoff/rob_slice_slide
+step slide_top      make --no-print-directory top-slide FLOW_CORES="$threads"
+step slide_top_signoff signoff run signoff/rob_top.toml "${slide_top[@]}" -j "$threads"
+
+# The project's own checks across the levels, for each revision
 step flat_timing    make --no-print-directory flat-timing
 step flat_selftest  make --no-print-directory flat-timing-selftest
-step scan_shift     make --no-print-directory scan-shift
+step flat_slide     env FLAT_BUILD=build/flat_slide FLAT_SLICE_VIEWS=build/flow/rob_slice/results/asap7/rob_slice/slide \
+                      bash tests/flat/flat_timing.sh build/signoff/rob_slice_slide build/signoff/rob_top_slide
+step scan_shift     python3 tests/scan/scan_shift.py --top-variant eco
+step scan_slide     python3 tests/scan/scan_shift.py --levels rob_slice --slice-variant slide --build build/scan_slide
 step scan_selftest  make --no-print-directory scan-shift-selftest
 step xcheck         make --no-print-directory xcheck xcheck-selftest
 step levels         python3 scripts/check_levels.py build/signoff/rob_slice build/signoff/rob_top
+step levels_slide   python3 scripts/check_levels.py build/signoff/rob_slice_slide build/signoff/rob_top_slide
+
+# Hand-off views and report excerpts of both revisions
+step handoff        make --no-print-directory handoff HANDOFF_THREADS="$threads"
+step excerpts       make --no-print-directory report-excerpts EXCERPTS_FROM="build/signoff/rob_slice \
+                      build/signoff/rob_top build/signoff/rob_slice_slide build/signoff/rob_top_slide"
 
 summary signoff

@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/rob_top.limits.toml"
-design  = "design.json"
+name    = "rob_top$revision"
+design  = "$design_file"
 
 # Both clocks come from one source with aligned rising edges, so every
 # transfer between them is a timed synchronous path (Endeavour-ROB
@@ -12,15 +13,20 @@ design  = "design.json"
 related_clocks = [["axil_clk", "core_clk"]]
 
 # The flow's build folder; -D flow=FOLDER judges another build. The slices
-# are the repaired slice of record (variant eco).
+# are the repaired slice of record (variant eco). The slide revision is judged
+# by the same configuration (make top-slide-signoff): its own RTL and bench,
+# the slide slice's views and layout, and the top's layout merged with them.
 [vars]
+revision      = ""
+design_file   = "design.json"
 flow          = "build/flow"
+top_variant   = "base"
 slice_variant = "eco"
 
 [files]
 synth = "$flow/rob_top/results/asap7/rob_top/base/1_2_yosys.v"
-odb   = "$flow/rob_top/results/asap7/rob_top/base/6_final.odb"
-gds   = "$flow/rob_top/results/asap7/rob_top/base/6_final.gds"
+odb   = "$flow/rob_top/results/asap7/rob_top/$top_variant/6_final.odb"
+gds   = "$flow/rob_top/results/asap7/rob_top/$top_variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -120,9 +126,10 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # The slice's timing views are written from its routed layout, one corner
 # to a session.
 [[macro]]
-name = "rob_slice"
-lef  = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/rob_slice.lef"
-gds  = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/6_final.gds"
+name   = "rob_slice"
+lef    = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/rob_slice.lef"
+report = "build/signoff/rob_slice$revision/report.json"
+gds    = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/6_final.gds"
 
 [macro.lib]
 slow    = "$flow/rob_slice/results/asap7/rob_slice/$slice_variant/rob_slice_slow.lib"

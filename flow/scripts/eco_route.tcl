@@ -21,9 +21,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
-set setup_margin 10.0
-set hold_margin  5.0
-set slew_margin  10
+# Margins in ps and percent. The top routes every net again, and its wires
+# then move by more than the slice's few touched nets do.
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10.0}]
+set hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
+set slew_margin  [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
 
 # -----------------------------------------------------------------------------
 # Extracted timing
@@ -132,6 +134,110 @@ if {[llength $loop_clock_pins]} {
 }
 
 global_route -start_incremental
+
+# insert_buffer crashes on a single load pin, so buffers are made in odb
+set changed_nets {}
+proc buffer_loads {net loads master name x y} {
+  global changed_nets
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  $buffered setSigType [$net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed_nets [$net getName] [$buffered getName]
+}
+
+# Far sinks of clock leaf nets
+# The tree builder put a few flip-flops on leaf nets whose other sinks lie
+# 75 to 105 um away (top t14: u_reset/core_retime_n at x = 5 um on a leaf
+# buffer at x = 110 um), and their clock pins saw up to 82.5 ps of slew at TT
+# against 60 ps. Each such group gets a buffer of its own beside it, driven
+# from the leaf net, so no other sink's clock moves.
+set far_distance [expr {40 * [$block getDbUnitsPerMicron]}]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {![env_var_exists_and_non_empty ECO_CLOCK_BUFFER] || [$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getInst] isCore] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+              && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $sinks]} continue
+  buffer_loads $net $far $::env(ECO_CLOCK_BUFFER) "clkbuf_far_[incr far_buffers]" \
+    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+}
+utl::info FLW 968 "$far_buffers clock buffers put beside far leaf sinks"
+
+# Slow edges at hardened blocks' inputs
+# A block's timing view gives each input one setup and hold value, taken with
+# a sharp edge at its pin, and its pins carry no slew limit, so the top neither
+# sees nor repairs a slow edge there. Flat timing of t14 found a 376 ps edge at
+# a slice's scan_in[0] behind a 46 fF route, which cost 57 ps inside the slice.
+# Each block input whose edge is slower than ECO_BLOCK_INPUT_SLEW gets a buffer
+# beside its pin, and the repair of slew below then buffers the wire before it
+# (t15: a buffer alone saw a 753 ps edge).
+set block_buffers 0
+if {[env_var_exists_and_non_empty ECO_BLOCK_INPUT_SLEW]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+      if {[get_property $pin slew_max] <= $::env(ECO_BLOCK_INPUT_SLEW)} continue
+      lassign [$iterm getAvgXY] found x y
+      buffer_loads $net [list $iterm] $::env(ECO_BLOCK_INPUT_BUFFER) "block_input_buffer_[incr block_buffers]" $x $y
+    }
+  }
+}
+utl::info FLW 970 "$block_buffers buffers put beside slow block inputs"
+
+# The nets that the buffers split or made are estimated, every other net keeps
+# its extracted parasitics. The estimator must have run over every net before
+# it estimates one, and edits made after that leave it inconsistent (EST-0104
+# in repair_design), hence the order. Without this the new nets had no
+# parasitics (EST-0027), and top run t15 routed block input buffers with
+# 580 ps edges and far clock buffers whose sinks missed hold, though the
+# session saw neither.
+if {[llength $changed_nets]} {
+  estimate_parasitics -placement
+  read_parasitics [file join $::env(RESULTS_DIR) .. base 6_final.spef]
+  foreach name $changed_nets {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      utl::error FLW 972 "no net $name to estimate"
+    }
+    est::estimate_parasitic_net $net
+  }
+}
+
+# The wires to the new buffers keep their slow edges until repaired here.
 repair_design -slew_margin $slew_margin
 
 # Rebuffering from global routes stopped at RSZ-0074 on s10's read pointer
@@ -249,6 +355,20 @@ $moved moved, [dict size $touched] nets to route"
 # -----------------------------------------------------------------------------
 
 global_route -end_incremental
+
+# The top's repair stopped twice with DRT-1231 on scan-enable pins beside new
+# hold buffers, each time on a net that had kept its wires. With
+# ECO_REROUTE_ALL = 1 every signal net loses its wires and is routed again
+# from its guides.
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 969 "every signal net is routed again"
+}
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

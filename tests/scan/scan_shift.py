@@ -335,6 +335,8 @@ def main():
     parser.add_argument("--levels", default="rob_slice,rob_top")
     parser.add_argument("--slice-variant", default="eco",
                         help="flow variant of the slice's layout (the repaired slice of record)")
+    parser.add_argument("--top-variant", default="base",
+                        help="flow variant of the top's layout")
     parser.add_argument("--slice-netlist")
     parser.add_argument("--top-netlist")
     parser.add_argument("--build", default=str(ROOT / "build/scan"))
@@ -348,7 +350,7 @@ def main():
     paths = {}
     for level in order:
         (build / level).mkdir(parents=True, exist_ok=True)
-        variant = options.slice_variant if level == "rob_slice" else "base"
+        variant = options.slice_variant if level == "rob_slice" else options.top_variant
         paths[level] = netlist_of(level, options.stage, build / level, given[level], variant)
     netlists = {level: Netlist(path) for level, path in paths.items()}
     sources = cell_models(build, netlists.values())
