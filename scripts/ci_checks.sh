@@ -29,8 +29,9 @@ lane top_function step top_function signoff run signoff/rob_top.toml --only lock
   -j "$threads" --out build/signoff/ci_top_function
 
 # Slice function, then the trace match and the four-state reset simulation
-# (design review R8), each with its self-test, and the top bench at both ends
-# of the ingress depth range (design review R3)
+# (design review R8), each with its self-test, the top bench at both ends
+# of the ingress depth range (design review R3), and the slide revision's
+# bench, coverage and mutants on its patched sources
 slice_checks() {
   step slice_function  signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants \
     -j "$check_threads" --out build/signoff/ci_slice_function
@@ -39,6 +40,9 @@ slice_checks() {
   step xcheck          make --no-print-directory xcheck
   step xcheck_selftest make --no-print-directory xcheck-selftest
   step bench_depth     make --no-print-directory bench-depth THREADS="$check_threads"
+  step slide_source    make --no-print-directory slide-source
+  step slide_function  signoff run signoff/rob_slice_slide.toml --only lock,design,bench,coverage,mutants \
+    -j "$check_threads" --out build/signoff/ci_slide_function
 }
 lane slice_checks slice_checks
 
