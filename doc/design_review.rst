@@ -150,8 +150,9 @@ case in brief, how the design settles it and its cover.
      - The ECO's slide released packets beyond the new base.
      - The slide rule is fixed in the specification, section 10. The base
        revision flushes at 17 to 64 past the base.
-     - Bench run ``test=windows`` for the base revision. The ECO is not built,
-       so the slide itself is not tested yet.
+     - Bench run ``test=windows`` for the base revision, and the slide
+       revision's runs ``test=slide_windows``, ``test=slide_slots`` and
+       ``test=slide_counter``.
    * - 6
      - A reused window treats a restarted tunnel as late for thousands of
        packets.

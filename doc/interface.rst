@@ -299,6 +299,10 @@ order (kind timeout, or incomplete for an unfinished run, with runs split as in
 section 3.3) and the base becomes the highest number released. A window that no
 longer holds anything, or that was re-armed for another bucket, ignores the expiry.
 
+A flush or a slide whose arrival is held leaves the timer of a window that held
+packets before it armed for the bucket it had. That arrival can therefore expire
+less than TIMEOUT buckets after it came.
+
 A wheel bucket lasts TICK_PERIOD + 1 core cycles. A timeout is never early. It
 expires no sooner than TIMEOUT x (TICK_PERIOD + 1) cycles after arming. It can be
 late while a slice drains expiries (section 3.5). A new TICK_PERIOD takes effect at
@@ -389,8 +393,9 @@ In the slide revision a packet at distance 17 to 64 slides its window.
 
 1. Every held packet is released in order, exactly as on a flush: kind flush, or
    incomplete for an unfinished run, with runs split as in section 3.3.
-2. The base becomes the higher of s-16 and the last number released. When the
-   window held nothing, the base becomes s-16.
+2. The base becomes the last number released when that lies at distance d-16
+   or more from the old base, and s-16 otherwise (the higher of the two in
+   sequence order). When the window held nothing, the base becomes s-16.
 3. The packet is then decided by section 3.2 with its new distance d' (1 to 16)
    from the new base. Nothing is held at that point, so at d' = 1 the packet is at
    the first gap and the release scan runs, and at any other distance it is held.
@@ -409,6 +414,8 @@ nothing, then 75 U             75 in sequence (a flush)                    75
 12 U, 26 U, then 27 U          12, then 26, kind flush, then 27 in         27
                                sequence
 12 F, 13 M, then 40 L          Run 12 to 13 incomplete. 40 is held         24
+nothing, then 40 U, 41 U       40 is held (base 24). 41 slides again: 40,  41
+                               kind flush, then 41 in sequence
 =============================  ==========================================  ========
 
 At d' = 1, which needs distance 17 with base+16 held, the outcome equals that of
@@ -420,7 +427,9 @@ packets before the slide and holds the arrival after it, the timer stays armed f
 the bucket it had. When the window held nothing, the timer is armed as for any
 window that starts to hold a packet (section 3.4).
 
-Each slide increments SLIDES once, and a slide does not count as a flush. The
+Each slide increments SLIDES once, and a slide does not count as a flush. A
+jump of 17 to 32 in a flow that continues in sequence therefore counts twice,
+as the last example shows. The
 packet counts in PACKETS, and in HELD when it is held. The handles that the slide
 releases count in RELEASED.
 
@@ -441,8 +450,9 @@ A slide while the release bus is stalled            The released beats wait in t
 Timer expiry and a slide of one window in one       Serialized in the window update as
 slice                                               for any packet. An expiry taken
                                                     after the slide releases the held
-                                                    arrival as timeout when its bucket
-                                                    is reached
+                                                    arrival as timeout (incomplete for
+                                                    a fragment, section 3.4) when its
+                                                    bucket is reached
 Register read of SLIDES and a slide in one cycle    The read returns the value before
                                                     the increment
 A slide at SLIDES = 255                             SLIDES stays 255

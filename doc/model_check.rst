@@ -194,7 +194,11 @@ decisions below, and the RTL is expected to match them.
 #   Point                                 Decision
 ==  ====================================  =============================================
 1   Timer after a flush whose arrival is  Armed afresh from the current bucket, since
-    held (a first fragment)               the window held nothing after the flush
+    held (a first fragment)               the window held nothing after the flush.
+                                          The RTL differs: a window that held packets
+                                          keeps its bucket (interface specification,
+                                          section 3.4). The models were not run again
+                                          with the RTL's rule
 2   Timer while a window keeps holding    Not re-armed. A gap that opens later can time
     after a scan                          out less than TIMEOUT periods after it opened,
                                           because the timeout counts from arming

@@ -569,8 +569,60 @@ buffers and gives the read paths the same time back.
 10. ECO revision
 ================
 
+10.1 Function
+-------------
+
 The slide revision changes the decision for distances 17 to 64. On a slide every
 held packet is released in order, the base becomes the higher of s - 16 and the
 last number released, and the packet is then decided by the rules of the base
 revision. Each slide increments an 8-bit saturating counter in the slice, read at
-slice register 9 (SLIDES), which reads 0 in the base revision.
+slice register 9 (SLIDES), which reads 0 in the base revision. The outcomes are
+given in the interface specification, section 3.7.
+
+10.2 Logic
+----------
+
+The slide reuses the flush's release of every held slot and the expiry's search for
+the last held residue, so the change is confined to the selection of the new base
+and to the arrival's slot. Three compares are made against bounds taken from the
+sequence number, as the base revision's distance classes are, so no subtract sits
+behind the context read.
+
+=================  ==========================================================
+Term               Meaning
+=================  ==========================================================
+``is_near``        The base lies in s-64 to s-1, so a far packet slides
+``in_previous``    The base lies in s-32 to s-17 (distance 17 to 32)
+``at_step``        The base is s-17 (distance 17)
+``held_above``     A held residue lies above the arrival's, up to the base's
+=================  ==========================================================
+
+A slide takes one of three outcomes from these terms.
+
+=========================================  ==========================================
+Condition                                  New state
+=========================================  ==========================================
+Distance 17 and base+16 held               As a flush. The new base is s-1 or s
+Distance 17 to 32 and ``held_above``       Base at the last held number, as after an
+                                           expiry. The arrival is held
+Otherwise                                  Base s-16 (upper bits of s less one,
+                                           residue of s). The arrival is held
+=========================================  ==========================================
+
+Each outcome is the base revision's next state of the write-back parts with one
+term added in front of the register, so the patch on the routed slice adds one gate
+level on the loop's paths into those registers. The counter and its read add eight
+flip-flops and a count pulse register beside the slice's other counters.
+
+10.3 Implementation
+-------------------
+
+The base revision's RTL, tests and flow stay as they are. The RTL change and the
+bench change are patches that the build applies to a copy of the sources. The
+ECO is a flow stage on the routed slice of record (variant eco), written as the
+variant slide. It adds the patch's cells beside their fan-in, puts the new
+flip-flops on existing clock leaf nets and into existing scan chains, and routes
+again only the nets whose pins changed. The clock tree, the macros, the pins and
+the outline are kept, and the stage prints the cells added and moved against the
+limits of 300 cells and 2% of the slice's cells. The top of the slide revision is
+the top's routed database with the slide slice's views and layout.

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # record_figures.py
-# Main sign-off figures of both levels into runs/signoff.csv
+# Main sign-off figures of each run into runs/signoff.csv
 # -----------------------------------------------------------------------------
-"""Usage: record_figures.py SLICE_SIGNOFF_DIR TOP_SIGNOFF_DIR > runs/signoff.csv"""
+"""Usage: record_figures.py SIGNOFF_DIR... > runs/signoff.csv"""
 
 import json
 import sys
@@ -22,16 +22,18 @@ FIGURES = {
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 2:
         sys.exit(__doc__)
     print("name,figure,value")
-    for level, folder in zip(FIGURES, sys.argv[1:]):
+    for folder in sys.argv[1:]:
         report = json.loads((Path(folder) / "report.json").read_text())
         figures = report["figures"]
-        for name in FIGURES[level]:
+        if report["top"] not in FIGURES:
+            sys.exit(f"record_figures: {folder} judges {report['top']}, which has no figure list")
+        for name in FIGURES[report["top"]]:
             if name not in figures:
                 sys.exit(f"record_figures: {folder} has no figure {name}")
-            print(f"{level},{name},{figures[name]:.6g}")
+            print(f"{report['name']},{name},{figures[name]:.6g}")
 
 
 if __name__ == "__main__":

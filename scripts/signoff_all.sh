@@ -53,4 +53,12 @@ step handoff        make --no-print-directory handoff HANDOFF_THREADS="$threads"
 step excerpts       make --no-print-directory report-excerpts EXCERPTS_FROM="build/signoff/rob_slice \
                       build/signoff/rob_top build/signoff/rob_slice_slide build/signoff/rob_top_slide"
 
+# Release bars at each level of both revisions: nothing may be open
+step release_slice  signoff run signoff/rob_slice.toml --release -j "$threads" --out build/signoff/release_rob_slice
+step release_top    signoff run signoff/rob_top.toml --release -j "$threads" --out build/signoff/release_rob_top
+step release_slice_slide signoff run signoff/rob_slice_slide.toml --release -j "$threads" \
+                      --out build/signoff/release_rob_slice_slide
+step release_top_slide signoff run signoff/rob_top.toml "${slide_top[@]}" --release -j "$threads" \
+                      --out build/signoff/release_rob_top_slide
+
 summary signoff
