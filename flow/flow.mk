@@ -216,6 +216,7 @@ slice-eco-abstract: $(SLICE_ECO_ABSTRACT)
 # is the netlist that sign-off proves the layout against.
 SLIDE_SRC           ?= $(CURDIR)/build/slide/src
 SLIDE_RTL            = $(addprefix $(SLIDE_SRC)/,$(filter rtl/%,$(FLOW_RTL)))
+SLICE_PATCH_RESULTS  = $(SLICE_WORK)/results/asap7/rob_slice/slide_patch
 SLICE_SLIDE_RESULTS  = $(SLICE_WORK)/results/asap7/rob_slice/slide
 SLICE_SLIDE_ABSTRACT = $(SLICE_SLIDE_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_SLIDE_RESULTS)/rob_slice_$(corner).lib)
 
@@ -224,8 +225,8 @@ $(SLIDE_RTL): $(SLIDE_SRC)/.applied ;
 $(SLICE_KEYS)/slide-synth: $(SLIDE_SRC)/.applied $(SLIDE_RTL) $(FLOW_COMMON) flow/rob_slice/config.mk constraints/rob_slice_func.sdc FORCE
 	$(update_key)
 
-$(SLICE_SLIDE_RESULTS)/1_2_yosys.v: $(SLICE_KEYS)/slide-synth
-	$(call orfs,rob_slice,FLOW_VARIANT=slide VERILOG_FILES='$(SLIDE_RTL)' do-yosys-canonicalize do-yosys)
+$(SLICE_PATCH_RESULTS)/1_2_yosys.v: $(SLICE_KEYS)/slide-synth
+	$(call orfs,rob_slice,FLOW_VARIANT=slide_patch VERILOG_FILES='$(SLIDE_RTL)' do-yosys-canonicalize do-yosys)
 
 # The final database of the eco variant is written with its GDS.
 $(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_final.gds ;
@@ -236,10 +237,22 @@ $(SLICE_KEYS)/slide: $(SLICE_ECO_RESULTS)/6_final.odb eco/slide_gates.tcl flow/s
 # Nets that stop the router with DRT-1231 although the patch left them alone
 SLICE_SLIDE_NETS    ?=
 
-$(SLICE_SLIDE_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/slide
-	$(call orfs,rob_slice,FLOW_VARIANT=slide ECO_PATCH_PROCS=$(CURDIR)/flow/scripts/eco_patch.tcl \
+$(SLICE_PATCH_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/slide
+	$(call orfs,rob_slice,FLOW_VARIANT=slide_patch ECO_PATCH_PROCS=$(CURDIR)/flow/scripts/eco_patch.tcl \
 	  ECO_PATCH=$(CURDIR)/eco/slide_gates.tcl ECO_REROUTE_NETS='$(SLICE_SLIDE_NETS)' \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slide.tcl RUN_LOG_NAME_STEM=eco_slide run)
+
+$(SLICE_PATCH_RESULTS)/6_final.gds: $(SLICE_PATCH_RESULTS)/6_1_fill.odb
+	$(call orfs,rob_slice,FLOW_VARIANT=slide_patch do-6_report do-gds)
+	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
+
+# The patch's new nets were estimated in its session, and extracted they left
+# the loop 32.7 ps short at SS on four endpoints (run e01). Threshold swaps on
+# the extracted layout, which move no wire, close it; the loop's 60 ps for the
+# slide is not held back any more. The result is the slide revision's slice.
+$(SLICE_SLIDE_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/eco $(SLICE_PATCH_RESULTS)/6_final.gds
+	$(call orfs,rob_slice,FLOW_VARIANT=slide ECO_SOURCE_VARIANT=slide_patch ECO_MOVES=vt ECO_LOOP_MARGIN=0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
 
 $(SLICE_SLIDE_RESULTS)/6_final.gds: $(SLICE_SLIDE_RESULTS)/6_1_fill.odb
 	$(call orfs,rob_slice,FLOW_VARIANT=slide do-6_report do-gds)
@@ -248,13 +261,13 @@ $(SLICE_SLIDE_RESULTS)/6_final.gds: $(SLICE_SLIDE_RESULTS)/6_1_fill.odb
 slide_abstract = $(call orfs,rob_slice,FLOW_VARIANT=slide ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1) \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run)
 
-$(SLICE_SLIDE_ABSTRACT) &: $(SLICE_KEYS)/abstract $(SLICE_SLIDE_RESULTS)/6_final.gds
+$(SLICE_SLIDE_ABSTRACT) &: $(SLICE_KEYS)/abstract $(SLICE_SLIDE_RESULTS)/6_final.gds $(SLICE_PATCH_RESULTS)/1_2_yosys.v
 	$(call slide_abstract,slow)
 	$(call slide_abstract,typ)
 	$(call slide_abstract,fast)
 
 .PHONY: slide-synth slice-slide slice-slide-abstract
-slide-synth: $(SLICE_SLIDE_RESULTS)/1_2_yosys.v
+slide-synth: $(SLICE_PATCH_RESULTS)/1_2_yosys.v
 slice-slide: $(SLICE_SLIDE_RESULTS)/6_final.gds
 slice-slide-abstract: $(SLICE_SLIDE_ABSTRACT)
 
@@ -356,7 +369,7 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 TOP_SLIDE_RESULTS = $(TOP_WORK)/results/asap7/rob_top/slide
 
 $(TOP_SLIDE_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(SLICE_SLIDE_RESULTS)/6_final.gds
-	mkdir -p $(TOP_SLIDE_RESULTS)
+	mkdir -p $(TOP_SLIDE_RESULTS) $(TOP_WORK)/logs/asap7/rob_top/slide
 	cp $(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_SLIDE_RESULTS)/
 	$(call orfs,rob_top,SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_SLIDE_RESULTS)/6_final.gds \
 	  FLOW_VARIANT=slide do-gds)

@@ -13,7 +13,7 @@ flow    = "build/flow"
 variant = "slide"
 
 [files]
-synth = "$flow/rob_slice/results/asap7/rob_slice/$variant/1_2_yosys.v"
+synth = "$flow/rob_slice/results/asap7/rob_slice/slide_patch/1_2_yosys.v"
 odb   = "$flow/rob_slice/results/asap7/rob_slice/$variant/6_final.odb"
 gds   = "$flow/rob_slice/results/asap7/rob_slice/$variant/6_final.gds"
 

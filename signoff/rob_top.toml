@@ -20,7 +20,7 @@ related_clocks = [["axil_clk", "core_clk"]]
 revision      = ""
 design_file   = "design.json"
 flow          = "build/flow"
-top_variant   = "base"
+top_variant   = "eco"
 slice_variant = "eco"
 
 [files]

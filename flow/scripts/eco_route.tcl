@@ -15,7 +15,10 @@ if {$::env(FLOW_VARIANT) eq "base"} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+
+# The routed variant that the repair starts from, base unless named
+set source_variant [expr {[env_var_exists_and_non_empty ECO_SOURCE_VARIANT] ? $::env(ECO_SOURCE_VARIANT) : "base"}]
+load_design ../$source_variant/6_final.odb ../$source_variant/6_final.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -48,7 +51,7 @@ proc report_state {id label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
 }
 
-read_parasitics [file join $::env(RESULTS_DIR) .. base 6_final.spef]
+read_parasitics [file join $::env(RESULTS_DIR) .. $source_variant 6_final.spef]
 report_state 960 "routed"
 
 # -----------------------------------------------------------------------------
@@ -60,10 +63,14 @@ report_state 960 "routed"
 # changes and nothing is routed again. A repair that resized cells and
 # swapped pins let the router move the wires of neighbouring nets, and slice
 # s10 came out 27.9 ps short on a path that no repair had touched.
+# The loop's margin for the slide's compare (ECO_LOOP_MARGIN, 60 ps unless
+# set) is held back from the base slice only; the slide revision spends it.
+set loop_margin [expr {[env_var_exists_and_non_empty ECO_LOOP_MARGIN] ? $::env(ECO_LOOP_MARGIN) : 60}]
+
 if {[env_var_equals ECO_MOVES vt]} {
   set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
   if {[llength $loop_clock_pins]} {
-    set_clock_uncertainty -setup [expr {35 + 60}] $loop_clock_pins
+    set_clock_uncertainty -setup [expr {35 + $loop_margin}] $loop_clock_pins
   }
 
   set swaps 0
@@ -92,7 +99,7 @@ if {[env_var_equals ECO_MOVES vt]} {
   utl::info FLW 967 "$swaps cells swapped to SLVT, no cell moved, no net routed again"
 
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force [file join $::env(RESULTS_DIR) .. base 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force [file join $::env(RESULTS_DIR) .. $source_variant 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
   report_state 964 "after the swaps"
   exit 0
 }
@@ -130,7 +137,7 @@ foreach net [$block getNets] {
 # compare (specification, section 9), as on the global route.
 set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
 if {[llength $loop_clock_pins]} {
-  set_clock_uncertainty -setup [expr {35 + 60}] $loop_clock_pins
+  set_clock_uncertainty -setup [expr {35 + $loop_margin}] $loop_clock_pins
 }
 
 global_route -start_incremental
@@ -227,7 +234,7 @@ utl::info FLW 970 "$block_buffers buffers put beside slow block inputs"
 # session saw neither.
 if {[llength $changed_nets]} {
   estimate_parasitics -placement
-  read_parasitics [file join $::env(RESULTS_DIR) .. base 6_final.spef]
+  read_parasitics [file join $::env(RESULTS_DIR) .. $source_variant 6_final.spef]
   foreach name $changed_nets {
     set net [get_nets -quiet $name]
     if {[llength $net] != 1} {
@@ -392,7 +399,7 @@ check_placement
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file join $::env(RESULTS_DIR) .. base 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file join $::env(RESULTS_DIR) .. $source_variant 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
