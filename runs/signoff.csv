@@ -20,15 +20,31 @@ rob_top,bench_latency_max,17
 rob_top,bench_mpps,900.1
 rob_top,bench_workload_end_ns,5021
 rob_top,bench_workload_start_ns,577
-rob_top,cell_area_um2,8675.8
+rob_top,cell_area_um2,8828.88
 rob_top,core_area_um2,179071
 rob_top,die_area_um2,180084
 rob_top,excepted_endpoints,0
 rob_top,exceptions,2
-rob_top,hold_slack_ns,-0.020182
+rob_top,hold_slack_ns,0.001976
 rob_top,period_ns,1.111
-rob_top,power_mw,574.732
-rob_top,setup_slack_ns,-0.001186
+rob_top,power_mw,574.873
+rob_top,setup_slack_ns,-0.073206
 rob_top,synth_cells,33919
 rob_top,timed_endpoints,59354
-rob_top,wire_length_um,608943
+rob_top,wire_length_um,616356
+rob_slice_slide,bench_cycles,18853
+rob_slice_slide,bench_mpps,900.1
+rob_slice_slide,bench_workload_end_ns,5021
+rob_slice_slide,bench_workload_start_ns,577
+rob_slice_slide,cell_area_um2,4752.74
+rob_slice_slide,core_area_um2,14407.4
+rob_slice_slide,die_area_um2,14708.3
+rob_slice_slide,excepted_endpoints,0
+rob_slice_slide,exceptions,2
+rob_slice_slide,hold_slack_ns,0.004492
+rob_slice_slide,period_ns,1.111
+rob_slice_slide,power_mw,70.0906
+rob_slice_slide,setup_slack_ns,0.000703
+rob_slice_slide,synth_cells,28573
+rob_slice_slide,timed_endpoints,27584
+rob_slice_slide,wire_length_um,254510

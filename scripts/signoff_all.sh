@@ -32,7 +32,7 @@ step top_targets    make --no-print-directory top-check CHECK_STAGE=6_final
 # the top with the slide slice's views and layout
 step slide_slice    make --no-print-directory slice-slide slice-slide-abstract FLOW_CORES="$threads"
 step slide_signoff  signoff run signoff/rob_slice_slide.toml -j "$threads"
-step slide_loop     make --no-print-directory loop-slack LOOP_SIGNOFF=build/signoff/rob_slice_slide
+step slide_loop     make --no-print-directory loop-slack LOOP_SIGNOFF=build/signoff/rob_slice_slide LOOP_MARGIN_PS=0
 step slide_top      make --no-print-directory top-slide FLOW_CORES="$threads"
 step slide_top_signoff signoff run signoff/rob_top.toml "${slide_top[@]}" -j "$threads"
 
