@@ -45,6 +45,10 @@ s10      slice  s08 tree, margins, fit RC  sign-off        -17.9     -84.2      
 s10e     slice  s10, 91 SLVT swaps         sign-off, pass  +0.2      0.0        +4.2       0         0       30,807  4,728.6     924           slice-06-route-margins
 t13      top    fit RC, no NDR, lead 350   global route    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         11,233        top-03-closure
 t14      top    t13 flow, s10 views        sign-off        -1.2      -1.2       -20.2      0         0       50,593  8,675.8     10,803        top-03-closure
+t15a     top    t14 routed repair          detailed route  -89.1     n/a        -10.8      0         0       n/a     n/a         n/a           top-04-routed-repair
+t15b     top    t15a, slew after buffers   detailed route  -116.5    n/a        -7.3       0         0       n/a     n/a         n/a           top-04-routed-repair
+t15c     top    t15b, new nets estimated   sign-off        -73.2     -139.6     +2.0       0         0       52,445  8,828.9     12,505        top-04-routed-repair
+e01      slice  s10e, slide ECO, 36 swaps  sign-off, pass  +0.7      0.0        +4.5       0         0       31,031  4,752.7     924           slide-01-eco
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every

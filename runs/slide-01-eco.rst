@@ -54,3 +54,46 @@ routing.
 
 The 332 touched nets lost their wires and were routed again, to zero markers
 in 41.5 minutes at eight threads beside other runs.
+
+3. Extracted, and the threshold repair
+======================================
+
+Extracted by the final report, the patched slice missed setup at SS by 32.7 ps
+on four loop endpoints (context store read to ``u_window_update/newest[99]``
+and its neighbours), where the session's placement estimate of the new nets had
+read +0.2 ps. A second stage of ``eco_route.tcl`` on that layout swapped the
+cells of the worst paths to SLVT, which moves no wire, without holding back the
+loop's 60 ps any more, since the slide is what that margin was kept for.
+
+::
+
+    [INFO FLW-0960] routed: setup -32.7 ps (4 endpoints under 0), hold 4.5 ps, 0 pins over the slew limit
+    [INFO FLW-0967] 36 cells swapped to SLVT, no cell moved, no net routed again
+    [INFO FLW-0964] after the swaps: setup 0.7 ps (0 endpoints under 0), hold 4.5 ps, 0 pins over the slew limit
+
+4. Sign-off
+===========
+
+``signoff run signoff/rob_slice_slide.toml --record`` gave ``SIGNOFF PASS
+rob_slice_slide: 29 passed``, ``frozen`` and the goals among them. The first
+run without ``--record`` passed every check but ``record``, since
+``runs/signoff.csv`` had no figures of this configuration yet.
+
+====================================  ============  ============
+Figure                                s10e          e01
+====================================  ============  ============
+Setup at SS (ps)                      +0.2          +0.7
+Hold at FF (ps)                       +4.2          +4.5
+Window-update loop at SS (ps)         69.8          30.9
+Cells (routed)                        30,807        31,031
+Cells added, removed, moved           n/a           224, 0, 0
+Cells resized (threshold swaps)       n/a           35
+Nets rerouted (sign-off's count)      n/a           1,077
+SLVT share                            1.41%         1.57%
+IR drop                               0.46%         0.46%
+Scan chains                           4, intact     4, intact (1,586 to 1,594)
+====================================  ============  ============
+
+Sign-off counts 1,077 rerouted nets where the stage destroyed the wires of 332:
+the router moved neighbouring wires too. The loop keeps 30.9 ps, so the slide's
+compare took 38.9 ps of the 60 ps that the specification kept for it.

@@ -72,3 +72,31 @@ placement while every other net keeps its SPEF; the estimator runs over every
 net first, because it cannot estimate one net before that, and edits made
 after it stop ``repair_design`` (EST-0104). The session then saw 13 slew
 misses and repaired them.
+
+5. Result of t15c
+=================
+
+The repair added 1,852 cells: 4 clock buffers, 31 block input buffers, 116 slew
+buffers and 1,701 from the hold repair. The cells named as hold buffers rose by
+1,702, to 12,505 counted as in the table of runs. Sign-off of t15c:
+
+==================================  ==================  ==================
+Figure                              t14                 t15c
+==================================  ==================  ==================
+Setup at SS (ps)                    -1.2                -73.2
+Hold at SS, TT, FF (ps)             -2.9, -11.4, -20.2  +9.2, +10.5, +2.0
+Clock slew at TT (ps)               82.5                48.5
+Port skew at SS (ps)                within              58.9 (limit 55.6)
+Slew over 0.32 ns (pins)            7                   1 (0.3219 ns)
+Hold buffers                        10,803              12,505
+Cells (routed)                      50,593              52,445
+DRC, LVS, IR                        pass, pass, 1.59%   pass, pass, 1.59%
+==================================  ==================  ==================
+
+Hold is closed. The setup misses are the three ``scan_in`` routes into slices 4
+to 6, whose rebuffered wires extracted 50 to 70 ps slower than the session's
+placement estimate, and ``scan_out[5]`` behind ``u_reset/core_retime_n``, whose
+clock now comes through its own buffer and also exceeds the port skew by
+3.3 ps. Flat timing of s10e and t15c reads setup -90.6 ps at SS on the same
+scan paths and hold -1.2 ps at FF at one slice output. These stay open in
+``signoff/pending``; a fourth routed repair was not run for lack of time.
