@@ -102,6 +102,7 @@ either level.
 | Bench mutants (all, control) | 26 of 30, 14 of 20 | base: both levels pass; slide: 28 of 30 and 20 of 20 (slice), 28 and 19 (top) | both |
 | Coverage, lines and branches | 90% | 100% and 100% (slide slice) | e01 |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
+| Hand-off, both levels and revisions | GDS, LEF, Liberty, netlist, SPEF, SDC, pin file | `make handoff`: 27 files a revision, MANIFEST checked | t15c, s10e, e01 |
 
 The RTL is frozen at commit `d226007`, the last change to `rtl/`. The slide
 revision's RTL and bench are the patches in `eco/`.
