@@ -372,21 +372,23 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # 40 ps better on the 534 um route to slice 6 than BUFx12f at 50 um, with
 # half the intrinsic delay a stage). Every net is routed again from its
 # guides, since routing only the changed ones stopped twice at DRT-1231.
-# Names with a '$$' carry it four times, since the flow's own make expands
-# them once more. The stage also moves the clock buffer of
-# u_reset/core_retime_n, 58.9 ps over the mean of the port registers at SS
-# (limit 55.6), to the middle of its 105 um input wire, and puts a delay
-# buffer ahead of the one register that flat timing of t15c reads under hold
-# at FF (-1.2 ps, a slice output through five hold buffers).
+# The stage also moves the clock buffer of u_reset/core_retime_n, 58.9 ps
+# over the mean of the port registers at SS (limit 55.6), to the middle of
+# its 105 um input wire, and puts a delay
+# buffer ahead of each data pin in flow/rob_top/flat_hold_pins.txt: the
+# top's endpoints that flat timing of t16 read under 5 ps of hold at FF in
+# either revision, where the top alone, through the slices' views, reads
+# them up to about 3 ps better (scripts/flat_hold_pins.py writes the list).
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
 TOP_PORTS         = $(TOP_SLICE) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
                     ECO_CHAIN_SLACK=30 ECO_CHAIN_LENGTH=150 ECO_HOLD_FLOOR=10 ECO_SLEW_MARGIN=5 \
                     ECO_REROUTE_ALL=1 \
                     ECO_EARLY_CLOCK='u_reset/core_retime_n*' \
-                    ECO_HOLD_PINS='g_feeder[6].u_feeder/rls_data_q[109]$$$$_DFF_P_/D'
+                    ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt
 
-$(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_patch.tcl FORCE
+$(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_patch.tcl \
+                   flow/rob_top/flat_hold_pins.txt FORCE
 	$(update_key)
 
 $(TOP_PORTS_RESULTS)/6_1_fill.odb: $(TOP_KEYS)/ports $(TOP_ECO_RESULTS)/6_final.gds

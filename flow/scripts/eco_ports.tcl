@@ -389,10 +389,35 @@ if {[env_var_exists_and_non_empty ECO_EARLY_CLOCK]} {
 # The top sees each slice through its timing view; flat timing across both
 # levels can read hold a few ps worse at a register that a slice output
 # feeds. ECO_HOLD_PINS names such data pins; each gets one more delay buffer
-# ahead of it, beside it.
-set hold_buffers {}
+# ahead of it, beside it. ECO_HOLD_PINS_FILE names more of them, one a line,
+# with '#' starting a comment.
+set hold_pins {}
 if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
-  foreach name $::env(ECO_HOLD_PINS) {
+  set hold_pins $::env(ECO_HOLD_PINS)
+}
+if {[env_var_exists_and_non_empty ECO_HOLD_PINS_FILE]} {
+  set file [open $::env(ECO_HOLD_PINS_FILE)]
+  foreach line [split [read $file] \n] {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line ne ""} {
+      if {[llength $line] != 1} {
+        utl::error FLW 763 "unreadable line in $::env(ECO_HOLD_PINS_FILE): $line"
+      }
+      lappend hold_pins $line
+    }
+  }
+  close $file
+  if {[llength $hold_pins] == 0} {
+    utl::error FLW 764 "no pins in $::env(ECO_HOLD_PINS_FILE)"
+  }
+}
+if {[llength [lsort -unique $hold_pins]] != [llength $hold_pins]} {
+  utl::error FLW 765 "a pin is named twice among the hold pins"
+}
+utl::info FLW 766 "[llength $hold_pins] named pins for delay buffers"
+set hold_buffers {}
+if {[llength $hold_pins] > 0} {
+  foreach name $hold_pins {
     set split [string last / $name]
     set inst_name [string range $name 0 [expr {$split - 1}]]
     set inst [$block findInst $inst_name]
@@ -403,6 +428,9 @@ if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
       utl::error FLW 749 "no instance for $name"
     }
     set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 767 "no connected pin $name"
+    }
     set net [$iterm getNet]
     set buffer_name "flat_hold_[expr {[llength $hold_buffers] + 1}]"
     $iterm disconnect

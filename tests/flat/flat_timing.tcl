@@ -266,3 +266,25 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 puts [format "FLAT %s %s setup %.1f ps hold %.1f ps tns %.1f ps" $mode $corner $setup $hold [total_negative_slack -max]]
+
+# -----------------------------------------------------------------------------
+# Endpoints near a miss
+# -----------------------------------------------------------------------------
+
+# Every endpoint under FLAT_NEAR_HOLD_PS of hold (6 unless set) and under
+# FLAT_NEAR_SETUP_PS of setup (60), one line each, then their count. The
+# top's delay buffers for flat hold are chosen from these lines by
+# scripts/flat_hold_pins.py.
+set near [dict create \
+  hold  [expr {[info exists ::env(FLAT_NEAR_HOLD_PS)] ? $::env(FLAT_NEAR_HOLD_PS) : 6}] \
+  setup [expr {[info exists ::env(FLAT_NEAR_SETUP_PS)] ? $::env(FLAT_NEAR_SETUP_PS) : 60}]]
+foreach {check side} {hold min setup max} {
+  set limit [dict get $near $check]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000000 \
+              -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
+  foreach end $ends {
+    puts [format "FLAT NEAR %s %s %s %.2f %s" $mode $corner $check \
+            [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+  }
+  puts "FLAT NEAR $mode $corner $check count [llength $ends] under $limit ps"
+}
