@@ -571,7 +571,16 @@ mode too. Each ``scan_in`` reaches the first flip-flop of its slice, up to
 534 um east of the west edge for slice 6, and the slice's view leaves about
 378 ps for the route. Long routes into slice inputs and to output ports are
 therefore driven by pairs of INVx8 SLVT inverters every 40 um, about 0.5 ps/um
-at SS. On the longest, the routed top keeps 178 ps of setup at TT (run t16).
+at SS. On the longest, the routed top keeps 179 ps of setup at TT (run t17).
+
+The top is signed off through the slices' timing views, and flat timing across
+both levels read hold up to about 3 ps worse than the views at the top's
+registers behind slices 6 and 7 (run t16: -1.0 ps at FF). The repeater stage
+therefore puts one delay buffer ahead of every top-level data pin that flat
+timing read under 5 ps of hold at FF in either revision, 130 pins in all
+(``flow/rob_top/flat_hold_pins.txt``). Each of them keeps over 60 ps of setup
+at SS. After the stage, flat timing and the top's own sign-off read the same
+worst hold at FF, +1.6 ps (run t17).
 
 10. ECO revision
 ================

@@ -397,6 +397,12 @@ $(TOP_PORTS_RESULTS)/6_1_fill.odb: $(TOP_KEYS)/ports $(TOP_ECO_RESULTS)/6_final.
 $(TOP_PORTS_RESULTS)/6_final.gds: $(TOP_PORTS_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/6_final.gds
 	$(call orfs,rob_top,$(TOP_PORTS) do-6_report do-gds)
 	cp $(TOP_PORTS_RESULTS)/6_1_fill.sdc $(TOP_PORTS_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory top-ports-picture
+
+# The picture of the top of record, as doc/images/top_routed.png shows it
+.PHONY: top-ports-picture
+top-ports-picture:
+	$(call orfs,rob_top,$(TOP_PORTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_routed.tcl RUN_LOG_NAME_STEM=6_picture run)
 
 .PHONY: top-ports top-ports-dry
 top-ports: $(TOP_PORTS_RESULTS)/6_final.gds

@@ -50,6 +50,7 @@ t15b     top    t15a, slew after buffers   detailed route  -116.5    n/a        
 t15c     top    t15b, new nets estimated   sign-off        -73.2     -139.6     +2.0       0         0       52,445  8,828.9     12,505        top-04-routed-repair
 e01      slice  s10e, slide ECO, 36 swaps  sign-off, pass  +0.7      0.0        +4.5       0         0       31,031  4,752.7     924           slide-01-eco
 t16      top    t15c, port repeaters       sign-off, pass  +12.5     0.0        +0.6       0         0       52,458  8,828.7     12,506        top-05-port-repeaters
+t17      top    t15c, flat hold buffers    sign-off, pass  +10.5     0.0        +1.6       0         0       52,587  8,838.1     12,635        top-06-flat-hold
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every

@@ -37,32 +37,32 @@ rob_top,bench_latency_max,17
 rob_top,bench_mpps,900.1
 rob_top,bench_workload_end_ns,5021
 rob_top,bench_workload_start_ns,577
-rob_top,cell_area_um2,8828.69
+rob_top,cell_area_um2,8838.09
 rob_top,core_area_um2,179071
 rob_top,die_area_um2,180084
 rob_top,excepted_endpoints,0
 rob_top,exceptions,2
-rob_top,hold_slack_ns,0.000598
+rob_top,hold_slack_ns,0.001585
 rob_top,period_ns,1.111
-rob_top,power_mw,574.871
-rob_top,setup_slack_ns,0.012543
+rob_top,power_mw,574.875
+rob_top,setup_slack_ns,0.010466
 rob_top,synth_cells,33919
 rob_top,timed_endpoints,59354
-rob_top,wire_length_um,615357
+rob_top,wire_length_um,615580
 rob_top_slide,bench_cycles,18853
 rob_top_slide,bench_latency_max,17
 rob_top_slide,bench_mpps,900.1
 rob_top_slide,bench_workload_end_ns,5021
 rob_top_slide,bench_workload_start_ns,577
-rob_top_slide,cell_area_um2,8828.69
+rob_top_slide,cell_area_um2,8838.09
 rob_top_slide,core_area_um2,179071
 rob_top_slide,die_area_um2,180084
 rob_top_slide,excepted_endpoints,0
 rob_top_slide,exceptions,2
-rob_top_slide,hold_slack_ns,0.000598
+rob_top_slide,hold_slack_ns,0.001585
 rob_top_slide,period_ns,1.111
-rob_top_slide,power_mw,575.178
-rob_top_slide,setup_slack_ns,0.012543
+rob_top_slide,power_mw,575.184
+rob_top_slide,setup_slack_ns,0.010466
 rob_top_slide,synth_cells,33919
 rob_top_slide,timed_endpoints,59354
-rob_top_slide,wire_length_um,615357
+rob_top_slide,wire_length_um,615580

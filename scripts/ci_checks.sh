@@ -39,6 +39,7 @@ slice_checks() {
   step trace_selftest  make --no-print-directory trace-match-selftest
   step xcheck          make --no-print-directory xcheck
   step xcheck_selftest make --no-print-directory xcheck-selftest
+  step hold_pins_selftest make --no-print-directory flat-hold-pins-selftest
   step bench_depth     make --no-print-directory bench-depth THREADS="$check_threads"
   step slide_source    make --no-print-directory slide-source
   step slide_function  signoff run signoff/rob_slice_slide.toml --only lock,design,bench,coverage,mutants \

@@ -40,6 +40,7 @@ step slide_top_signoff signoff run signoff/rob_top.toml "${slide_top[@]}" -j "$t
 # The project's own checks across the levels, for each revision
 step flat_timing    make --no-print-directory flat-timing
 step flat_selftest  make --no-print-directory flat-timing-selftest
+step hold_pins_selftest make --no-print-directory flat-hold-pins-selftest
 step flat_slide     env FLAT_BUILD=build/flat_slide FLAT_SLICE_VIEWS=build/flow/rob_slice/results/asap7/rob_slice/slide \
                       bash tests/flat/flat_timing.sh build/signoff/rob_slice_slide build/signoff/rob_top_slide
 step scan_shift     python3 tests/scan/scan_shift.py --top-variant ports

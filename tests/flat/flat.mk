@@ -10,3 +10,7 @@ flat-timing:
 
 flat-timing-selftest:
 	bash tests/flat/selftest.sh
+
+.PHONY: flat-hold-pins-selftest
+flat-hold-pins-selftest:
+	bash tests/flat/hold_pins_selftest.sh

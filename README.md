@@ -8,7 +8,7 @@ release bus. It is built in ASAP7 with OpenROAD-flow-scripts and the project's o
 Tcl: a top level `rob_top` and eight instances of the partition `rob_slice`, each
 with 14 SRAMs.
 
-![Routed top level, run t16](doc/images/top_routed.png)
+![Routed top level, run t17](doc/images/top_routed.png)
 
 The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
@@ -33,26 +33,30 @@ routed slice of record. Both levels of both revisions are signed off, and
   the routed layout, which move no wire, gave +0.7 ps. `SIGNOFF PASS
   rob_slice_slide`, 29 checks, and 30 with the release bars. The loop keeps
   30.9 ps.
-- Top, run t16: the repeater stage (`make top-ports`) on the routed repair
+- Top, run t17: the repeater stage (`make top-ports`) on the routed repair
   t15c. Inverter pairs at a 40 um pitch replace the rebuffered routes from the
   west-edge scan ports into slices 4 to 6 and to `scan_out[5]`, which missed
-  setup by up to 73.2 ps in t15c. The clock buffer of `u_reset/core_retime_n`
-  moved to the middle of its wire, which brings its port skew from 58.9 to
-  41.5 ps. `SIGNOFF PASS rob_top`, 29 checks: setup +12.5 ps and hold +0.6 ps
-  at the worst corners, DRC and LVS clean (`runs/top-05-port-repeaters.rst`).
+  setup by up to 73.2 ps in t15c; the clock buffer of `u_reset/core_retime_n`
+  moved to the middle of its wire (port skew 58.9 to 41.9 ps); and a delay
+  buffer stands ahead of each of the 130 top-level data pins that flat timing
+  of t16 read under 5 ps of hold at FF (`flow/rob_top/flat_hold_pins.txt`,
+  written by `scripts/flat_hold_pins.py`). `SIGNOFF PASS rob_top` with the
+  release bars, 30 checks: setup +10.5 ps and hold +1.6 ps at the worst
+  corners, DRC and LVS clean (`runs/top-06-flat-hold.rst`).
 - Top, slide revision: the same routed top with the slide slice's layout and
-  views. `SIGNOFF PASS rob_top_slide`, 29 checks, DRC, LVS and mutants among
-  them, with the figures of the base top.
+  views. `SIGNOFF PASS rob_top_slide` with the release bars, 30 checks, DRC,
+  LVS and mutants among them, with the slack of the base top.
+- Flat timing across both levels (`make flat-timing`) passes in both
+  revisions: setup +1.1 ps at SS and hold +1.6 ps at FF in the base revision,
+  setup +0.7 ps and hold +1.6 ps in the slide revision. Run t16 had read
+  hold -1.0 ps at FF on five feeder registers of slices 6 and 7.
 
-Open outside sign-off: flat timing at FF, where five feeder registers of slices
-6 and 7 read hold under zero (worst -1.0 ps; in the slide revision one, -0.3 ps)
-while the top's sign-off, through the slices' views, reads them met. Also open:
-the top's hold buffers (12,506 against an aim of hundreds) and the throughput
-over workload seeds (the release bus bound, interface specification, section
-3.5).
+Open outside sign-off: the top's hold buffers (12,635 against an aim of
+hundreds) and the throughput over workload seeds (the release bus bound,
+interface specification, section 3.5).
 
-Figures come from the runs t16 and e01 and their `signoff` runs. Run t16 and its
-sign-off were made with the flow as committed at `e4912b7`, e01 with the flow at
+Figures come from the runs t17 and e01 and their `signoff` runs. Run t17 and its
+sign-off were made with the flow as committed at `ce01d13`, e01 with the flow at
 `55b623f`, and the slices' layouts and sign-offs of s10e come from `3136660`.
 Later commits change the routed repair script that built s10e only in settings
 that its variant leaves at their old values. Each stage was run by the commands
@@ -67,7 +71,7 @@ before it was stopped for machine memory (`runs/release-01-clean-checkout.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice`, 29 checks; also with `--release` and from a clean checkout of `b3c4426` | s10e |
+| Slice `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice`, 29 checks; also with `--release`, and from clean checkouts of `b3c4426` and `ce01d13` | s10e |
 | Slice `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice_slide`, 29 checks, `frozen` and goals among them; 30 with `--release` | e01 |
 | Slide ECO cells added | at most 300 | 224 (9 flip-flops), 0 removed | e01 |
 | Slide ECO cells moved | at most 2% (616 of 30,807) | 0; 35 resized by threshold swaps; 1,077 nets rerouted by the router | e01 |
@@ -78,28 +82,28 @@ before it was stopped for machine memory (`runs/release-01-clean-checkout.rst`).
 | Window-update loop setup at SS | at least 60 ps kept for the slide | 69.8 ps (base); 30.9 ps with the slide's compare (`make loop-slack`) | s10e, e01 |
 | Slice static IR drop | at most 1.0% (slice share of 3%) | 0.46% (3.2 mV), both revisions | s10e, e01 |
 | Slice SLVT share | at most 25% | 1.41% (base), 1.57% (slide) | s10e, e01 |
-| Top `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_top`, 29 checks; 30 with `--release` | t16 |
-| Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide`, 29 checks (DRC, LVS, mutants and levels on the slide slice among them); 30 with `--release` | t16, e01 |
-| Top setup at SS, TT and FF, routed, extracted | met | +12.5, +178.2 and +246.1 ps (t15c: -73.2 ps at SS on the scan-port routes) | t16 |
-| Top hold at SS, TT and FF | met | +8.4, +8.8 and +0.6 ps | t16 |
-| Top hold buffers | hundreds (review aim) | 12,506 (open: unshared clock paths, see `runs/top-03-closure.rst`) | t16 |
-| Top clock slew at TT | at most 60 ps | 48.7 ps | t16 |
-| Top port skew | at most 55.6 ps | 41.5 ps on `u_reset/core_retime_n` (t15c: 58.9 ps) | t16 |
-| Top slew | at most 0.32 ns | 0.3028 ns | t16 |
-| Top static IR drop | at most 2% (top share of 3%) | 1.59% (11.1 mV) | t16 |
-| Sum of both levels' IR drop | at most 3% | 2.05% (`scripts/check_levels.py`) | s10e, t16 |
-| Top DRC, router markers, LVS | clean | clean | t16 |
-| Engine cells and SRAMs | about 216,000 placed, 112 SRAMs | 298,914 routed (8 x 30,807 + 52,458), 112 SRAMs | s10e, t16 |
-| Flat timing, both levels | met | SS setup +1.1 ps; FF hold -1.0 ps on 5 feeder registers of slices 6 and 7 (open); every loaded driver annotated, every register clocked | s10e, t16 |
-| Flat timing, slide revision | met | SS setup +0.7 ps; FF hold -0.3 ps on 1 feeder register of slice 6 (open); every loaded driver annotated, every register clocked | e01, t16 |
-| Scan shift, every chain, routed netlists | flushed intact | base: 4 slice chains, 8 top chains; slide slice: 4 chains (1,586 to 1,594 flip-flops); all intact | s10e, e01, t16 |
+| Top `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_top` with `--release`, 30 checks | t17 |
+| Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide` with `--release`, 30 checks (DRC, LVS, mutants and levels on the slide slice among them) | t17, e01 |
+| Top setup at SS, TT and FF, routed, extracted | met | +10.5, +178.6 and +245.4 ps (t15c: -73.2 ps at SS on the scan-port routes) | t17 |
+| Top hold at SS, TT and FF | met | +9.0, +10.4 and +1.6 ps | t17 |
+| Top hold buffers | hundreds (review aim) | 12,635, 130 of them for flat hold (open: unshared clock paths, see `runs/top-03-closure.rst`) | t17 |
+| Top clock slew at TT | at most 60 ps | 49.0 ps | t17 |
+| Top port skew | at most 55.6 ps | 41.9 ps on `u_reset/core_retime_n` (t15c: 58.9 ps) | t17 |
+| Top slew | at most 0.32 ns | 0.3168 ns | t17 |
+| Top static IR drop | at most 2% (top share of 3%) | 1.59% (11.1 mV) | t17 |
+| Sum of both levels' IR drop | at most 3% | 2.05% (`scripts/check_levels.py`) | s10e, t17 |
+| Top DRC, router markers, LVS | clean | clean | t17 |
+| Engine cells and SRAMs | about 216,000 placed, 112 SRAMs | 299,043 routed (8 x 30,807 + 52,587), 112 SRAMs | s10e, t17 |
+| Flat timing, both levels | met | SS setup +1.1 ps, FF hold +1.6 ps (t16: -1.0 ps); every loaded driver annotated, every register clocked | s10e, t17 |
+| Flat timing, slide revision | met | SS setup +0.7 ps, FF hold +1.6 ps (t16: -0.3 ps); every loaded driver annotated, every register clocked | e01, t17 |
+| Scan shift, every chain, routed netlists | flushed intact | base: 4 slice chains, 8 top chains; slide slice: 4 chains (1,586 to 1,594 flip-flops); all intact | s10e, e01, t17 |
 | Throughput, bench workload | 900 Mpps | 900.1 Mpps in both revisions; some other seeds below 900 (release bus bound, open) | both |
-| In-order latency, every slice | at most 20 cycles | 17 cycles | t16 |
+| In-order latency, every slice | at most 20 cycles | 17 cycles | t17 |
 | Top bench at `INGRESS_DEPTH` 8 and 20 | passes | 24 of 24 runs (`make bench-depth`) | CI |
 | Bench mutants (all, control) | 26 of 30, 14 of 20 | base: both levels pass; slide: 28 of 30 and 20 of 20 (slice), 28 and 19 (top) | both |
 | Coverage, lines and branches | 90% | 100% and 100% (slide slice) | e01 |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
-| Hand-off, both levels and revisions | GDS, LEF, Liberty, netlist, SPEF, SDC, pin file | `make handoff`: 27 files a revision, MANIFEST checked | t16, s10e, e01 |
+| Hand-off, both levels and revisions | GDS, LEF, Liberty, netlist, SPEF, SDC, pin file | `make handoff`: 27 files a revision, MANIFEST checked | t17, s10e, e01 |
 
 The RTL is frozen at commit `d226007`, the last change to `rtl/`. The slide
 revision's RTL and bench are the patches in `eco/`.
