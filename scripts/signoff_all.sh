@@ -13,11 +13,17 @@ source scripts/steps.sh
 
 slide_top=(-D revision=_slide -D design_file=design_slide.json -D top_variant=slide -D slice_variant=slide)
 
+# Each sign-off runs with the release bars (--release): every check of a plain
+# run, nothing open, and the main figures within their bounds of
+# runs/signoff.csv. A full run from a clean checkout takes longer than eight
+# hours at eight threads; its layout stages are kept in build/ by their keys,
+# so a second 'make signoff' resumes after the last finished stage.
+
 # Base slice to GDS and its views, its repair on the routed layout, then the
 # repaired slice's sign-off and loop slack
 step slice_layout   make --no-print-directory slice-gds slice-abstract FLOW_CORES="$threads"
 step slice_eco      make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
-step slice_signoff  signoff run signoff/rob_slice.toml -j "$threads"
+step slice_signoff  signoff run signoff/rob_slice.toml --release -j "$threads"
 step slice_targets  make --no-print-directory slice-check CHECK_STAGE=6_final
 step loop_slack     make --no-print-directory loop-slack
 
@@ -26,16 +32,16 @@ step loop_slack     make --no-print-directory loop-slack
 step top_layout     make --no-print-directory top-gds FLOW_CORES="$threads"
 step top_eco        make --no-print-directory top-eco FLOW_CORES="$threads"
 step top_ports      make --no-print-directory top-ports FLOW_CORES="$threads"
-step top_signoff    signoff run signoff/rob_top.toml -j "$threads"
+step top_signoff    signoff run signoff/rob_top.toml --release -j "$threads"
 step top_targets    make --no-print-directory top-check CHECK_STAGE=6_final
 
 # Slide revision: the ECO on the routed slice of record, its sign-off, and
 # the top with the slide slice's views and layout
 step slide_slice    make --no-print-directory slice-slide slice-slide-abstract FLOW_CORES="$threads"
-step slide_signoff  signoff run signoff/rob_slice_slide.toml -j "$threads"
+step slide_signoff  signoff run signoff/rob_slice_slide.toml --release -j "$threads"
 step slide_loop     make --no-print-directory loop-slack LOOP_SIGNOFF=build/signoff/rob_slice_slide LOOP_MARGIN_PS=0
 step slide_top      make --no-print-directory top-slide FLOW_CORES="$threads"
-step slide_top_signoff signoff run signoff/rob_top.toml "${slide_top[@]}" -j "$threads"
+step slide_top_signoff signoff run signoff/rob_top.toml "${slide_top[@]}" --release -j "$threads"
 
 # The project's own checks across the levels, for each revision
 step flat_timing    make --no-print-directory flat-timing
@@ -54,13 +60,5 @@ step levels_slide   python3 scripts/check_levels.py build/signoff/rob_slice_slid
 step handoff        make --no-print-directory handoff HANDOFF_THREADS="$threads"
 step excerpts       make --no-print-directory report-excerpts EXCERPTS_FROM="build/signoff/rob_slice \
                       build/signoff/rob_top build/signoff/rob_slice_slide build/signoff/rob_top_slide"
-
-# Release bars at each level of both revisions: nothing may be open
-step release_slice  signoff run signoff/rob_slice.toml --release -j "$threads" --out build/signoff/release_rob_slice
-step release_top    signoff run signoff/rob_top.toml --release -j "$threads" --out build/signoff/release_rob_top
-step release_slice_slide signoff run signoff/rob_slice_slide.toml --release -j "$threads" \
-                      --out build/signoff/release_rob_slice_slide
-step release_top_slide signoff run signoff/rob_top.toml "${slide_top[@]}" --release -j "$threads" \
-                      --out build/signoff/release_rob_top_slide
 
 summary signoff

@@ -138,7 +138,7 @@ also needs the Debian package `rumur`.
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants at both levels; trace match and four-state checks with their self-tests; the top bench at both ingress depths; slice flow through global placement with its early sign-off; floorplan and scan targets; top synthesis with its early sign-off; in three lanes side by side |
-| `make signoff` | Both levels and both revisions to GDS, `signoff` on each, the project's own checks (flat timing, scan shift, four-state reset, floorplan targets, the two levels' IR drop and latency), the hand-off, report excerpts and the release bars |
+| `make signoff` | Both levels and both revisions to GDS, `signoff --release` on each (every check, nothing open, figures against `runs/signoff.csv`), the project's own checks (flat timing, scan shift, four-state reset, floorplan targets, the two levels' IR drop and latency), the hand-off and report excerpts, at `THREADS` threads (8). Over eight hours from a clean checkout: a second call resumes after the last finished layout stage |
 | `make bench` | The top bench through `signoff run --only lock,design,bench` |
 | `make model` | Murphi models of the window protocol and the window-update pipeline (outside CI) |
 | `make trace-match` | Slice port traces of the current RTL against the first trial RTL |
