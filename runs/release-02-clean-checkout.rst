@@ -34,6 +34,7 @@ slice_targets       pass                                              26
 loop_slack          pass                                              37
 top_layout          pass                                              5,760
 top_eco             pass                                              3,555
+top_ports           pass                                              3,146
 ==================  ================================================  ========
 
 The slice's sign-off gave the figures of s10e:
@@ -68,20 +69,25 @@ File                        Level      Same as the shared build
 ``6_final.v``, ``.def``     top        yes (eco variant, t15c)
 ``6_final.gds``             top        apart from the dates of the library and its
                                        191 cells (eco variant, t15c)
+``6_final.odb``             top        yes (ports variant, t17)
+``6_final.v``, ``.def``     top        yes (ports variant, t17)
+``6_final.gds``             top        apart from the dates of the library and its
+                                       190 cells (ports variant, t17)
 ==========================  =========  ==========================================
 
 The slice's routed databases differ in bytes, while the netlists, the views
 and the extracted SPEF built from them are the same. The SPEF of the repaired
-slice, of the routed top t14 and of its repair t15c are the same apart from
-their date line. The
+slice, of the routed top t14, of its repair t15c and of t17 are the same
+apart from their date line. The
 top's global route database differs in bytes, while the routed top of t14
 that follows it is the same.
 
 3. Not yet run
 ==============
 
-When this record was written the chain was in the repeater stage
-(``top_ports``), which makes t17. Still to run after it: the top's sign-off
+When this record was written the chain had made t17 and was in the top's
+sign-off, which signs off the same layout as the shared build's sign-off of
+t17. Still to finish from there: the top's sign-off
 and targets, the slide revision's slice, its sign-off and loop check, the
 slide revision's top and its sign-off, flat timing, the scan shift, the
 four-state check and the levels check for each revision, the hand-off, the

@@ -64,8 +64,9 @@ that `make signoff` runs, one by one in a shared build. `make signoff` has not y
 end from a clean checkout, because at eight threads it takes longer than a
 working session. A clean clone of `ce01d13` (`runs/release-02-clean-checkout.rst`)
 gave `SIGNOFF PASS rob_slice` with the figures of s10e, and reproduced the
-base slice's netlists and views and the routed tops t14 and t15c bit for bit
-(their SPEF and GDS apart from the dates they carry); it goes on from the repeater stage by a second
+base slice's netlists and views and the routed tops t14, t15c and t17 bit for
+bit (their SPEF and GDS apart from the dates they carry); it goes on from the
+top's sign-off by a second
 `make signoff` in the same build. An earlier clean clone of `b3c4426` was
 stopped for machine memory (`runs/release-01-clean-checkout.rst`).
 `signoff run --release`, which also compares the figures with
