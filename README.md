@@ -60,15 +60,15 @@ sign-off were made with the flow as committed at `ce01d13`, e01 with the flow at
 `55b623f`, and the slices' layouts and sign-offs of s10e come from `3136660`.
 Later commits change the routed repair script that built s10e only in settings
 that its variant leaves at their old values. Each stage was run by the commands
-that `make signoff` runs, one by one in a shared build. `make signoff` has not yet run end to
-end from a clean checkout, because at eight threads it takes longer than a
-working session. A clean clone of `ce01d13` (`runs/release-02-clean-checkout.rst`)
-gave `SIGNOFF PASS rob_slice` with the figures of s10e, and reproduced the
-base slice's netlists and views and the routed tops t14, t15c and t17 bit for
-bit (their SPEF and GDS apart from the dates they carry); it goes on from the
-top's sign-off by a second
-`make signoff` in the same build. An earlier clean clone of `b3c4426` was
-stopped for machine memory (`runs/release-01-clean-checkout.rst`).
+that `make signoff` runs, one by one in a shared build. `make signoff` has not
+yet run end to end from a clean checkout, because at eight threads it takes
+longer than a working session. A clean clone of `ce01d13`
+(`runs/release-02-clean-checkout.rst`) gave `SIGNOFF PASS rob_slice` with the
+figures of s10e, and reproduced the base slice's netlists and views and the
+routed tops t14, t15c and t17 bit for bit (their SPEF and GDS apart from the
+dates they carry); it goes on from the top's sign-off by a second `make signoff`
+in the same build. An earlier clean clone of `b3c4426` was stopped for machine
+memory (`runs/release-01-clean-checkout.rst`).
 `signoff run --release`, which also compares the figures with
 `runs/signoff.csv`, gave `SIGNOFF PASS` for `rob_slice` (29 checks),
 `rob_slice_slide` (30), `rob_top` (30) and `rob_top_slide` (30).
