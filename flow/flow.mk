@@ -412,6 +412,29 @@ top-ports-dry: $(TOP_ECO_RESULTS)/6_final.gds
 	$(call orfs,rob_top,$(TOP_PORTS) ECO_DRY_RUN=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ports.tcl RUN_LOG_NAME_STEM=eco_ports_dry run)
 
 # -----------------------------------------------------------------------------
+# Trials of the top's tree step
+# -----------------------------------------------------------------------------
+
+# The tree step on the placed top of record, as the variant named by
+# CTS_TRIAL, with flow/scripts/cts_$(CTS_TRIAL).tcl run ahead of the step's
+# repair (cts_trial.tcl). A trial is judged by the hold buffers that the
+# repair inserts and by its setup, against the same step of the top of
+# record; no stage of record reads it. Trials: gates (clock gates balanced
+# against the free registers), root (the register tree fed from the blocks'
+# trunk).
+CTS_TRIAL         ?= root
+CTS_GATE_TOLERANCE ?= 5
+TOP_TRIAL_RESULTS = $(TOP_WORK)/results/asap7/rob_top/$(CTS_TRIAL)
+
+.PHONY: top-cts-trial
+top-cts-trial: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(TOP_TRIAL_RESULTS)
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_TRIAL_RESULTS)/
+	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) \
+	  CTS_TRIAL_SCRIPT=$(CURDIR)/flow/scripts/cts_$(CTS_TRIAL).tcl \
+	  POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_trial.tcl do-cts)
+
+# -----------------------------------------------------------------------------
 # Top of the slide revision
 # -----------------------------------------------------------------------------
 
@@ -438,3 +461,26 @@ doc-pictures:
 	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/draw_layout.tcl
 	LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb LAYOUT_PNG=doc/images/top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -exit flow/scripts/draw_layout.tcl
+
+# -----------------------------------------------------------------------------
+# Hold buffers of the top by cause
+# -----------------------------------------------------------------------------
+
+# The worst hold path to every endpoint of the signed-off top, with its hold
+# buffers and its clock figures, at SS and FF (scripts/hold_causes.tcl), and
+# a summary by the units at both ends (scripts/hold_causes.py).
+HOLD_CAUSES_TOP   ?= build/signoff/rob_top
+HOLD_CAUSES_OUT   ?= build/hold_causes
+
+.PHONY: top-hold-causes
+top-hold-causes:
+	mkdir -p $(HOLD_CAUSES_OUT)
+	for corner in SS FF; do \
+	  HOLD_CORNER=$$corner HOLD_TOP=$(abspath $(HOLD_CAUSES_TOP)) HOLD_VIEWS=$(SLICE_ECO_RESULTS) \
+	    HOLD_KIT_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    HOLD_OUT=$(abspath $(HOLD_CAUSES_OUT))/$$corner.tsv \
+	    sta -threads 2 -exit scripts/hold_causes.tcl > $(HOLD_CAUSES_OUT)/$$corner.log 2>&1 || exit 1; \
+	  grep -q "^HOLD GATES $$corner:" $(HOLD_CAUSES_OUT)/$$corner.log || { echo "hold causes: no table at $$corner"; exit 1; }; \
+	done
+	python3 scripts/hold_causes.py $(HOLD_CAUSES_TOP)/layout/final.v $(HOLD_CAUSES_OUT)/SS.tsv \
+	  $(HOLD_CAUSES_OUT)/FF.tsv | tee $(HOLD_CAUSES_OUT)/summary.txt

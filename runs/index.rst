@@ -44,14 +44,29 @@ t12      top    feed repeaters, s08 views  sign-off        -81.3     -87.0      
 s10      slice  s08 tree, margins, fit RC  sign-off        -17.9     -84.2      +4.2       0         0       30,807  4,728.6     924           slice-06-route-margins
 s10e     slice  s10, 91 SLVT swaps         sign-off, pass  +0.2      0.0        +4.2       0         0       30,807  4,728.6     924           slice-06-route-margins
 t13      top    fit RC, no NDR, lead 350   global route    n/a       n/a        RSZ-0060   n/a       n/a     n/a     n/a         11,233        top-03-closure
-t14      top    t13 flow, s10 views        sign-off        -1.2      -1.2       -20.2      0         0       50,593  8,675.8     10,803        top-03-closure
+t14      top    t13 flow, s10 views        sign-off        -1.2      -1.2       -20.2      0         0       50,593  8,675.8     12,390        top-03-closure
 t15a     top    t14 routed repair          detailed route  -89.1     n/a        -10.8      0         0       n/a     n/a         n/a           top-04-routed-repair
 t15b     top    t15a, slew after buffers   detailed route  -116.5    n/a        -7.3       0         0       n/a     n/a         n/a           top-04-routed-repair
-t15c     top    t15b, new nets estimated   sign-off        -73.2     -139.6     +2.0       0         0       52,445  8,828.9     12,505        top-04-routed-repair
+t15c     top    t15b, new nets estimated   sign-off        -73.2     -139.6     +2.0       0         0       52,445  8,828.9     14,092        top-04-routed-repair
 e01      slice  s10e, slide ECO, 36 swaps  sign-off, pass  +0.7      0.0        +4.5       0         0       31,031  4,752.7     924           slide-01-eco
-t16      top    t15c, port repeaters       sign-off, pass  +12.5     0.0        +0.6       0         0       52,458  8,828.7     12,506        top-05-port-repeaters
-t17      top    t15c, flat hold buffers    sign-off, pass  +10.5     0.0        +1.6       0         0       52,587  8,838.1     12,635        top-06-flat-hold
+t16      top    t15c, port repeaters       sign-off, pass  +12.5     0.0        +0.6       0         0       52,458  8,828.7     14,093        top-05-port-repeaters
+t17      top    t15c, flat hold buffers    sign-off, pass  +10.5     0.0        +1.6       0         0       52,587  8,838.1     14,222        top-06-flat-hold
+t18g     top    t14 place, gates balanced  tree, trial     -10.2     n/a        +8.0       n/a       n/a     n/a     n/a         11,118 tree   top-07-hold-causes
+t18r     top    t14 place, root on trunk   tree, trial     -2.5      n/a        +8.0       n/a       n/a     n/a     n/a         12,185 tree   top-07-hold-causes
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
+
+Hold buffers of the top from t14 on are the cells named ``hold<n>`` or
+``flat_hold_<n>`` in the routed netlist, counted by ``scripts/hold_causes.py``
+(``make top-hold-causes``); t16's is t15c's count and the one buffer that its
+stage added, since its database was replaced by t17's. Until that count was
+made, the column took the sum of the repair messages (RSZ-0032), which read
+1,587 low on t14 and every later top: the global route's repair message gave
+317 buffers, while the database holds 1,904 more after that stage than after
+the tree. t12's and t13's figures are such sums; their databases are no longer
+in the build, so they were not counted again. The slice's count of s10, s10e
+and e01 (924) equals their netlists'; s08's (937) was not counted again.
+The trials t18g and t18r stop after the tree step; their count is that step's
+alone, against 10,486 in the same step of t14.
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every
 floorplan target of the top: starting utilization 69.1% with the slices, 8 um

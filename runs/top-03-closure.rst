@@ -131,7 +131,8 @@ s08 and stopped at the global route three times, each on a finding:
   (section 5), and the run was stopped for views written the new way.
 
 Run t14 is t13's flow on the views of slice s10, written the new way. The
-tree step added 10,486 hold buffers and the global route 317::
+tree step added 10,486 hold buffers and the global route 1,904 (counted in the
+databases; the global route's repair message reads 317)::
 
     [INFO FLW-0984] scan chain 6 ends on ingress_data\[1\]$_DFF_P_ in place of ingress_data\[8\]$_DFF_P_
     [INFO RSZ-0032] Inserted 10486 hold buffers.
@@ -254,8 +255,11 @@ Hold at FF                         -35.0 ps, 2,700  -20.2 ps, 651
 Hold at SS                         -22.3 ps, 255    -2.9 ps, 1
 Setup at SS                        -81.3 ps         -1.2 ps
 Static drop, worst net             3.98% (VSS)      1.59%          
-Hold buffers                       12,566           10,803
+Hold buffers                       12,566 [#]_      12,390
 Placed cells                       50,730           50,593
 Pins over the slew limit           5                7
 Clock slew at TT                   66.1 ps, 1 pin   82.5 ps, 5 pins
 =================================  ===============  ===============
+
+.. [#] The sum of t12's repair messages, which read low (see the table of
+   runs); t14's figure is counted in its netlist.

@@ -78,7 +78,7 @@ misses and repaired them.
 
 The repair added 1,852 cells: 4 clock buffers, 31 block input buffers, 116 slew
 buffers and 1,701 from the hold repair. The cells named as hold buffers rose by
-1,702, to 12,505 counted as in the table of runs. Sign-off of t15c:
+1,702, to 14,092 counted as in the table of runs. Sign-off of t15c:
 
 ==================================  ==================  ==================
 Figure                              t14                 t15c
@@ -88,7 +88,7 @@ Hold at SS, TT, FF (ps)             -2.9, -11.4, -20.2  +9.2, +10.5, +2.0
 Clock slew at TT (ps)               82.5                48.5
 Port skew at SS (ps)                within              58.9 (limit 55.6)
 Slew over 0.32 ns (pins)            7                   1 (0.3219 ns)
-Hold buffers                        10,803              12,505
+Hold buffers                        12,390              14,092
 Cells (routed)                      50,593              52,445
 DRC, LVS, IR                        pass, pass, 1.59%   pass, pass, 1.59%
 ==================================  ==================  ==================

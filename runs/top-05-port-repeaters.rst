@@ -123,4 +123,4 @@ With the release bars (``signoff run --release``), which also compare the
 figures with the figure file, the tops of both revisions pass 30 checks.
 
 Nothing else of the t15c layout was changed. The hold buffers of t15c stay
-as they were (12,505 counted as in the table of runs), with one more here.
+as they were (14,092 counted as in the table of runs), with one more here.

@@ -87,7 +87,7 @@ Clock slew at TT (ps, limit 60)     48.7                49.0
 Worst slew at SS (ns, limit 0.32)   0.3028              0.3168
 Static IR drop                      1.59%               1.59%
 Cells (placed, sign-off)            52,458              52,587
-Hold buffers                        12,506              12,635
+Hold buffers                        14,093              14,222
 DRC, LVS, router markers            clean               clean
 Flat hold at FF, base (ps)          -1.02 (5 under 0)   +1.59
 Flat setup at SS, base (ps)         +1.1                +1.1
