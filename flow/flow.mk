@@ -421,10 +421,25 @@ top-ports-dry: $(TOP_ECO_RESULTS)/6_final.gds
 # repair inserts and by its setup, against the same step of the top of
 # record; no stage of record reads it. Trials: gates (clock gates balanced
 # against the free registers), root (the register tree fed from the blocks'
-# trunk).
+# trunk), delaycells (the tree of record, the kit's delay cells free for the
+# hold repair).
 CTS_TRIAL         ?= root
 CTS_GATE_TOLERANCE ?= 5
 TOP_TRIAL_RESULTS = $(TOP_WORK)/results/asap7/rob_top/$(CTS_TRIAL)
+
+# The trial delaycells frees the kit's delay cells HB1xp67 to HB4xp67 for the
+# step's hold repair: the pattern *xp* of the list of cells not to use is
+# written out without them.
+FLOW_XP_CELLS     = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 \
+                    AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 \
+                    AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 \
+                    NAND2xp5 NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 \
+                    NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 \
+                    OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 \
+                    OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
+ifeq ($(CTS_TRIAL),delaycells)
+top-cts-trial: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
+endif
 
 .PHONY: top-cts-trial
 top-cts-trial: $(TOP_RESULTS)/3_place.odb

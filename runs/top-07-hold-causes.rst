@@ -9,10 +9,11 @@ Top run 07: the top's hold buffers by cause
 
 The design review's aim for the top is hundreds of hold buffers, not
 thousands. This record counts the hold buffers of the signed-off top t17, sorts
-them by the units at both ends of the paths they serve, and tries two changes
-of the top's tree step on the placed top of record (trials t18g and t18r).
-Neither trial lowered the count at the tree step, and the top of record is
-unchanged.
+them by the units at both ends of the paths they serve, and tries three changes
+of the top's tree step on the placed top of record (trials t18g, t18r and
+t18d). The two that change the tree did not lower the count at the tree step;
+the third, the kit's delay cells for the hold repair, took it from 10,486 to
+4,655. None was routed, and the top of record is unchanged.
 
 1. Count
 ========
@@ -169,12 +170,44 @@ load, the buffers ahead of feeder registers rose from 5,839 (t14) to 7,097
 ingress register at 368. Whether the flow's timing of the step gave the shared
 trunk its credit was not traced. The trial was not routed.
 
-6. What stays open
+6. Trial t18d: delay cells for the hold repair
+==============================================
+
+The third trial keeps the tree of record and changes the cells that the
+hold repair may use (``make top-cts-trial CTS_TRIAL=delaycells``): the list of
+cells not to use has the platform's pattern ``*xp*`` written out without the
+kit's delay cells HB1xp67 to HB4xp67, so that one delay cell may stand where a
+chain of BUFx2 stood. The hold buffers of the tree step, counted by master in
+``4_cts.odb``:
+
+==============================  ==================  ==================
+Figure                          t14                 t18d
+==============================  ==================  ==================
+Hold buffers of the step        10,486              4,655
+Cells                           10,485 BUFx2,       4,654 HB4xp67,
+                                1 BUFx8             1 BUFx2
+Their area (um2)                764.5               475.1
+Endpoints the repair found      n/a                 4,143
+Setup after the step (ps)       -2.5                -19.9
+==============================  ==================  ==================
+
+The repair used the largest delay cell throughout. The setup figure is the
+step's setup repair on ``scan_out[5]``, the endpoint that misses in the same
+step of t14 and that the repeater stage of the top of record mends after
+routing; with the delay cells free, that repair ended 17 ps further from it.
+The causes of section 3 are untouched: the same paths need the same delay,
+in fewer and smaller cells. Whether the delay cells route clean at the top's
+density, which the platform's pattern may bar them for, was not tried: the
+trial was not routed.
+
+7. What stays open
 ==================
 
-The aim of hundreds stays open. Three causes are measured (section 3); the
-two trials, each a different change of the tree, were judged at the tree step
-and neither lowered the count, and the top of record keeps t17's tree. What
+The aim of hundreds stays open. Three causes are measured (section 3). The
+two trials that change the tree were judged at the tree step and neither
+lowered the count; the delay cells took the step's count from 10,486 to 4,655,
+still thousands, and were not routed. The top of record keeps t17's tree and
+cells. What
 the measurements ask of a next tree:
 
 - the slices' lead held within a few ps of its target at every corner, since
@@ -185,7 +218,9 @@ the measurements ask of a next tree:
 - the landing buffers' gates clocked early by their own subtree's delay, and
   scan chains that join neighbouring entries behind the same gate;
 - the ingress register clocked early by its share of the derates, against
-  the setup budget of its inputs.
+  the setup budget of its inputs;
+- the delay cells for the hold repair, once a routed trial shows that they
+  route clean and keep the slew limit at the top's density.
 
 Each of these changes the tree step of the top, so it is judged at the tree
 step and the global route, and the top then needs its routed repair and
