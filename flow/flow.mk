@@ -438,7 +438,8 @@ FLOW_XP_CELLS     = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI22
                     OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 \
                     OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
 ifeq ($(CTS_TRIAL),delaycells)
-top-cts-trial: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
+top-cts-trial top-grt-trial top-route-trial top-final-trial: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) \
+                  SDF* ICG* DFFHQx4_ASAP7*
 endif
 
 .PHONY: top-cts-trial
@@ -448,6 +449,23 @@ top-cts-trial: $(TOP_RESULTS)/3_place.odb
 	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) \
 	  CTS_TRIAL_SCRIPT=$(CURDIR)/flow/scripts/cts_$(CTS_TRIAL).tcl \
 	  POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_trial.tcl do-cts)
+
+# A trial's global route and detailed route, as the top of record's stages
+.PHONY: top-grt-trial top-route-trial top-final-trial top-trial-timing
+top-grt-trial:
+	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) do-5_1_grt)
+
+top-route-trial:
+	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) do-5_2_route)
+
+# A routed trial's fill and final database, which sign-off reads with
+# -D top_variant=$(CTS_TRIAL) (timing alone: make top-trial-timing)
+top-final-trial:
+	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+
+top-trial-timing:
+	signoff run signoff/rob_top.toml -D top_variant=$(CTS_TRIAL) --only timing -j $(THREADS) \
+	  --out $(BUILD)/signoff/trial_$(CTS_TRIAL)
 
 # -----------------------------------------------------------------------------
 # Top of the slide revision

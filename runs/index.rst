@@ -53,7 +53,7 @@ t16      top    t15c, port repeaters       sign-off, pass  +12.5     0.0        
 t17      top    t15c, flat hold buffers    sign-off, pass  +10.5     0.0        +1.6       0         0       52,587  8,838.1     14,222        top-06-flat-hold
 t18g     top    t14 place, gates balanced  tree, trial     -10.2     n/a        +8.0       n/a       n/a     n/a     n/a         11,118 tree   top-07-hold-causes
 t18r     top    t14 place, root on trunk   tree, trial     -2.5      n/a        +8.0       n/a       n/a     n/a     n/a         12,185 tree   top-07-hold-causes
-t18d     top    t14 place, HB delay cells  tree, trial     -19.9     n/a        +8.0       n/a       n/a     n/a     n/a         4,655 tree    top-07-hold-causes
+t18d     top    t14 place, HB delay cells  routed, timing  -19.7     n/a        -20.7      0         n/a     43,750  n/a         5,573         top-07-hold-causes
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or
@@ -66,8 +66,10 @@ made, the column took the sum of the repair messages (RSZ-0032), which read
 the tree. t12's and t13's figures are such sums; their databases are no longer
 in the build, so they were not counted again. The slice's count of s10, s10e
 and e01 (924) equals their netlists'; s08's (937) was not counted again.
-The trials t18g, t18r and t18d stop after the tree step; their count is that step's
-alone, against 10,486 in the same step of t14.
+The trials t18g and t18r stop after the tree step; their count is that step's
+alone, against 10,486 in the same step of t14. Trial t18d was routed, and its
+row gives sign-off's timing of the routed layout, before any repair of the
+routed top (t14's own: setup -1.2 ps, hold -20.2 ps).
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every
 floorplan target of the top: starting utilization 69.1% with the slices, 8 um

@@ -13,7 +13,9 @@ them by the units at both ends of the paths they serve, and tries three changes
 of the top's tree step on the placed top of record (trials t18g, t18r and
 t18d). The two that change the tree did not lower the count at the tree step;
 the third, the kit's delay cells for the hold repair, took it from 10,486 to
-4,655. None was routed, and the top of record is unchanged.
+4,655, and routed clean with 5,573 hold buffers in all against t14's 12,390.
+None went through the repair stages of the routed top or a full sign-off, and
+the top of record is unchanged.
 
 1. Count
 ========
@@ -195,19 +197,68 @@ The repair used the largest delay cell throughout. The setup figure is the
 step's setup repair on ``scan_out[5]``, the endpoint that misses in the same
 step of t14 and that the repeater stage of the top of record mends after
 routing; with the delay cells free, that repair ended 17 ps further from it.
+
 The causes of section 3 are untouched: the same paths need the same delay,
-in fewer and smaller cells. Whether the delay cells route clean at the top's
-density, which the platform's pattern may bar them for, was not tried: the
-trial was not routed.
+in fewer and smaller cells.
+
+The trial's global route
+(``make top-grt-trial CTS_TRIAL=delaycells``, the top of record's stage with its
+hook that restores the slices' lead) ended with no overflow, and its repair
+found 1,079 hold endpoints at -27.3 ps, the worst at ``u_slice2/pkt_data[6]``,
+and no setup miss. Against the same stage of t14, counted in ``5_1_grt.odb``:
+
+==============================  ==================  ==================
+After the global route          t14                 t18d
+==============================  ==================  ==================
+Hold buffers                    12,390              5,573 (5,572 HB4xp67)
+Their area (um2)                903.3               568.8
+Standard-cell area (um2)        9,200.6             8,858.0
+Setup, flow's figure (ps)       +16.8               +14.6
+Hold, flow's figure (ps)        +5.3                +8.0
+Overflow                        0                   0
+==============================  ==================  ==================
+
+The trial was then routed (``make top-route-trial``, ``make top-final-trial``,
+eight threads): the detailed route ended with no marker after seven passes in
+41 minutes (t14: eight passes, 44 minutes), its markers falling 23,514,
+3,393, 2,558, 83, 4, 3, 0 against t14's 24,328, 3,803, 2,842, 107, 4, 2, 2, 0.
+The delay cells route clean at the top's density. Sign-off's timing checks on
+the routed trial (``make top-trial-timing``, ``--only timing``, so a partial
+run), against the sign-off of the routed t14, both before any repair of the
+routed top::
+
+    fail setup/func/SS: -0.019676 ns (at least 0), scan_in[5] to u_slice5/scan_in[0]; 1 of 29500 endpoints miss, by 0.01968 ns in all
+    fail output_setup/func/SS: -0.001454 ns (at least 0), u_reset/core_retime_n$_DFF_P_/QN to scan_out[5]; 1 of 177 endpoints miss, by 0.001454 ns in all
+    fail hold/func/FF: -0.020707 ns (at least 0), u_bridge/access_wdata[22]$_DFFE_PP_/QN to g_feeder[0].u_feeder/reg_wdata[22]$_DFF_P_/D; 109 of 29500 endpoints miss, by 0.7804 ns in all
+    fail slew/func/TT: 84.122 ps (at most 60), u_bridge/access_addr[8]$_DFFE_PP_/CLK; 5 of 14321 pins over
+    fail slew/func/SS: 1 pins over; worst u_bridge/_606_/E 0.3228 ns (at most 0.32)
+
+==============================  ==================  ==================
+Routed, sign-off's timing       t14                 t18d
+==============================  ==================  ==================
+Setup at SS (ps)                -1.2                -19.7, one scan port
+                                                    route
+Hold at FF (ps, endpoints)      -20.2, 651          -20.7, 109
+Clock slew at TT (ps, pins)     82.5, 5             84.1, 5
+Pins over the slew limit        7                   1
+Hold buffers                    12,390              5,573
+Standard cells                  50,593              43,750
+==============================  ==================  ==================
+
+Each miss left is of a class that the routed repair and the repeater stage
+of the top of record mend in t15c and t17: the scan-port routes into the
+slices and to ``scan_out[5]``, hold at FF, the clock slew of five bridge
+registers, one slew pin. The trial was not carried through those stages, so
+it has no full sign-off; the top of record keeps t17's cells.
 
 7. What stays open
 ==================
 
 The aim of hundreds stays open. Three causes are measured (section 3). The
 two trials that change the tree were judged at the tree step and neither
-lowered the count; the delay cells took the step's count from 10,486 to 4,655,
-still thousands, and were not routed. The top of record keeps t17's tree and
-cells. What
+lowered the count; the delay cells took the step's count from 10,486 to 4,655
+and the routed count from 12,390 to 5,573, still thousands, and routed clean.
+The top of record keeps t17's tree and cells. What
 the measurements ask of a next tree:
 
 - the slices' lead held within a few ps of its target at every corner, since
@@ -219,8 +270,8 @@ the measurements ask of a next tree:
   scan chains that join neighbouring entries behind the same gate;
 - the ingress register clocked early by its share of the derates, against
   the setup budget of its inputs;
-- the delay cells for the hold repair, once a routed trial shows that they
-  route clean and keep the slew limit at the top's density.
+- the delay cells for the hold repair, carried through the routed repair and
+  the repeater stage to a full sign-off.
 
 Each of these changes the tree step of the top, so it is judged at the tree
 step and the global route, and the top then needs its routed repair and

@@ -55,27 +55,27 @@ Open outside sign-off: the top's hold buffers (14,222 against an aim of
 hundreds; `runs/top-07-hold-causes.rst` sorts them by cause) and the throughput over workload seeds (the release bus bound,
 interface specification, section 3.5).
 
-Figures come from the runs t17 and e01 and their `signoff` runs. Run t17 and its
-sign-off were made with the flow as committed at `ce01d13`, e01 with the flow at
-`55b623f`, and the slices' layouts and sign-offs of s10e come from `3136660`.
-Later commits change the routed repair script that built s10e only in settings
-that its variant leaves at their old values. Each stage was run by the commands
-that `make signoff` runs, one by one in a shared build. `make signoff` has not
-yet run end to end from a clean checkout, because at eight threads it takes
-longer than a working session. A clean clone of `ce01d13`
-(`runs/release-02-clean-checkout.rst`) gave `SIGNOFF PASS rob_slice` with the
-figures of s10e, and reproduced the base slice's netlists and views and the
-routed tops t14, t15c and t17 bit for bit (their SPEF and GDS apart from the
-dates they carry); it goes on from the top's sign-off by a second `make signoff`
-in the same build. An earlier clean clone of `b3c4426` was stopped for machine
-memory (`runs/release-01-clean-checkout.rst`).
-`signoff run --release`, which also compares the figures with
-`runs/signoff.csv`, gave `SIGNOFF PASS` for `rob_slice` (29 checks),
-`rob_slice_slide` (30), `rob_top` (30) and `rob_top_slide` (30).
+Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
+`make signoff` from a clean checkout gave them again
+(`runs/release-02-clean-checkout.rst`). A fresh clone with an empty build
+folder built both levels and both revisions to GDS, at eight threads, in two
+calls of `make signoff`, since the chain is longer than a working session:
+the first, at `ce01d13`, ran to the end of the top's repeater stage (5.1
+hours); the second, at `d7675be`, which has the same flow inputs, kept every
+layout stage by its key and ran the rest (3.4 hours): `SIGNOFF PASS` with the
+release bars for `rob_slice` (29 checks), `rob_top` (30), `rob_slice_slide`
+(30) and `rob_top_slide` (30), and every project check (27 steps, none
+failed). Its netlists, views, DEF and sign-off figures equal those of the
+shared build that made t17, e01 and s10e; SPEF and GDS differ only in the
+dates they carry. The release's figures are therefore those of commit
+`d7675be`'s run. Later commits add reports and trials that no stage of record
+reads. An earlier clean clone of `b3c4426` was stopped for machine memory
+(`runs/release-01-clean-checkout.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice`, 29 checks; also with `--release`, and from clean checkouts of `b3c4426` and `ce01d13` | s10e |
+| `make signoff` from a clean checkout | every sign-off and project check passes | 27 of 27 steps, four `SIGNOFF PASS` with `--release`, in two calls (`ce01d13`, then `d7675be`) | release run 02 |
+| Slice `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice`, 29 checks; also with `--release`, and from the clean checkouts of `b3c4426` and of release run 02 | s10e |
 | Slice `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice_slide`, 29 checks, `frozen` and goals among them; 30 with `--release` | e01 |
 | Slide ECO cells added | at most 300 | 224 (9 flip-flops), 0 removed | e01 |
 | Slide ECO cells moved | at most 2% (616 of 30,807) | 0; 35 resized by threshold swaps; 1,077 nets rerouted by the router | e01 |
@@ -90,7 +90,7 @@ memory (`runs/release-01-clean-checkout.rst`).
 | Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide` with `--release`, 30 checks (DRC, LVS, mutants and levels on the slide slice among them) | t17, e01 |
 | Top setup at SS, TT and FF, routed, extracted | met | +10.5, +178.6 and +245.4 ps (t15c: -73.2 ps at SS on the scan-port routes) | t17 |
 | Top hold at SS, TT and FF | met | +9.0, +10.4 and +1.6 ps | t17 |
-| Top hold buffers | hundreds (review aim) | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; in unrouted trials of the tree step, the kit's delay cells took that step's count from 10,486 to 4,655, two changes of the tree did not lower it; see `runs/top-07-hold-causes.rst`) | t17 |
+| Top hold buffers | hundreds (review aim) | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells routed clean with 5,573 against t14's 12,390 but has no repair or full sign-off yet; see `runs/top-07-hold-causes.rst`) | t17 |
 | Top clock slew at TT | at most 60 ps | 49.0 ps | t17 |
 | Top port skew | at most 55.6 ps | 41.9 ps on `u_reset/core_retime_n` (t15c: 58.9 ps) | t17 |
 | Top slew | at most 0.32 ns | 0.3168 ns | t17 |
@@ -156,7 +156,7 @@ also needs the Debian package `rumur`.
 | `make top-ports` | Repeaters on the routed top's long port routes under 30 ps of setup, clock buffer of a late port register moved, one flat-timing hold buffer (variant ports, the top of record) |
 | `make top-ports-dry` | The same stage's edits and estimated timing, without routing or writing |
 | `make top-hold-causes` | The top's hold buffers counted in its netlist and sorted by the units at both ends of their paths, at SS and FF, with the clock gates' lateness (`runs/top-07-hold-causes.rst`) |
-| `make top-cts-trial` | A trial of the top's tree step on the placed top of record (`CTS_TRIAL=gates`, `root` or `delaycells`), judged by the step's hold buffers; no stage of record reads it |
+| `make top-cts-trial` | A trial of the top's tree step on the placed top of record (`CTS_TRIAL=gates`, `root` or `delaycells`), judged by the step's hold buffers; `make top-grt-trial`, `top-route-trial`, `top-final-trial` and `top-trial-timing` carry it on; no stage of record reads it |
 | `make slide-source`, `make slide-synth` | The slide revision's sources (base tree with the patches of `eco/`) and their synthesis |
 | `make slice-slide`, `make slice-slide-abstract` | The slide ECO on the routed slice of record (variant slide_patch), its threshold repair (variant slide) and views |
 | `make top-slide` | The top of the slide revision: the top of record with the slide slice's layout |
