@@ -52,7 +52,9 @@ routed slice of record. Both levels of both revisions are signed off, and
   hold -1.0 ps at FF on five feeder registers of slices 6 and 7.
 
 Open outside sign-off: the top's hold buffers (14,222 against an aim of
-hundreds; `runs/top-07-hold-causes.rst` sorts them by cause) and the throughput over workload seeds (the release bus bound,
+hundreds; `runs/top-07-hold-causes.rst` sorts them by cause), the mutants that
+survive the frozen bench within both bars (six in the slice, three in the top,
+listed in `runs/index.rst`, section 2) and the throughput over workload seeds (the release bus bound,
 interface specification, section 3.5).
 
 Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
@@ -104,7 +106,7 @@ reads. An earlier clean clone of `b3c4426` was stopped for machine memory
 | Throughput, bench workload | 900 Mpps | 900.1 Mpps in both revisions; some other seeds below 900 (release bus bound, open) | both |
 | In-order latency, every slice | at most 20 cycles | 17 cycles | t17 |
 | Top bench at `INGRESS_DEPTH` 8 and 20 | passes | 24 of 24 runs (`make bench-depth`) | CI |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | base: both levels pass; slide: 28 of 30 and 20 of 20 (slice), 28 and 19 (top) | both |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | base: 26 of 30 and 18 of 20 (slice), 28 and 19 (top); slide: 28 of 30 and 20 of 20 (slice), 28 and 19 (top); survivors listed in `runs/index.rst` | release run 02 |
 | Coverage, lines and branches | 90% | 100% and 100% (slide slice) | e01 |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
 | Hand-off, both levels and revisions | GDS, LEF, Liberty, netlist, SPEF, SDC, pin file | `make handoff`: 27 files a revision, MANIFEST checked | t17, s10e, e01 |
