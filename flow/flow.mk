@@ -438,7 +438,7 @@ FLOW_XP_CELLS     = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI22
                     OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 \
                     OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
 ifeq ($(CTS_TRIAL),delaycells)
-top-cts-trial top-grt-trial top-route-trial top-final-trial: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) \
+top-cts-trial top-grt-trial top-route-trial top-final-trial top-eco-trial top-ports-trial: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) \
                   SDF* ICG* DFFHQx4_ASAP7*
 endif
 
@@ -464,8 +464,32 @@ top-final-trial:
 	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 
 top-trial-timing:
-	signoff run signoff/rob_top.toml -D top_variant=$(CTS_TRIAL) --only timing -j $(THREADS) \
-	  --out $(BUILD)/signoff/trial_$(CTS_TRIAL)
+	signoff run signoff/rob_top.toml -D top_variant=$(TRIAL_TIMING_VARIANT) --only timing -j $(THREADS) \
+	  --out $(BUILD)/signoff/trial_$(TRIAL_TIMING_VARIANT)
+
+# A routed trial through the top of record's routed repair (variant
+# <trial>_eco) and repeater stage (variant <trial>_ports), with the same
+# settings, less the list of flat-timing hold pins, which flat timing of the
+# trial has not made. top-trial-timing reads either with
+# TRIAL_TIMING_VARIANT=<trial>_eco or <trial>_ports.
+TRIAL_TIMING_VARIANT ?= $(CTS_TRIAL)
+TRIAL_ECO         = $(filter-out FLOW_VARIANT=%,$(TOP_ECO)) FLOW_VARIANT=$(CTS_TRIAL)_eco
+TRIAL_PORTS       = $(filter-out FLOW_VARIANT=% ECO_SOURCE_VARIANT=% ECO_HOLD_PINS_FILE=%,$(TOP_PORTS)) \
+                    FLOW_VARIANT=$(CTS_TRIAL)_ports
+TRIAL_RESULTS     = $(TOP_WORK)/results/asap7/rob_top
+
+.PHONY: top-eco-trial top-ports-trial
+top-eco-trial:
+	$(call orfs,rob_top,$(TRIAL_ECO) ECO_SOURCE_VARIANT=$(CTS_TRIAL) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
+	$(call orfs,rob_top,$(TRIAL_ECO) do-6_report)
+	cp $(TRIAL_RESULTS)/$(CTS_TRIAL)_eco/6_1_fill.sdc $(TRIAL_RESULTS)/$(CTS_TRIAL)_eco/6_final.sdc
+
+top-ports-trial:
+	$(call orfs,rob_top,$(TRIAL_PORTS) ECO_SOURCE_VARIANT=$(CTS_TRIAL)_eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ports.tcl RUN_LOG_NAME_STEM=eco_ports run)
+	$(call orfs,rob_top,$(TRIAL_PORTS) do-6_report)
+	cp $(TRIAL_RESULTS)/$(CTS_TRIAL)_ports/6_1_fill.sdc $(TRIAL_RESULTS)/$(CTS_TRIAL)_ports/6_final.sdc
 
 # -----------------------------------------------------------------------------
 # Top of the slide revision
