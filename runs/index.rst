@@ -54,6 +54,8 @@ t17      top    t15c, flat hold buffers    sign-off, pass  +10.5     0.0        
 t18g     top    t14 place, gates balanced  tree, trial     -10.2     n/a        +8.0       n/a       n/a     n/a     n/a         11,118 tree   top-07-hold-causes
 t18r     top    t14 place, root on trunk   tree, trial     -2.5      n/a        +8.0       n/a       n/a     n/a     n/a         12,185 tree   top-07-hold-causes
 t18d     top    t14 place, HB delay cells  routed, timing  -19.7     n/a        -20.7      0         n/a     43,750  n/a         5,573         top-07-hold-causes
+t18de    top    t18d routed repair         timing, trial   -25.2     n/a        +5.5       0         n/a     44,365  n/a         6,034         top-07-hold-causes
+t18dp    top    t18de, port repeaters      timing, trial   -0.7      n/a        +3.9       0         n/a     44,369  n/a         6,034         top-07-hold-causes
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or
@@ -68,8 +70,10 @@ in the build, so they were not counted again. The slice's count of s10, s10e
 and e01 (924) equals their netlists'; s08's (937) was not counted again.
 The trials t18g and t18r stop after the tree step; their count is that step's
 alone, against 10,486 in the same step of t14. Trial t18d was routed, and its
-row gives sign-off's timing of the routed layout, before any repair of the
-routed top (t14's own: setup -1.2 ps, hold -20.2 ps).
+row gives sign-off's timing (``--only timing``) of the routed layout, before
+any repair of the routed top (t14's own: setup -1.2 ps, hold -20.2 ps); t18de
+is its routed repair with the settings of t15c, t18dp the repeater stage of
+t17 on it.
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every
 floorplan target of the top: starting utilization 69.1% with the slices, 8 um

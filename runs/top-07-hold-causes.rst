@@ -13,9 +13,10 @@ them by the units at both ends of the paths they serve, and tries three changes
 of the top's tree step on the placed top of record (trials t18g, t18r and
 t18d). The two that change the tree did not lower the count at the tree step;
 the third, the kit's delay cells for the hold repair, took it from 10,486 to
-4,655, and routed clean with 5,573 hold buffers in all against t14's 12,390.
-None went through the repair stages of the routed top or a full sign-off, and
-the top of record is unchanged.
+4,655, and through the routed repair and the repeater stage ended with 6,034
+hold buffers against t17's 14,222, 0.7 ps of setup and 4.2 ps of port skew
+short of the timing checks. None had a full sign-off, and the top of record is
+unchanged.
 
 1. Count
 ========
@@ -248,8 +249,63 @@ Standard cells                  50,593              43,750
 Each miss left is of a class that the routed repair and the repeater stage
 of the top of record mend in t15c and t17: the scan-port routes into the
 slices and to ``scan_out[5]``, hold at FF, the clock slew of five bridge
-registers, one slew pin. The trial was not carried through those stages, so
-it has no full sign-off; the top of record keeps t17's cells.
+registers, one slew pin.
+
+The routed trial then went through the top of record's routed repair with
+its settings (``make top-eco-trial``, variant ``delaycells_eco``): 615 cells
+added (t15c: 1,852), among them 461 hold buffers, four clock buffers beside
+far leaf sinks and 30 buffers at slow slice inputs; every signal net routed
+again, no marker left. Sign-off's timing checks (``--only timing``)::
+
+    fail setup/func/SS: -0.02522 ns (at least 0), scan_in[4] to u_slice4/scan_in[0]; 2 of 29500 endpoints miss, by 0.04446 ns in all
+    fail output_setup/func/SS: -0.002733 ns (at least 0), u_reset/core_retime_n$_DFF_P_/QN to scan_out[5]; 1 of 177 endpoints miss, by 0.002733 ns in all
+    fail port_skew/func/SS/core_clk: 0.078006 ns (at most 0.05555), u_reset/core_retime_n$_DFF_P_/CLK at 0.941, mean 0.863; 1 of 534 port registers over
+
+==============================  ==================  ==================
+After the routed repair         t15c                t18d, variant
+                                                    delaycells_eco
+==============================  ==================  ==================
+Setup at SS (ps)                -73.2               -25.2
+Hold at SS, TT, FF (ps)         +9.2, +10.5, +2.0   +13.6, +12.6, +5.5
+Clock slew at TT                48.5 ps             within 60 ps
+Port skew at SS (ps)            58.9                78.0
+Pins over the slew limit        1 (0.3219 ns)       0
+Hold buffers                    14,092              6,034
+Standard cells                  52,445              44,365
+==============================  ==================  ==================
+
+What is left is what the repeater stage mends in t17: the scan-port routes
+into the slices and to ``scan_out[5]``, and the clock of
+``u_reset/core_retime_n``.
+
+The repeater stage of the top of record then ran on the repaired trial with
+its settings, less the list of flat-timing hold pins (``make
+top-ports-trial``, variant ``delaycells_ports``): 24 repeaters on the three
+scan-port routes, 20 buffers out, the clock buffer of ``u_reset/core_retime_n``
+moved, every net routed again, no marker left. Sign-off's timing checks::
+
+    fail setup/func/SS: -0.000729 ns (at least 0), u_merge/g_landing[7].u_buffer/fill[0]$_SDFF_PN0_/QN to u_merge/merge_data[40]$_DFF_P_/D; 1 of 29500 endpoints miss, by 0.000729 ns in all
+    fail port_skew/func/SS/core_clk: 0.059739 ns (at most 0.05555), u_reset/core_retime_n$_DFF_P_/CLK at 0.9235, mean 0.8638; 1 of 534 port registers over
+
+==============================  ==================  ==================
+After the repeater stage        t17                 t18d, variant
+                                                    delaycells_ports
+==============================  ==================  ==================
+Setup at SS, TT, FF (ps)        +10.5, +178.6,      -0.7, +123.9,
+                                +245.4              +193.1
+Hold at SS, TT, FF (ps)         +9.0, +10.4, +1.6   +16.4, +12.9, +3.9
+Port skew at SS (ps)            41.9                59.7
+Electrical checks               pass                pass
+Hold buffers                    14,222              6,034
+Standard cells                  52,587              44,369
+==============================  ==================  ==================
+
+The trial with the delay cells comes within one setup path (-0.7 ps) and the
+skew of one port register (4.2 ps over) of the timing checks, with 6,034 hold
+buffers against 14,222, and was judged by the timing checks alone: no DRC,
+LVS, IR or flat-timing run, and no full sign-off. Its two misses are of
+classes that the repeater stage treats (a port register's clock, a long
+route), and its hold at FF (+3.9 ps) has not been timed flat.
 
 7. What stays open
 ==================
@@ -257,8 +313,9 @@ it has no full sign-off; the top of record keeps t17's cells.
 The aim of hundreds stays open. Three causes are measured (section 3). The
 two trials that change the tree were judged at the tree step and neither
 lowered the count; the delay cells took the step's count from 10,486 to 4,655
-and the routed count from 12,390 to 5,573, still thousands, and routed clean.
-The top of record keeps t17's tree and cells. What
+and the routed count from 12,390 to 5,573, still thousands. Carried through the routed repair and the repeater stage, it
+stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks
+with 6,034 hold buffers. The top of record keeps t17's tree and cells. What
 the measurements ask of a next tree:
 
 - the slices' lead held within a few ps of its target at every corner, since
@@ -270,8 +327,9 @@ the measurements ask of a next tree:
   scan chains that join neighbouring entries behind the same gate;
 - the ingress register clocked early by its share of the derates, against
   the setup budget of its inputs;
-- the delay cells for the hold repair, carried through the routed repair and
-  the repeater stage to a full sign-off.
+- the delay cells for the hold repair (trial t18d), with the last setup path
+  and the port register's clock mended and a full sign-off and flat timing
+  run.
 
 Each of these changes the tree step of the top, so it is judged at the tree
 step and the global route, and the top then needs its routed repair and

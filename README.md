@@ -92,7 +92,7 @@ reads. An earlier clean clone of `b3c4426` was stopped for machine memory
 | Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide` with `--release`, 30 checks (DRC, LVS, mutants and levels on the slide slice among them) | t17, e01 |
 | Top setup at SS, TT and FF, routed, extracted | met | +10.5, +178.6 and +245.4 ps (t15c: -73.2 ps at SS on the scan-port routes) | t17 |
 | Top hold at SS, TT and FF | met | +9.0, +10.4 and +1.6 ps | t17 |
-| Top hold buffers | hundreds (review aim) | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells routed clean with 5,573 against t14's 12,390 but has no repair or full sign-off yet; see `runs/top-07-hold-causes.rst`) | t17 |
+| Top hold buffers | hundreds (review aim) | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells, carried through the routed repair and the repeater stage, has 6,034 and stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks, with no full sign-off; see `runs/top-07-hold-causes.rst`) | t17 |
 | Top clock slew at TT | at most 60 ps | 49.0 ps | t17 |
 | Top port skew | at most 55.6 ps | 41.9 ps on `u_reset/core_retime_n` (t15c: 58.9 ps) | t17 |
 | Top slew | at most 0.32 ns | 0.3168 ns | t17 |
@@ -158,7 +158,7 @@ also needs the Debian package `rumur`.
 | `make top-ports` | Repeaters on the routed top's long port routes under 30 ps of setup, clock buffer of a late port register moved, one flat-timing hold buffer (variant ports, the top of record) |
 | `make top-ports-dry` | The same stage's edits and estimated timing, without routing or writing |
 | `make top-hold-causes` | The top's hold buffers counted in its netlist and sorted by the units at both ends of their paths, at SS and FF, with the clock gates' lateness (`runs/top-07-hold-causes.rst`) |
-| `make top-cts-trial` | A trial of the top's tree step on the placed top of record (`CTS_TRIAL=gates`, `root` or `delaycells`), judged by the step's hold buffers; `make top-grt-trial`, `top-route-trial`, `top-final-trial` and `top-trial-timing` carry it on; no stage of record reads it |
+| `make top-cts-trial` | A trial of the top's tree step on the placed top of record (`CTS_TRIAL=gates`, `root` or `delaycells`), judged by the step's hold buffers; `make top-grt-trial`, `top-route-trial`, `top-final-trial`, `top-eco-trial`, `top-ports-trial` and `top-trial-timing` carry it on; no stage of record reads it |
 | `make slide-source`, `make slide-synth` | The slide revision's sources (base tree with the patches of `eco/`) and their synthesis |
 | `make slice-slide`, `make slice-slide-abstract` | The slide ECO on the routed slice of record (variant slide_patch), its threshold repair (variant slide) and views |
 | `make top-slide` | The top of the slide revision: the top of record with the slide slice's layout |
