@@ -27,11 +27,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(2)
 
-# update_key: hash the prerequisites and rewrite the key only on a change
+# update_key: hash the prerequisites and rewrite the key only on a change.
+# The new hash goes to a file named by the shell's process, so that two make
+# calls side by side (the lanes of scripts/signoff_all.sh) never share one.
 define update_key
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sed 's|$(CURDIR)/||' | sha256sum | cut -c1-64 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key $(notdir $@) changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sed 's|$(CURDIR)/||' | sha256sum | cut -c1-64 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "key $(notdir $@) changed"; fi
 endef
 
 FORCE:
