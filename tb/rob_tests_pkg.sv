@@ -116,6 +116,9 @@ package rob_tests_pkg;
 
     real           period_ns;
 
+    // length of the workload's measured window in core cycles
+    longint        workload_cycles;
+
     function new(virtual rob_bench_if bus);
       this.bus  = bus;
       board     = new();
@@ -129,6 +132,8 @@ package rob_tests_pkg;
       void'($value$plusargs("period_ns=%f", period_ns));
       ingress_depth    = 8;
       void'($value$plusargs("ingress_depth=%d", ingress_depth));
+      workload_cycles  = 4000;
+      void'($value$plusargs("workload_cycles=%d", workload_cycles));
 
       watchdog_limit   = 400000;
       judging          = 1'b0;
@@ -1139,7 +1144,10 @@ package rob_tests_pkg;
 
       generator_on = 1'b1;
       start_cycle  = bus.cycle + 200;
-      end_cycle    = start_cycle + 4000;
+      end_cycle    = start_cycle + workload_cycles;
+      // a long window (+workload_cycles) moves the watchdog with it
+      if (end_cycle + 200000 > watchdog_limit)
+        watchdog_limit = end_cycle + 400000;
       measure_from = start_cycle;
       measure_to   = end_cycle;
       measured     = 0;
