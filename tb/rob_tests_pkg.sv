@@ -118,6 +118,7 @@ package rob_tests_pkg;
 
     // length of the workload's measured window in core cycles
     longint        workload_cycles;
+    bit            workload_rate_check;
 
     function new(virtual rob_bench_if bus);
       this.bus  = bus;
@@ -134,6 +135,7 @@ package rob_tests_pkg;
       void'($value$plusargs("ingress_depth=%d", ingress_depth));
       workload_cycles  = 4000;
       void'($value$plusargs("workload_cycles=%d", workload_cycles));
+      workload_rate_check = !$test$plusargs("no_rate_check");
 
       watchdog_limit   = 400000;
       judging          = 1'b0;
@@ -1168,7 +1170,8 @@ package rob_tests_pkg;
       if (first_refusal != NEVER)
         $display("workload: first refusal in cycle %0d, after %0d cycles with a release beat in each",
                  first_refusal, first_refusal_busy);
-      if (mpps < 900.0)
+      // long runs report the rate and go on to the release checks
+      if (mpps < 900.0 && workload_rate_check)
         fail($sformatf("throughput %0.1f Mpps below 900", mpps));
 
       // idle slices: register data bits, full windows, runs across a gap
