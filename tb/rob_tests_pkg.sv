@@ -1176,9 +1176,12 @@ package rob_tests_pkg;
 
       // idle slices: register data bits, full windows, runs across a gap
       drain();
-      slice_register_patterns();
-      full_windows_all_residues();
-      fragment_runs_across_gap();
+      // a longer window leaves no unused window for these
+      if (workload_cycles <= 4000) begin
+        slice_register_patterns();
+        full_windows_all_residues();
+        fragment_runs_across_gap();
+      end
     endtask
 
     // Each idle slice takes every TIMEOUT and counter data bit both ways.
