@@ -44,6 +44,7 @@ include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/flat/flat.mk
 include tests/bench/bench.mk
+include tests/throughput/throughput.mk
 include tests/loop/loop.mk
 include eco/eco.mk
 include flow/handoff.mk

@@ -30,8 +30,8 @@ lane top_function step top_function signoff run signoff/rob_top.toml --only lock
 
 # Slice function, then the trace match and the four-state reset simulation
 # (design review R8), each with its self-test, the top bench at both ends
-# of the ingress depth range (design review R3), and the slide revision's
-# bench, coverage and mutants on its patched sources
+# of the ingress depth range (design review R3) and its long workload runs,
+# and the slide revision's bench, coverage and mutants on its patched sources
 slice_checks() {
   step slice_function  signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants \
     -j "$check_threads" --out build/signoff/ci_slice_function
@@ -41,6 +41,8 @@ slice_checks() {
   step xcheck_selftest make --no-print-directory xcheck-selftest
   step hold_pins_selftest make --no-print-directory flat-hold-pins-selftest
   step bench_depth     make --no-print-directory bench-depth THREADS="$check_threads"
+  step throughput_long make --no-print-directory throughput-long THREADS="$check_threads"
+  step throughput_selftest make --no-print-directory throughput-long-selftest
   step slide_source    make --no-print-directory slide-source
   step slide_function  signoff run signoff/rob_slice_slide.toml --only lock,design,bench,coverage,mutants \
     -j "$check_threads" --out build/signoff/ci_slide_function
