@@ -543,3 +543,38 @@ top-hold-causes:
 	done
 	python3 scripts/hold_causes.py $(HOLD_CAUSES_TOP)/layout/final.v $(HOLD_CAUSES_OUT)/SS.tsv \
 	  $(HOLD_CAUSES_OUT)/FF.tsv | tee $(HOLD_CAUSES_OUT)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Threshold flavours of the routed netlists of record
+# -----------------------------------------------------------------------------
+
+VT_SHARE_BUILD    = $(BUILD)/vt_share
+
+.PHONY: vt-share vt-share-selftest
+vt-share:
+	mkdir -p $(VT_SHARE_BUILD)
+	python3 scripts/vt_share.py \
+	  --revision base $(SLICE_ECO_RESULTS)/6_final.v $(TOP_PORTS_RESULTS)/6_final.v \
+	  --revision slide $(SLICE_SLIDE_RESULTS)/6_final.v $(TOP_SLIDE_RESULTS)/6_final.v \
+	  | tee $(VT_SHARE_BUILD)/report.txt
+
+# Bad inputs: a top with a third of its cells SLVT, a netlist with a cell of
+# no known flavour, and a missing netlist must each fail.
+vt-share-selftest:
+	rm -rf $(VT_SHARE_BUILD)/selftest
+	mkdir -p $(VT_SHARE_BUILD)/selftest
+	printf 'module s (a);\n BUFx2_ASAP7_75t_R b0 (.A(a));\n BUFx2_ASAP7_75t_L b1 (.A(a));\n TAPCELL_ASAP7_75t_R t0 ();\nendmodule\n' \
+	  > $(VT_SHARE_BUILD)/selftest/slice.v
+	printf 'module t (a);\n BUFx2_ASAP7_75t_SL b0 (.A(a));\n BUFx2_ASAP7_75t_R b1 (.A(a));\n BUFx2_ASAP7_75t_R b2 (.A(a));\n rob_slice u_slice0 (.a(a));\nendmodule\n' \
+	  > $(VT_SHARE_BUILD)/selftest/top_slvt.v
+	printf 'module t (a);\n BUFx2_ASAP7_75t_R b0 (.A(a));\n BUFx2_ASAP7_75t_Q b1 (.A(a));\nendmodule\n' \
+	  > $(VT_SHARE_BUILD)/selftest/top_unknown.v
+	python3 scripts/vt_share.py --revision good $(VT_SHARE_BUILD)/selftest/slice.v $(VT_SHARE_BUILD)/selftest/slice.v \
+	  | grep -q '^VT SHARE PASS'
+	for top in top_slvt top_unknown missing; do \
+	  if python3 scripts/vt_share.py --revision bad $(VT_SHARE_BUILD)/selftest/slice.v \
+	       $(VT_SHARE_BUILD)/selftest/$$top.v > $(VT_SHARE_BUILD)/selftest/$$top.out 2>&1; then \
+	    echo "vt-share self-test: $$top passed"; exit 1; fi; \
+	done
+	grep -q 'SLVT share 33.33% above 25%' $(VT_SHARE_BUILD)/selftest/top_slvt.out
+	@echo "vt-share self-test: pass"
