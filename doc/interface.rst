@@ -347,6 +347,28 @@ cycle is therefore guaranteed only while the release bus has idle cycles. This
 bound belongs to the single release bus, and a larger ``INGRESS_DEPTH`` only
 lengthens the burst of beats that is absorbed.
 
+The rates below were measured on the bench's workload by ``make
+throughput-seeds`` (fifty seeds of the bench's own measured window, 4,000
+cycles) and ``make throughput-long`` (eight seeds of a 56,000-cycle window,
+about 56,000 packets each). Every run ends with every handle released and the
+counters checked. The bench's own run (seed 1) reads 900.1 Mpps.
+
+==========  =================  ======  ========================  ===================
+Window      ``INGRESS_DEPTH``  Runs    Below 900 Mpps            Lowest rate (Mpps)
+==========  =================  ======  ========================  ===================
+4,000       8                  50      10                        890.41
+4,000       20                 50      2                         897.61
+56,000      8                  8       3 (seeds 1, 4 and 5)      899.88
+56,000      20                 8       1 (seed 5)                899.91
+==========  =================  ======  ========================  ===================
+
+In every run below 900 Mpps the first refusal came after 21 to 112 cycles
+with a release beat in each, which is the bound of the release bus above. In
+14 of the 16 such runs it fell between cycles 1,340 and 1,440, when the row of
+the first bucket after the core reset (section 3.4) expires. At
+``INGRESS_DEPTH`` 20 the queue absorbs more of that burst, and fewer runs
+miss.
+
 An expiry that waits behind a stream of packets takes at most 65 cycles. A wheel
 row with *n* windows to expire therefore drains in at most 65 *n* cycles while the
 ingress queue of the slice is never empty, and in *n* + 2 cycles when it is empty.

@@ -31,8 +31,8 @@ REFUSAL = re.compile(r"^workload: first refusal in cycle (\d+), after (\d+) cycl
                      r"release beat in each$", re.M)
 
 
-def key_of(depth):
-    return f"long_rate_depth{depth}"
+def key_of(prefix, depth):
+    return f"{prefix}_depth{depth}"
 
 
 # -----------------------------------------------------------------------------
@@ -98,7 +98,7 @@ def read_log(text):
     return figures, None
 
 
-def judge(results, open_items, minimum_packets):
+def judge(results, open_items, minimum_packets, prefix):
     """Lines of the report and the verdict: PASS, OPEN or FAIL."""
     lines = []
     failed = False
@@ -119,14 +119,14 @@ def judge(results, open_items, minimum_packets):
                     f"{figures['busy_before']} busy release cycles")
         lines.append(row)
         if figures["mpps"] < GOAL_MPPS:
-            key = key_of(depth)
+            key = key_of(prefix, depth)
             missed_keys.add(key)
             if key in open_items:
                 lines.append(f"  open {key}: {open_items[key]}")
             else:
                 lines.append(f"  FAIL {key}: below {GOAL_MPPS:.0f} Mpps and not on the open list")
                 failed = True
-    for key in sorted(set(open_items) - missed_keys):
+    for key in sorted(key for key in set(open_items) - missed_keys if key.startswith(prefix + "_")):
         lines.append(f"note: {key} is on the open list but no run missed it")
     if failed:
         verdict = "FAIL"
@@ -153,6 +153,7 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 9)))
     parser.add_argument("--cycles", type=int, default=56000)
     parser.add_argument("--min-packets", type=int, default=50000)
+    parser.add_argument("--key", default="long_rate", help="prefix of the open list's keys")
     parser.add_argument("--open", default="tests/throughput/open.toml")
     parser.add_argument("--build", default="build/throughput")
     parser.add_argument("--jobs", type=int, default=4)
@@ -177,7 +178,7 @@ def main():
             logs = {run_key: future.result() for run_key, future in futures.items()}
 
     results = {run_key: read_log(log.read_text()) for run_key, log in logs.items()}
-    lines, verdict = judge(results, open_items, args.min_packets)
+    lines, verdict = judge(results, open_items, args.min_packets, args.key)
     report = "\n".join(lines + [f"THROUGHPUT {verdict}: {len(results)} runs of {args.cycles} cycles"])
     print(report)
     if not args.logs:

@@ -3,12 +3,17 @@
 # Long workload runs and their self-test
 # -----------------------------------------------------------------------------
 
-.PHONY: throughput-long throughput-long-selftest
+.PHONY: throughput-long throughput-seeds throughput-long-selftest
 
 THROUGHPUT_BUILD  = $(BUILD)/throughput
 
 throughput-long:
 	python3 tests/throughput/long_runs.py --build $(THROUGHPUT_BUILD) --jobs $(THREADS)
+
+# Fifty seeds of the bench's own window of 4,000 cycles
+throughput-seeds:
+	python3 tests/throughput/long_runs.py --build $(THROUGHPUT_BUILD)/seeds --jobs $(THREADS) \
+	  --key seed_rate --cycles 4000 --min-packets 3900 --seeds $(shell seq 1 50)
 
 # Bad inputs: a miss that the open list lacks, a run that failed and a log
 # without its window line must each fail the judgement.
