@@ -58,7 +58,9 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=timeouts",
+      "+test=sweep +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2624,6 +2624,46 @@ package rob_tests_pkg;
       wait_released(drain_limit());
     endtask
 
+    // Every slot of every slice at once. Each window holds offsets 16 down to
+    // 2 above a base of residue 0 and then takes offset 1. A second pass does
+    // the same above residue 1, so every window holds each of its sixteen
+    // slots in one pass or both. The windows take turns packet by packet, so
+    // a slot that two windows share returns the other window's handle.
+    task slot_store_full();
+      logic [15:0] bases [WINDOWS];
+      step_t       start [$];
+
+      // A pass holds each window for about 17,000 cycles, well inside a
+      // timeout of 62 buckets of 1,024 cycles.
+      drain();
+      program_timers(1023, 62);
+      wait_tick_settled();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          start.delete();
+          if (pass == 1) begin
+            bases[w] = bases[w] + 16'd1;
+            start.push_back(step(bases[w]));
+          end else if (board.model.valid[w]) begin
+            bases[w] = board.model.base[w];
+            rebase(start, bases[w], 0);
+          end else begin
+            bases[w] = {12'($urandom), 4'd0};
+            start.push_back(step(bases[w]));
+          end
+          push_steps(w, start, 1'b0);
+        end
+
+        for (int offset = SPAN; offset >= 1; offset--)
+          for (int w = 0; w < WINDOWS; w++)
+            void'(push_packet(w, bases[w] + 16'(offset)));
+        for (int w = 0; w < WINDOWS; w++)
+          bases[w] = bases[w] + 16'(SPAN);
+        wait_sent(100000);
+        wait_released(20000);
+      end
+    endtask
+
     task test_sweep();
       logic [31:0] value;
       string       random_state;
@@ -2661,6 +2701,7 @@ package rob_tests_pkg;
       program_timers(127, 40);
       wait_tick_settled();
       sweep_windows();
+      slot_store_full();
     endtask
 
     // -------------------------------------------------------------------------
