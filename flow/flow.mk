@@ -578,3 +578,18 @@ vt-share-selftest:
 	done
 	grep -q 'SLVT share 33.33% above 25%' $(VT_SHARE_BUILD)/selftest/top_slvt.out
 	@echo "vt-share self-test: pass"
+
+# -----------------------------------------------------------------------------
+# Content hashes of the layout stages of record
+# -----------------------------------------------------------------------------
+
+# MANIFEST_COMPARE names a manifest of an earlier build to compare with.
+LAYOUT_MANIFEST   = $(BUILD)/layout_manifest.txt
+
+.PHONY: layout-manifest layout-manifest-selftest
+layout-manifest:
+	python3 scripts/layout_manifest.py --flow $(FLOW_BUILD) --out $(LAYOUT_MANIFEST) \
+	  $(if $(MANIFEST_COMPARE),--compare $(MANIFEST_COMPARE))
+
+layout-manifest-selftest:
+	python3 scripts/layout_manifest.py --selftest

@@ -44,6 +44,7 @@ slice_checks() {
   step throughput_long make --no-print-directory throughput-long THREADS="$check_threads"
   step throughput_selftest make --no-print-directory throughput-long-selftest
   step vt_share_selftest make --no-print-directory vt-share-selftest
+  step manifest_selftest make --no-print-directory layout-manifest-selftest
   step slide_source    make --no-print-directory slide-source
   step slide_function  signoff run signoff/rob_slice_slide.toml --only lock,design,bench,coverage,mutants \
     -j "$check_threads" --out build/signoff/ci_slide_function

@@ -98,6 +98,7 @@ other_checks() {
   step levels         python3 scripts/check_levels.py build/signoff/rob_slice build/signoff/rob_top
   step levels_slide   python3 scripts/check_levels.py build/signoff/rob_slice_slide build/signoff/rob_top_slide
   step vt_share       make --no-print-directory vt-share
+  step manifest       make --no-print-directory layout-manifest
 }
 
 handoff_threads=$((threads / 2))
