@@ -86,10 +86,12 @@ reason = "scan flip-flops are swapped in and the four chains stitched after plac
 # -----------------------------------------------------------------------------
 
 # The ECO starts from the slice of record (variant eco) and keeps its clock
-# tree, pins, ports and outline.
+# tree, pins, ports and outline, and every instance of the start database,
+# the 14 SRAMs among them, in its place and orientation (placement). The new
+# cells go into free sites and threshold swaps stay in place.
 [frozen]
 start  = "$flow/rob_slice/results/asap7/rob_slice/eco/6_final.odb"
-keep   = ["clock_tree", "pins", "ports", "outline"]
+keep   = ["clock_tree", "placement", "pins", "ports", "outline"]
 except = ["u_slice_regs.slides*", "u_window_update.count_slide*"]
 reason = "the slide counter and its count strobe are new flip-flops, each a new sink on the nearest existing leaf net of the tree; no clock cell is added or moved"
 
