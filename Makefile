@@ -18,6 +18,7 @@ help:
 	@echo "make bench       top bench through signoff (lock, design, bench)"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make trace-match window-update port traces against the first trial RTL"
+	@echo "make mutant-proofs equivalence proofs of the bench's surviving mutants"
 
 # -----------------------------------------------------------------------------
 # Function
@@ -46,6 +47,7 @@ include tests/flat/flat.mk
 include tests/bench/bench.mk
 include tests/throughput/throughput.mk
 include tests/loop/loop.mk
+include tests/mutants/mutants.mk
 include eco/eco.mk
 include flow/handoff.mk
 

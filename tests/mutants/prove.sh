@@ -1,0 +1,147 @@
+#!/bin/bash
+# -----------------------------------------------------------------------------
+# prove.sh
+# Equivalence proofs of the bench's surviving mutants
+# -----------------------------------------------------------------------------
+set -euo pipefail
+
+# Usage: prove.sh [NAME...]   (default: every proof and every self-test)
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=${MUTANT_PROOF_BUILD:-build/mutant_proofs}
+slide_rtl=${SLIDE_RTL:-build/slide/src/rtl}
+status=0
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+
+# mutate SOURCE COPY MODULE PATTERN REPLACEMENT: the copy names its module
+# MODULE and differs from the source in that name and in exactly one line.
+mutate() {
+  local source=$1 copy=$2 module=$3 pattern=$4 replacement=$5
+  local name lines
+  name=$(basename "$source" .sv)
+  sed -e "s/^module $name\$/module $module/" -e "s/$pattern/$replacement/" "$source" > "$copy"
+  lines=$(diff "$source" "$copy" | grep -c '^>' || true)
+  if [ "$lines" != "$([ "$module" = "$name" ] && echo 1 || echo 2)" ]; then
+    echo "PROOF ERROR: $copy does not differ from $source in exactly one line"
+    exit 1
+  fi
+}
+
+wanted() {
+  [ ${#selected[@]} -eq 0 ] || [[ " ${selected[*]} " == *" $1 "* ]]
+}
+
+# prove NAME TOP EXPECT ENGINE START READ_OPTIONS FILE...: runs SymbiYosys
+# and compares its verdict with EXPECT (PASS for a proof, FAIL for a
+# self-test). ENGINE is pdr (abc pdr), induction (smtbmc yices, two steps)
+# or bmc (abc bmc3 to 120 cycles, for a self-test that fails past the
+# wheel's 64-cycle clear).
+# START is zeros, the start that the mutants check takes, or free, where the
+# harness applies the reset to an unknown state.
+prove() {
+  local name=$1 top=$2 expect=$3 engine=$4 start=$5 options=$6
+  shift 6
+  local job=$build/$name
+  local verdict
+  wanted "$name" || return 0
+  rm -rf "$job"
+  mkdir -p "$job"
+  {
+    case $engine in
+      pdr)       printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n' ;;
+      induction) printf '[options]\nmode prove\ndepth 2\n\n[engines]\nsmtbmc yices\n\n' ;;
+      bmc)       printf '[options]\nmode bmc\ndepth 120\n\n[engines]\nabc bmc3\n\n' ;;
+    esac
+    printf '[script]\nplugin -i slang\n'
+    printf 'read_slang --top %s %s' "$top" "$options"
+    for file in "$@"; do
+      printf ' %s' "$(basename "$file")"
+    done
+    printf '\nprep -top %s\nmemory_map\nopt -fast\n' "$top"
+    if [ "$start" = zeros ]; then
+      printf 'setundef -zero -init\n'
+    fi
+    printf '\n[files]\n'
+    for file in "$@"; do
+      case $file in
+        /*) printf '%s\n' "$file" ;;
+        *)  printf '%s\n' "$root/$file" ;;
+      esac
+    done
+  } > "$job/$name.sby"
+  (cd "$job" && timeout 3600 sby -f "$name.sby" > sby.log 2>&1) || true
+  verdict=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$job/sby.log" | tail -1)
+  if [ "$verdict" = "$expect" ]; then
+    printf '%-24s %-5s as expected\n' "$name" "$verdict"
+  else
+    printf '%-24s %-5s expected %s, see %s\n' "$name" "${verdict:-ERROR}" "$expect" "$job/sby.log"
+    status=1
+  fi
+}
+
+selected=("$@")
+src=$build/src
+mkdir -p "$src"
+
+# -----------------------------------------------------------------------------
+# Context store: bank 3 also read for the windows of bank 2
+# -----------------------------------------------------------------------------
+
+# A miter of the store and its mutant. Extra reads of bank 3 reload a macro
+# output that no select passes on until the next read of bank 3.
+select_line="(read \& (read_window\[1:0\] == 2'(bank)))"
+context="rtl/rob_pkg.sv rtl/macros/fakeregfile_32x46.sv rtl/sram_context.sv rtl/context_store.sv"
+
+mutate rtl/context_store.sv "$src/context_bank3_read.sv" context_store_mutant "$select_line" \
+  "(read \& ({read_window[1], (bank == 3) | read_window[0]} == 2'(bank)))"
+mutate rtl/context_store.sv "$src/context_bank3_unread.sv" context_store_mutant "$select_line" \
+  "(read \& (read_window[1:0] == 2'(bank)) \& (bank != 3))"
+
+prove context_bank3_read context_store_miter PASS pdr zeros "" \
+  $context "$src/context_bank3_read.sv" tests/mutants/context_store_miter.sv
+prove context_bank3_unread context_store_miter FAIL pdr zeros "" \
+  $context "$src/context_bank3_unread.sv" tests/mutants/context_store_miter.sv
+
+# -----------------------------------------------------------------------------
+# Timer wheel: bank 1 clears the current row in every cycle without an arm
+# -----------------------------------------------------------------------------
+
+# Write enable of bank 1 stuck at 1 and clear_due[1] stuck at 1 in its clear
+# select both add a clear of the current row. The check shows that row empty
+# whenever the design itself would not clear it, outside the capture cycle
+# and the drain before its own clear.
+wheel="rtl/rob_pkg.sv rtl/macros/fakeregfile_64x64.sv rtl/sram_wheel.sv rtl/slice_regs.sv"
+
+mutate rtl/timer_wheel.sv "$src/timer_wheel.sv" timer_wheel "^\(        write      = clear_bank\[bank\]\);\$" \
+  "\1 \& (bank != 1);"
+
+prove wheel_row_empty timer_wheel_check PASS induction zeros "" \
+  $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
+prove wheel_free_arm timer_wheel_check FAIL pdr zeros "-G FREE_ARM_BUCKET=1" \
+  $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
+prove wheel_bank1_uncleared timer_wheel_check FAIL bmc zeros "" \
+  $wheel "$src/timer_wheel.sv" tests/mutants/timer_wheel_check.sv
+
+# -----------------------------------------------------------------------------
+# Window update: every term of opens_below stuck at 1
+# -----------------------------------------------------------------------------
+
+# The forced terms change lower_run only for a middle arrival at the gap at
+# distance 2 or more, and the check shows that the design finds the open run
+# below such an arrival itself. Both revisions.
+update="rtl/rob_pkg.sv rtl/macros/fakeregfile_32x46.sv rtl/sram_context.sv rtl/context_store.sv"
+
+prove open_run_base open_run_check PASS pdr free "-G TWO_WINDOWS=1" \
+  $update rtl/window_update.sv tests/mutants/open_run_check.sv
+prove open_run_any_distance open_run_check FAIL pdr free "-G TWO_WINDOWS=1 -G ANY_DISTANCE=1" \
+  $update rtl/window_update.sv tests/mutants/open_run_check.sv
+if wanted open_run_slide; then
+  make --no-print-directory slide-source > /dev/null
+fi
+prove open_run_slide open_run_check PASS pdr free "-G TWO_WINDOWS=1" \
+  $update "$slide_rtl/window_update.sv" tests/mutants/open_run_check.sv
+
+exit $status
