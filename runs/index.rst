@@ -100,6 +100,12 @@ m04        slice     f07d125      mutants: all 26 of 30, control 18 of 20       
 m05        top       a5db4cd      mutants: all 25 of 30, control 18 of 20              this table
 m06        slice     a5db4cd      mutants: passed both bars                            this table
 m03        slice     fd4f513+    mutants: all 23 of 30, control 18 of 20             this table
+m08        slice     cefee3b     mutants: all 28 of 30, control 20 of 20             mutants-02-survivors
+m09        top       cefee3b     mutants: all 28 of 30, control 19 of 20             mutants-02-survivors
+m10        slide     cefee3b     mutants: all 28 of 30, control 20 of 20             mutants-02-survivors
+           slice
+m11        slide     cefee3b     mutants: all 28 of 30, control 19 of 20             mutants-02-survivors
+           top
 =========  ========  ==========  ==================================================  ==================================
 
 Run m05 is the top's draw with the final bench. Three mutants that an earlier
@@ -107,37 +113,43 @@ version of the sweep caught survive it again, in the window update's run-choice
 tables of slices 4 and 7 and in fragment-map row 84 of slice 4, because the
 sweep's patterns depend on its random draw. The bar of 26 was missed by one
 then. A later pass of units through every idle window (fragments run) did not
-catch the fragment-map survivor either, so its cause is still to be found. The
+catch the fragment-map survivor either, because it sent each window's packets
+back to back, so its row came from a write-back register. The fragments run
+now lets the slices take turns and catches it (Mutant run 02, section 1). The
 mutants check of every sign-off since t16 meets both bars.
 
 The mutants that survive the bench in the sign-off runs of release run 02
 (``runs/release-02-clean-checkout.rst``), as the check names them. Each level
-meets both bars with them; the RTL and the bench of the base revision are
-frozen for release 1.0, so none has a better test yet, and each stands as a
-listed weakness of the bench. Why each survives was not traced.
+meets both bars with them. Mutant run 02 (runs m08 to m11) traced each one
+and gave it a better test or a proof that it changes no output, as the last
+column says.
 
-============  ========  ====================================================================
-Level         Draw      Mutant
-============  ========  ====================================================================
-slice         all       ``sram_slot.sv:17``: address bit 3 stuck at 0 at the pin of slot
-                        bank 3's macro
-slice         all       ``sram_wheel.sv:19``: write enable of timer-wheel bank 1 stuck at 1
-slice         all       ``window_update.sv:566``: ``lower_end[i] & first_rel[i]`` stuck at 1
-                        in ``opens_below``
-slice         all       ``ingress_queue.sv:92``: ``credits_returned`` stuck at 1 after the
-                        wheel-cleared branch
-slice         control   ``window_update.sv:677``: ``at_first_offset`` stuck at 0 in the
-                        arming logic
-slice         control   ``event_select.sv:47``: ``!overdue`` inverted in the age logic
-top           all       ``context_store.sv:32`` in slice 4: ``read_window[0]`` stuck at 1 in
-                        bank 3's read select
-top           all       ``ingress_queue.sv:97`` in slice 4: ``credits_returned`` stuck at 1
-top           control   ``timer_wheel.sv:63`` in slice 7: ``clear_due[1]`` stuck at 1
-slide slice   all       the slice's ``sram_wheel.sv`` and ``window_update.sv`` survivors
-                        above (patched line 584)
-slide top     all,      the top's three survivors above
+============  ========  ======================================================  ====================
+Level         Draw      Mutant                                                  Outcome
+============  ========  ======================================================  ====================
+slice         all       ``sram_slot.sv:17``: address bit 3 stuck at 0 at the    caught (sweep)
+                        pin of slot bank 3's macro
+slice         all       ``sram_wheel.sv:19``: write enable of timer-wheel       equivalent (proof)
+                        bank 1 stuck at 1
+slice         all       ``window_update.sv:566``: ``lower_end[i] &              equivalent (proof,
+                        first_rel[i]`` stuck at 1 in ``opens_below``            two windows)
+slice         all       ``ingress_queue.sv:92``: ``credits_returned`` stuck at  caught (sweep)
+                        1 after the wheel-cleared branch
+slice         control   ``window_update.sv:677``: ``at_first_offset`` stuck at  caught (timeouts)
+                        0 in the arming logic
+slice         control   ``event_select.sv:47``: ``!overdue`` inverted in the    caught (timeouts)
+                        age logic
+top           all       ``context_store.sv:32`` in slice 4: ``read_window[0]``  equivalent (proof)
+                        stuck at 1 in bank 3's read select
+top           all       ``ingress_queue.sv:97`` in slice 4:                     equivalent at the
+                        ``credits_returned`` stuck at 1                         ports (cycle count)
+top           control   ``timer_wheel.sv:63`` in slice 7: ``clear_due[1]``      equivalent (proof)
+                        stuck at 1
+slide slice   all       the slice's ``sram_wheel.sv`` and ``window_update.sv``  equivalent, as above
+                        survivors above (patched line 584)
+slide top     all,      the top's three survivors above                         equivalent, as above
               control
-============  ========  ====================================================================
+============  ========  ======================================================  ====================
 
 Coverage, measured once on the first trial RTL with the eleven runs, was 99.7% of
 lines and 99.7% of branches.

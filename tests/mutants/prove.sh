@@ -13,7 +13,7 @@ slide_rtl=${SLIDE_RTL:-build/slide/src/rtl}
 status=0
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Steps
 # -----------------------------------------------------------------------------
 
 # mutate SOURCE COPY MODULE PATTERN REPLACEMENT: the copy names its module
