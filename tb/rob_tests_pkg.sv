@@ -1167,21 +1167,28 @@ package rob_tests_pkg;
       $display("FIGURE workload_end_ns %0d", longint'(real'(end_cycle) * period_ns));
       $display("workload: %0d packets in %0d cycles, %0d in_tready low cycles, latency max %0d",
                measured, end_cycle - start_cycle, ingress_stalls, max_latency());
+
+      // A long window (+no_rate_check) leaves the rate to its script, and no
+      // unused window remains for the directed parts below, so it ends with
+      // the run's release and counter checks.
+      if (!workload_rate_check) begin
+        if (first_refusal != NEVER)
+          $display("workload: first refusal in cycle %0d, after %0d cycles with a release beat in each",
+                   first_refusal, first_refusal_busy);
+        return;
+      end
+
       if (first_refusal != NEVER)
         $display("workload: first refusal in cycle %0d, after %0d cycles with a release beat in each",
                  first_refusal, first_refusal_busy);
-      // long runs report the rate and go on to the release checks
-      if (mpps < 900.0 && workload_rate_check)
+      if (mpps < 900.0)
         fail($sformatf("throughput %0.1f Mpps below 900", mpps));
 
       // idle slices: register data bits, full windows, runs across a gap
       drain();
-      // a longer window leaves no unused window for these
-      if (workload_cycles <= 4000) begin
-        slice_register_patterns();
-        full_windows_all_residues();
-        fragment_runs_across_gap();
-      end
+      slice_register_patterns();
+      full_windows_all_residues();
+      fragment_runs_across_gap();
     endtask
 
     // Each idle slice takes every TIMEOUT and counter data bit both ways.
