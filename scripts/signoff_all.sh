@@ -35,7 +35,8 @@ step slice_eco      make --no-print-directory slice-eco slice-eco-abstract FLOW_
 
 # -----------------------------------------------------------------------------
 # 2. The top to GDS on the repaired slice's views, beside the slice's
-#    sign-off and the slide revision's ECO on the routed slice
+#    sign-off, the slide revision's ECO on the routed slice and the proofs
+#    of the bench's equivalent mutants (one thread, about an hour)
 # -----------------------------------------------------------------------------
 
 top_layout() {
@@ -52,6 +53,7 @@ slice_lane() {
   step slide_signoff  signoff run signoff/rob_slice_slide.toml --release -j "$side_threads"
   step slide_loop     make --no-print-directory loop-slack LOOP_SIGNOFF=build/signoff/rob_slice_slide LOOP_MARGIN_PS=0
   step scan_slide     python3 tests/scan/scan_shift.py --levels rob_slice --slice-variant slide --build build/scan_slide
+  step mutant_proofs  make --no-print-directory mutant-proofs
 }
 
 lane top_layout top_layout

@@ -55,7 +55,7 @@ prove() {
       induction) printf '[options]\nmode prove\ndepth 2\n\n[engines]\nsmtbmc yices\n\n' ;;
       bmc)       printf '[options]\nmode bmc\ndepth 120\n\n[engines]\nabc bmc3\n\n' ;;
     esac
-    printf '[script]\nplugin -i slang\n'
+    printf '[script]\n'
     printf 'read_slang --top %s %s' "$top" "$options"
     for file in "$@"; do
       printf ' %s' "$(basename "$file")"
