@@ -14,7 +14,19 @@ The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
 by unit.
 
-## Status: release 1.0, signed off
+## Status: release 1.0 signed off, release 1.0.1 under way
+
+Release 1.0.1 keeps release 1.0's layout, RTL (frozen at `d226007`) and
+figures, and mends its verification and its claims: every mutant that
+survived the bench now fails a run of the main bench or is proved to change
+no output (`runs/mutants-02-survivors.rst`); the slide ECO's `frozen` check
+keeps the placement of every start instance, the SRAMs among them; the SLVT
+share is counted for the top and the engine; the engine's rate is measured
+over long workloads (interface specification, section 3.5); and `make
+signoff` runs independent steps side by side. Its clean-checkout run is not
+finished: its first call rebuilt every layout stage on a new machine (release
+run 03), and the call at the release's commit is still to run. Until then the
+figures below are release 1.0's.
 
 Release 1.0 holds both revisions: the base revision and the slide revision, the
 customer's ECO (interface specification, section 3.7), which is a script on the
@@ -28,7 +40,9 @@ routed slice of record. Both levels of both revisions are signed off, and
 - Slice, slide revision, run e01: the ECO is a script on s10e. It adds 224
   cells and moves none (limits 300 and 616), puts its nine flip-flops on
   existing clock leaves and chains, keeps the tree, macros, pins and outline
-  (`frozen` passes), and proves equivalent to the patched RTL (`equiv`, `rtl`).
+  (`frozen` passes with `placement` kept, which compares the place and
+  orientation of every instance of the start slice, the 14 SRAMs among
+  them), and proves equivalent to the patched RTL (`equiv`, `rtl`).
   Extracted, the loop then missed setup by 32.7 ps at SS; 36 threshold swaps on
   the routed layout, which move no wire, gave +0.7 ps. `SIGNOFF PASS
   rob_slice_slide`, 29 checks, and 30 with the release bars. The loop keeps
@@ -52,10 +66,15 @@ routed slice of record. Both levels of both revisions are signed off, and
   hold -1.0 ps at FF on five feeder registers of slices 6 and 7.
 
 Open outside sign-off: the top's hold buffers (14,222 against an aim of
-hundreds; `runs/top-07-hold-causes.rst` sorts them by cause), the mutants that
-survive the frozen bench within both bars (six in the slice, three in the top,
-listed in `runs/index.rst`, section 2) and the throughput over workload seeds (the release bus bound,
-interface specification, section 3.5).
+hundreds; `runs/top-07-hold-causes.rst` sorts them by cause); the rate over
+workload seeds and long workloads, where 4 of 16 long runs and 12 of 100
+short ones fall below 900 Mpps after saturated release cycles (the release
+bus bound, interface specification, section 3.5; `make throughput-long`
+lists them under its keys `long_rate_depth8` and `long_rate_depth20`); and
+the five surviving mutants that change no output, which the mutants check
+still counts as survivors. Two of those rest partly on an argument: the
+open-run proof covers two windows of one context bank, and the top's STATUS
+pulse has no tool proof (`runs/mutants-02-survivors.rst`, section 3).
 
 Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
 `make signoff` from a clean checkout gave them again
@@ -81,7 +100,7 @@ reads. An earlier clean clone of `b3c4426` was stopped for machine memory
 | Slice `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice_slide`, 29 checks, `frozen` and goals among them; 30 with `--release` | e01 |
 | Slide ECO cells added | at most 300 | 224 (9 flip-flops), 0 removed | e01 |
 | Slide ECO cells moved | at most 2% (616 of 30,807) | 0; 35 resized by threshold swaps; 1,077 nets rerouted by the router | e01 |
-| Slide ECO clock tree, macros, pins, outline | kept | kept (`frozen`); new flip-flops on existing leaves and chains | e01 |
+| Slide ECO clock tree, macros, pins, outline | kept | kept (`frozen`: `clock_tree`, `placement`, `pins`, `ports`, `outline`; `placement` compares the place and orientation of every start instance, the 14 SRAMs among them, 0 changes); new flip-flops on existing leaves and chains | e01 |
 | Slide ECO equivalence | patched RTL | `equiv` and `rtl` pass | e01 |
 | Slice setup at SS, routed, extracted | met | +0.2 ps (base), +0.7 ps (slide) | s10e, e01 |
 | Slice hold at SS and FF, routed | met | +4.2 ps (base), +4.5 ps (slide) | s10e, e01 |
@@ -103,10 +122,11 @@ reads. An earlier clean clone of `b3c4426` was stopped for machine memory
 | Flat timing, both levels | met | SS setup +1.1 ps, FF hold +1.6 ps (t16: -1.0 ps); every loaded driver annotated, every register clocked | s10e, t17 |
 | Flat timing, slide revision | met | SS setup +0.7 ps, FF hold +1.6 ps (t16: -0.3 ps); every loaded driver annotated, every register clocked | e01, t17 |
 | Scan shift, every chain, routed netlists | flushed intact | base: 4 slice chains, 8 top chains; slide slice: 4 chains (1,586 to 1,594 flip-flops); all intact | s10e, e01, t17 |
-| Throughput, bench workload | 900 Mpps | 900.1 Mpps in both revisions; some other seeds below 900 (release bus bound, open) | both |
+| Throughput, bench workload | 900 Mpps | 900.1 Mpps in both revisions | both |
+| Throughput over seeds and long workloads | 900 Mpps | 4,000-cycle window, 50 seeds: 10 below 900 at `INGRESS_DEPTH` 8 (lowest 890.41), 2 at 20; 56,000-cycle window, 8 seeds: 3 below at 8 (lowest 899.88), 1 at 20 (899.91); each after saturated release cycles (release bus bound, open) | `make throughput-seeds`, `make throughput-long` |
 | In-order latency, every slice | at most 20 cycles | 17 cycles | t17 |
 | Top bench at `INGRESS_DEPTH` 8 and 20 | passes | 24 of 24 runs (`make bench-depth`) | CI |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | base: 26 of 30 and 18 of 20 (slice), 28 and 19 (top); slide: 28 of 30 and 20 of 20 (slice), 28 and 19 (top); survivors listed in `runs/index.rst` | release run 02 |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | base: 28 of 30 and 20 of 20 (slice, 26 and 18 in release 1.0), 28 and 19 (top); slide: 28 of 30 and 20 of 20 (slice), 28 and 19 (top); every survivor changes no output (`make mutant-proofs`, `runs/mutants-02-survivors.rst`) | m08 to m11 |
 | Coverage, lines and branches | 90% | 100% and 100% (slide slice) | e01 |
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
 | Hand-off, both levels and revisions | GDS, LEF, Liberty, netlist, SPEF, SDC, pin file | `make handoff`: 27 files a revision, MANIFEST checked | t17, s10e, e01 |
@@ -143,8 +163,12 @@ also needs the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants at both levels; trace match and four-state checks with their self-tests; the top bench at both ingress depths; slice flow through global placement with its early sign-off; floorplan and scan targets; top synthesis with its early sign-off; in three lanes side by side |
-| `make signoff` | Both levels and both revisions to GDS, `signoff --release` on each (every check, nothing open, figures against `runs/signoff.csv`), the project's own checks (flat timing, scan shift, four-state reset, floorplan targets, the two levels' IR drop and latency), the hand-off and report excerpts, at `THREADS` threads (8). Over eight hours from a clean checkout: a second call resumes after the last finished layout stage |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants at both levels; trace match and four-state checks with their self-tests; the top bench at both ingress depths and the long workload runs; the self-tests of the rate, SLVT and manifest checks; slice flow through global placement with its early sign-off; floorplan and scan targets; top synthesis with its early sign-off; in three lanes side by side |
+| `make signoff` | Both levels and both revisions to GDS, `signoff --release` on each (every check, nothing open, figures against `runs/signoff.csv`), the project's own checks (flat timing, scan shift, four-state reset, floorplan targets, the two levels' IR drop and latency, SLVT shares, the mutant proofs), the hand-off, the layout manifest and report excerpts. Independent steps run side by side in lanes (`scripts/signoff_all.sh`); every layout stage keeps `THREADS` threads (8), and sign-off runs beside the top's layout take the remaining cores. A call that stops resumes after the last finished layout stage |
+| `make throughput-long`, `make throughput-seeds` | The workload's rate over 8 seeds of 56,000 cycles, and over 50 seeds of the bench's 4,000 cycles, at `INGRESS_DEPTH` 8 and 20; a run below 900 Mpps fails unless its key is on `tests/throughput/open.toml` |
+| `make vt-share` | Cells by threshold flavour and the SLVT share of the slice, the top and the engine, both revisions, from the routed netlists of record |
+| `make layout-manifest` | SHA-256 of the netlists, DEF, SPEF, GDS and views of record, dates left out (`MANIFEST_COMPARE=FILE` compares with an earlier one) |
+| `make mutant-proofs` | Equivalence proofs of the bench's surviving mutants and their self-tests (SymbiYosys, about an hour on one thread) |
 | `make bench` | The top bench through `signoff run --only lock,design,bench` |
 | `make model` | Murphi models of the window protocol and the window-update pipeline (outside CI) |
 | `make trace-match` | Slice port traces of the current RTL against the first trial RTL |
