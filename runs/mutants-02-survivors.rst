@@ -90,7 +90,7 @@ The pass adds about 41,000 cycles to the sweep (81,709 to 122,845). The
 slide patch of the bench applies as before, with offsets.
 
 The proofs are in ``tests/mutants`` and run with ``make mutant-proofs``
-on one thread, outside CI. Each proof has a self-test, a broken design or a
+on one thread, outside CI and as a step of ``make signoff``. Each proof has a self-test, a broken design or a
 loosened harness that must fail. The last run gave the verdicts below, 73
 minutes in all beside the sign-off runs.
 
@@ -248,6 +248,6 @@ The open-run proof covers two windows and stands for the rest by symmetry.
 The STATUS pulse of section 3.4 rests on a cycle count and a simulation, not
 on a proof. A miter of the whole wheel against its mutant ran 30 minutes
 under ``abc pdr`` and 20 minutes under induction without a result, so
-section 3.2 proves a property of the design and argues the rest. None of
-the proofs runs in CI, and the sign-off check still counts the five
-equivalent mutants as survivors.
+section 3.2 proves a property of the design and argues the rest. The
+proofs run in ``make signoff``, in the slice's lane, and not in CI. The
+sign-off check still counts the five equivalent mutants as survivors.
