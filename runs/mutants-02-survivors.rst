@@ -107,6 +107,10 @@ Proof                      Engine             Expected    Verdict   Time (s)
 ``open_run_slide``         abc pdr            pass        pass      1,730
 =========================  =================  ==========  ========  ========
 
+A second run at commit ``48a69bc``, whose scripts read the SystemVerilog
+with Yosys's built-in ``read_slang``, gave the same eight verdicts in 71
+minutes.
+
 3. Equivalent survivors
 =======================
 
