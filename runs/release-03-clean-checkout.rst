@@ -60,6 +60,8 @@ slide_signoff       ``SIGNOFF PASS rob_slice_slide``, 30 checks       1,110
 slide_loop          pass                                              42
 scan_slide          pass                                              53
 top_layout          pass                                              7,632
+top_eco             pass                                              4,569
+top_ports           pass                                              4,289
 ==================  ================================================  ========
 
 The slice's two sign-off runs printed release 1.0's figures::
@@ -69,15 +71,55 @@ The slice's two sign-off runs printed release 1.0's figures::
     SIGNOFF PASS rob_slice_slide: 30 passed; not applicable: antenna, rebuilt, levels, faults
     setup_slack_ns=0.000703 hold_slack_ns=0.004492 power_mw=70.091 cell_area_um2=4752.7
 
-The slide ECO's own log gives 224 cells added and 0 moved. The routed slice
-(variant eco) holds 30,807 cells, 433 of them SLVT (1.41%), as in release
-1.0.
+The slide ECO's own log gives 224 cells added and 0 moved. The routed
+netlists hold release 1.0's cell counts: the slice of record (variant eco)
+30,807 cells, 433 of them SLVT (1.41%), the routed top (t14) 50,593 and its
+repair (t15c) 52,445.
+
+The repeater stage routed clean (0 violations). The routed netlists hold
+release 1.0's cell counts: the top of record (t17) 52,587 cells, and the
+engine 299,043. ``scripts/vt_share.py`` on them::
+
+    Revision   Level        Cells       RVT       LVT    SLVT SLVT share
+    base       slice       30,807         0    30,374     433      1.41%
+    base       top         52,587         0    52,306     281      0.53%
+    base       engine     299,043         0   295,298   3,745      1.25%
+    slide      slice       31,031         0    30,545     486      1.57%
+    slide      top         52,587         0    52,306     281      0.53%
+    slide      engine     300,835         0   296,666   4,169      1.39%
+    VT SHARE PASS
+
+The frozen check of the slide revision with ``placement`` kept passed on
+this build (``signoff run --only frozen``, 0 changes, 224 cells added, 35
+resized). The mutant proofs ran beside the call, outside it, and gave their
+eight verdicts as expected.
 
 3. Lanes and time
 =================
 
-The top's layout took 7,632 s against 5,760 s in release run 02. It ran
-beside the slide ECO's detailed route at eight threads, the slice's sign-off
-runs at seven and the bench's mutant runs, so the machine was oversubscribed
-for about an hour of it. The slice lane ended 11,429 s into the call, while
-the top's layout lane had hours to go.
+The top's layout lane took 16,490 s against 12,461 s for the same three
+steps in release run 02. The top's layout ran beside the slide ECO's detailed
+route at eight threads, the slice's sign-off runs at seven and the bench's
+mutant runs, so the machine was oversubscribed for about an hour of it, and
+its repair and repeater stage ran beside the mutant proofs and two CI runs on
+another clone. The slice lane ended 11,429 s into the call, while the top's
+lane had 10,400 s to go. The slide ECO at eight threads beside the top's
+layout slowed the critical path. Whether it costs less beside the top's
+repair is not measured.
+
+4. Not run
+==========
+
+The second phase, and with it every layout stage, ended 21,863 s (6.1 hours)
+into the call. Release run 02's first call had reached the end of the same
+stage in 5.1 hours, running the steps one after another, with the slice's
+and the slide revision's sign-off runs and the slide ECO still to come; here
+they were done beside the top. The call was stopped at the start of the third
+phase, when its session ended. The top's two sign-off runs, the fourth phase,
+the layout manifest and the hand-off did not run, so the wall time of a whole
+call is not measured. Release 1.0's build folders were gone with their machine, so no
+file of this build was compared with them byte for byte. The comparison rests
+on the figures of the two slice sign-offs, the cell counts above and, once
+the top's sign-off runs, on ``runs/signoff.csv`` and the committed report
+excerpts. From this build on, ``make layout-manifest`` records the hashes.
+The second call, at the release's commit, keeps every layout stage by its key.

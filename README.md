@@ -96,6 +96,7 @@ reads. An earlier clean clone of `b3c4426` was stopped for machine memory
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | `make signoff` from a clean checkout | every sign-off and project check passes | 27 of 27 steps, four `SIGNOFF PASS` with `--release`, in two calls (`ce01d13`, then `d7675be`) | release run 02 |
+| `make signoff` in lanes, release 1.0.1 | every sign-off and project check passes | first call at `2b35a1f` from an empty build: the slice lane passed (both slice sign-offs with release 1.0's figures, slide ECO, loop slack, scan), the top's layout, repair and repeater stage rebuilt with release 1.0's cell counts, every layout stage done in 6.1 hours (release run 02: 5.1 hours to the same stage, without the slice lane); the top's sign-offs, project checks and hand-off, and the call at the release's commit, not yet run (open) | release run 03 |
 | Slice `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice`, 29 checks; also with `--release`, and from the clean checkouts of `b3c4426` and of release run 02 | s10e |
 | Slice `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice_slide`, 29 checks, `frozen` and goals among them; 30 with `--release` | e01 |
 | Slide ECO cells added | at most 300 | 224 (9 flip-flops), 0 removed | e01 |
@@ -107,6 +108,7 @@ reads. An earlier clean clone of `b3c4426` was stopped for machine memory
 | Window-update loop setup at SS | at least 60 ps kept for the slide | 69.8 ps (base); 30.9 ps with the slide's compare (`make loop-slack`) | s10e, e01 |
 | Slice static IR drop | at most 1.0% (slice share of 3%) | 0.46% (3.2 mV), both revisions | s10e, e01 |
 | Slice SLVT share | at most 25% | 1.41% (base), 1.57% (slide) | s10e, e01 |
+| Top and engine SLVT share | at most 25% | top 0.53% (281 of 52,587 cells) in both revisions; engine 1.25% (3,745 of 299,043, base) and 1.39% (4,169 of 300,835, slide) (`make vt-share`, on release run 03's netlists) | t17, s10e, e01 |
 | Top `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_top` with `--release`, 30 checks | t17 |
 | Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide` with `--release`, 30 checks (DRC, LVS, mutants and levels on the slide slice among them) | t17, e01 |
 | Top setup at SS, TT and FF, routed, extracted | met | +10.5, +178.6 and +245.4 ps (t15c: -73.2 ps at SS on the scan-port routes) | t17 |
