@@ -14,7 +14,7 @@ The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
 by unit.
 
-## Status: release 1.0 signed off, release 1.0.1 under way
+## Status: release 1.0.1 signed off
 
 Release 1.0.1 keeps release 1.0's layout, RTL (frozen at `d226007`) and
 figures, and mends its verification and its claims: every mutant that
@@ -23,12 +23,16 @@ no output (`runs/mutants-02-survivors.rst`); the slide ECO's `frozen` check
 keeps the placement of every start instance, the SRAMs among them; the SLVT
 share is counted for the top and the engine; the engine's rate is measured
 over long workloads (interface specification, section 3.5); and `make
-signoff` runs independent steps side by side. Its clean-checkout run is not
-finished: its first call rebuilt every layout stage on a new machine (release
-run 03), and the call at the release's commit is still to run. Until then the
-figures below are release 1.0's.
+signoff` runs independent steps side by side. Its figures come from release
+run 03 (`runs/release-03-clean-checkout.rst`): a fresh clone built every
+layout stage again from an empty build folder at `2b35a1f`, and `make
+signoff` at `a727778`, the release's commit, kept those stages by their keys
+and gave `SIGNOFF PASS` with the release bars at all four levels and passed
+every project check (31 steps, none failed). Its figures, report excerpts
+and routed top picture equal release 1.0's; `runs/release-03-manifest.txt`
+holds the hashes of its layout files for later releases to compare with.
 
-Release 1.0 holds both revisions: the base revision and the slide revision, the
+Both releases hold both revisions: the base revision and the slide revision, the
 customer's ECO (interface specification, section 3.7), which is a script on the
 routed slice of record. Both levels of both revisions are signed off, and
 `signoff/pending` is empty.
@@ -74,29 +78,32 @@ lists them under its keys `long_rate_depth8` and `long_rate_depth20`); and
 the five surviving mutants that change no output, which the mutants check
 still counts as survivors. Two of those rest partly on an argument: the
 open-run proof covers two windows of one context bank, and the top's STATUS
-pulse has no tool proof (`runs/mutants-02-survivors.rst`, section 3).
+pulse has no tool proof (`runs/mutants-02-survivors.rst`, section 3). Also
+open: the wall time of one `make signoff` from an empty build, estimated but
+not measured as one call (release run 03, section 5); thin margins at the
+top (slew 0.3168 ns against 0.32, flat hold +1.6 ps at FF); and repeated
+blocks of lines between the ECO scripts (`flow/scripts/eco_ports.tcl`,
+`eco_route.tcl` and `eco_slide.tcl`), left as they are since those scripts
+key the layout stages of record.
 
-Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
-`make signoff` from a clean checkout gave them again
-(`runs/release-02-clean-checkout.rst`). A fresh clone with an empty build
-folder built both levels and both revisions to GDS, at eight threads, in two
-calls of `make signoff`, since the chain is longer than a working session:
-the first, at `ce01d13`, ran to the end of the top's repeater stage (5.1
-hours); the second, at `d7675be`, which has the same flow inputs, kept every
-layout stage by its key and ran the rest (3.4 hours): `SIGNOFF PASS` with the
-release bars for `rob_slice` (29 checks), `rob_top` (30), `rob_slice_slide`
-(30) and `rob_top_slide` (30), and every project check (27 steps, none
-failed). Its netlists, views, DEF and sign-off figures equal those of the
-shared build that made t17, e01 and s10e; SPEF and GDS differ only in the
-dates they carry. The release's figures are therefore those of commit
-`d7675be`'s run. Later commits add reports and trials that no stage of record
-reads. An earlier clean clone of `b3c4426` was stopped for machine memory
-(`runs/release-01-clean-checkout.rst`).
+Figures come from the runs t17, e01 and s10e and their `signoff` runs.
+Release 1.0.1's clean checkout gave them again (release run 03): the first
+call of `make signoff`, at `2b35a1f` with an empty build folder, rebuilt every
+layout stage in 6.1 hours, the slice's lane beside the top's; the second, at
+`a727778`, kept every layout stage by its key and ran the sign-offs, checks
+and hand-offs (2.4 hours). One call from an empty build would take about 7.2
+hours at eight threads on this machine, from the two calls' step times; it
+was not measured as one call, which is longer than a working session. Release
+1.0 came from `d7675be`'s clean checkout in two calls, one step after another
+(5.1 and 3.4 hours, `runs/release-02-clean-checkout.rst`), whose netlists,
+views, DEF and sign-off figures equalled those of the build that made t17,
+e01 and s10e. An earlier clean clone of `b3c4426` was stopped for machine
+memory (`runs/release-01-clean-checkout.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| `make signoff` from a clean checkout | every sign-off and project check passes | 27 of 27 steps, four `SIGNOFF PASS` with `--release`, in two calls (`ce01d13`, then `d7675be`) | release run 02 |
-| `make signoff` in lanes, release 1.0.1 | every sign-off and project check passes | first call at `2b35a1f` from an empty build: the slice lane passed (both slice sign-offs with release 1.0's figures, slide ECO, loop slack, scan), the top's layout, repair and repeater stage rebuilt with release 1.0's cell counts, every layout stage done in 6.1 hours (release run 02: 5.1 hours to the same stage, without the slice lane); the top's sign-offs, project checks and hand-off, and the call at the release's commit, not yet run (open) | release run 03 |
+| `make signoff` from a clean checkout, release 1.0 | every sign-off and project check passes | 27 of 27 steps, four `SIGNOFF PASS` with `--release`, in two calls (`ce01d13`, then `d7675be`) | release run 02 |
+| `make signoff` in lanes, release 1.0.1 | every sign-off and project check passes | 31 of 31 steps, four `SIGNOFF PASS` with `--release`, at `a727778` on the layout stages that the first call, at `2b35a1f`, rebuilt from an empty build (6.1 hours); second call 2.4 hours; one whole call about 7.2 hours from the step times, not measured as one call (open) | release run 03 |
 | Slice `signoff`, base | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice`, 29 checks; also with `--release`, and from the clean checkouts of `b3c4426` and of release run 02 | s10e |
 | Slice `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_slice_slide`, 29 checks, `frozen` and goals among them; 30 with `--release` | e01 |
 | Slide ECO cells added | at most 300 | 224 (9 flip-flops), 0 removed | e01 |
@@ -169,7 +176,7 @@ also needs the Debian package `rumur`.
 | `make signoff` | Both levels and both revisions to GDS, `signoff --release` on each (every check, nothing open, figures against `runs/signoff.csv`), the project's own checks (flat timing, scan shift, four-state reset, floorplan targets, the two levels' IR drop and latency, SLVT shares, the mutant proofs), the hand-off, the layout manifest and report excerpts. Independent steps run side by side in lanes (`scripts/signoff_all.sh`); every layout stage keeps `THREADS` threads (8), and sign-off runs beside the top's layout take the remaining cores. A call that stops resumes after the last finished layout stage |
 | `make throughput-long`, `make throughput-seeds` | The workload's rate over 8 seeds of 56,000 cycles, and over 50 seeds of the bench's 4,000 cycles, at `INGRESS_DEPTH` 8 and 20; a run below 900 Mpps fails unless its key is on `tests/throughput/open.toml` |
 | `make vt-share` | Cells by threshold flavour and the SLVT share of the slice, the top and the engine, both revisions, from the routed netlists of record |
-| `make layout-manifest` | SHA-256 of the netlists, DEF, SPEF, GDS and views of record, dates left out (`MANIFEST_COMPARE=FILE` compares with an earlier one) |
+| `make layout-manifest` | SHA-256 of the netlists, DEF, SPEF, GDS and views of record, dates left out (`MANIFEST_COMPARE=FILE` compares with an earlier one; release 1.0.1's is `runs/release-03-manifest.txt`) |
 | `make mutant-proofs` | Equivalence proofs of the bench's surviving mutants and their self-tests (SymbiYosys, about an hour on one thread) |
 | `make bench` | The top bench through `signoff run --only lock,design,bench` |
 | `make model` | Murphi models of the window protocol and the window-update pipeline (outside CI) |
