@@ -113,7 +113,7 @@ eight verdicts as expected.
 
 Started at ``a727778`` on the same build. Times at eight threads, from the
 chain's log; nothing else ran on the machine beside it, save two pictures
-drawn at four threads during the second phase (section 5).
+drawn at four threads during the second phase (section 4).
 
 ==================  ================================================  ========
 Step                Result                                            Time (s)
