@@ -197,3 +197,121 @@ stays open with the figure of the run named.
        (``make slice-eco``). A registered head window in the ingress queue would
        cut the path; the RTL is unchanged.
      - ``signoff`` slack of the slice.
+
+4. Findings of the top clock plan review
+========================================
+
+The top's clock plan of release 1.1 (Endeavour-ROB specification, section 6.2) was
+reviewed before layout against the requirements and the plan alone. The review
+worked the slices' lead at each corner, boundary, landing, input, output, scan,
+gated and flat-timing paths through the plan. Each row gives the finding, how the
+plan settles it and the run that covers it. A cover that names a run still to be
+made stays open until that run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Cover
+   * - C1
+     - The lead windows took the views' rising checks only. The falling checks
+       are up to 10 ps larger (183.5 ps at FF over both revisions), and the
+       plan gave no figure for the tap wire or the top register's
+       clock-to-output and hold. The FF window is 35 ps wide, and a group set
+       to the slice's own mean at FF keeps only 15 ps to its upper bound.
+     - High
+     - The windows are taken over rise, fall and both revisions with SDFHx1's
+       figures (SS 278 to 371, TT 213 to 270, FF 178 to 213 ps). The lead is
+       set at SS, where the chains' measured FF to SS ratio of about 0.58
+       puts it near the middle of the FF window. Every register of a slice
+       group, not only the mean, must lie in the window.
+     - Tree-step and global-route reports of each group's mean and range at
+       SS and FF (top run 08). Boundary hold at FF in the top's sign-off.
+   * - C2
+     - Boundary paths with the shared tap: slice to feeder +15.7 ps and feeder
+       to slice +20.5 ps at FF with the group on the slice's mean.
+     - Low
+     - Holds. The tap nets get no repair buffers.
+     - Boundary hold at FF in the top's sign-off.
+   * - C3
+     - A feeder is placed in two parts up to 140 um apart, and feeder 7's
+       register read data lies beside the bridge, 464 um from its slice, so one
+       subtree a slice is far deeper than the slice's own tree. The landing and
+       centre gates then end 100 to 150 ps early with no chain node late
+       enough, and an unbuffered gate feed over 140 um breaks the clock slew
+       limit.
+     - High
+     - Each feeder's registers near its slice form the slice group, those near
+       the landing buffer join the landing group, and the rest are clocked
+       with the centre. The centre and the ingress are split into three
+       regions with chains of their own. A gate still early on its group's
+       root gets delay buffers of its own.
+     - Gate offsets and group ranges in the tree-step report (top run 08).
+       Clock slew at TT in the top's sign-off.
+   * - C4
+     - An input's hold sets the reference's early clock against the capture
+       register's late clock, so it needs about 0.10 M + 8 ps + t, not
+       0.05 M. At SS the planned 35 ps advance leaves about 25 ps of hold per
+       input, and the port-skew limit caps the advance. Outputs with a least
+       delay of 0 ps need about 17 ps of route at FF.
+     - Medium
+     - The advance stays 35 ps, and the rest of each input's hold is left to
+       delay cells, about one an input. Output hold is left to the repair.
+     - Port skew at every corner and hold buffers by class
+       (``make top-hold-causes``) on the routed top.
+   * - C5
+     - The plan's scan order (strip, then slice) is the reverse of the
+       stitching, which runs port, slice chains, strip. Every hop holds at FF.
+     - Low
+     - Text corrected.
+     - Shift-mode hold at FF in the top's sign-off, and the scan flush run.
+   * - C6
+     - Flat timing read hold at the feeders of slices 6 and 7 about 3 ps worse
+       than the views (top runs 06 and 07), which leaves little of the FF
+       window, and the list of flat-timing hold pins was made on the old tree.
+     - Medium
+     - The window keeps the 3 ps. The list of flat-timing hold pins is made
+       again on the new top for both revisions.
+     - ``make flat-timing`` for both revisions, at SS and FF.
+   * - C7
+     - A landing buffer to merge path shares only the trunk and the split, and
+       about 41 ps of derate falls on its unshared clock at SS, against 30 ps
+       on the top of record, where the worst such path had 10.5 ps.
+     - High
+     - Setup by class is judged at the tree step and the global route; the
+       repair resizes these paths with the clock fixed.
+     - Setup of the tree step and the global route (top run 08), and setup at
+       SS in the top's sign-off.
+   * - C8
+     - The trunk and split reach the slice pins in about 440 ps at SS, not
+       250 to 300 ps, so the mean register arrival is about 770 ps. The
+       ``axil_clk`` root chain of about 600 ps of BUFx4 scales with the corner
+       unlike the ``core_clk`` path, so its registers run up to about 50 ps
+       ahead at FF with no shared path.
+     - Medium
+     - The expected figures are corrected. The ``axil_clk`` crossings are left
+       to the repair and counted by class.
+     - Tree-step report at SS and FF, and hold buffers by class on the routed
+       top.
+   * - C9
+     - The leads are measured at the tree step and on the global route only.
+       A routing rule or the vias of a net with many loads moved clock
+       arrivals by up to 45 ps between estimate and extraction in earlier
+       runs.
+     - Medium
+     - The chains and subtrees route at default spacing. The leads are
+       measured again on the extracted top.
+     - The groups' arrivals on the routed, extracted top. Open until that
+       run.
+   * - C10
+     - The tap that feeds the centre's chains carries more load than the
+       others, and a centre subtree over 400 um drifts later at FF.
+     - Low
+     - The centre and ingress chains hang from the tap nearest each of their
+       three regions, so no subtree spans more than a third of the row.
+     - Tap arrivals and centre-against-group offsets at SS and FF in the
+       tree-step report.

@@ -290,7 +290,170 @@ sees the two registers clocked together within the budget of section 9. Scan
 chains are regrouped by clock leaf after the tree, so that a chain leaves a leaf
 net about once in seven flip-flops at the top and once in six in the slice.
 
-6.2 Resets
+6.2 Top clock distribution
+--------------------------
+
+This section is the top's clock plan for release 1.1. It replaces the top rows of
+the table in section 6.1 once a top built to it is signed off. Until then the top
+of record keeps the structure of section 6.1. The plan follows the data flow of
+section 2.1 and the hold causes measured on the top of record (top run 07,
+sections 3 and 7). The slices, their views and the RTL are unchanged.
+
+Data flow and sink groups
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transfer between a slice and the top runs through the slice's feeder
+(``g_feeder[k]``, 428 registers) and from there to the slice's landing buffer
+(``u_merge/g_landing[k]``, 1,000 registers behind eight clock gates of 125, and 20
+free). Placement puts each feeder in two parts: the registers that face the slice
+beside its pins, and the beat registers beside the landing buffer, up to 140 um
+toward the middle of the strip. The ``core_clk`` sinks of the top are split into
+the groups below. Distances are along the row, and the region of a centre or
+ingress register is the third of the row it lies in.
+
+==================  ===========================================================
+Group               Sinks
+==================  ===========================================================
+Slice k             Feeder k's registers within 75 um of slice k's clock pin
+Landing k           Landing buffer k, and feeder k's registers within 75 um of it
+Centre r            Every other ``core_clk`` register and gate in region r
+(r = 0 to 2)        (feeder registers beside the centre among them)
+Ingress r           ``ingress_data``, ``ingress_user`` and ``ingress_valid`` in
+                    region r
+==================  ===========================================================
+
+``axil_clk`` (84 registers and two gates at the west edge) keeps a tree of its own
+from its port, with a chain at its root that delays its registers to the
+``core_clk`` slice groups' mean arrival at SS.
+
+Structure
+~~~~~~~~~
+
+The structure is listed below.
+
+============================  ======================================================
+Part                          Structure
+============================  ======================================================
+Trunk                         From the ``core_clk`` port along the north edge of the
+                              slice row to the middle of the row, BUFx12f every 60 um
+Split                         From the trunk's end a binary tree of BUFx12f lines,
+                              one buffer every 60 um at most, three levels, to one
+                              tap at each slice's clock pin. Every tap sees the same
+                              cells and about the same wire
+Tap k                         One BUFx4 beside slice k's clock pin. It drives the
+                              slice's pin, the heads of the slice k and landing k
+                              chains, and the heads of the region chains whose
+                              registers lie nearest to it
+Chain                         BUFx4 delay buffers on a line from the tap toward the
+                              middle of the group's registers, then the tree
+                              builder's subtree of the group's free registers. Its
+                              length sets the group's lead over the slice's pin
+Gate feed                     Each clock gate takes its clock from the chain node
+                              whose arrival, plus the gate and its subtree, puts its
+                              registers on the group's free registers. A gate whose
+                              registers are early even on the group's root gets
+                              delay buffers of its own after the root
+Root                          No delay chain at the ``core_clk`` port. The lead is
+                              made by the chains after the taps
+============================  ======================================================
+
+Every path between a slice and its feeder, or between the feeder and the landing
+buffer, then shares the clock path down to the tap, so the 5% derates fall only
+on the chains and on the slice's own tree. A path between a slice's groups and
+the centre shares the trunk and the split down to their common split buffer. The
+chains and subtrees are cells placed close together, as the slice's own tree is,
+so the lead scales with the corner as the slice's tree does. The wire-dominated
+parts, the trunk and the split, lie ahead of the taps and are common to both ends
+of every boundary path.
+
+The tree builder builds only the subtrees below the chains and below each gate
+(``clock_tree_synthesis -clk_nets``), so the trunk, split, taps and chains stay
+as placed. The nets of the chains and subtrees route at default spacing, as the
+register tree of section 9 does. The flow measures each group's lead at the end
+of the tree step and again on the global route, and adds or takes out chain
+buffers at the chain's head and moves gate feeds until each lead is met. On
+the global route, a tap that leads the latest tap by more than about 15 ps
+first gets delay buffers ahead of it, so that the groups of every slice stay
+together. The constraints are then read again, and the remaining hold misses are repaired
+with the kit's delay cells HB1xp67 to HB4xp67 free.
+
+Lead windows
+~~~~~~~~~~~~
+
+Let B be the arrival of a slice group's registers after its tap and p the tap's
+wire to the slice pin (5 ps). Q is the views' least clock-to-output arc and H
+their largest input hold check, over rise and fall and over both revisions. The
+top register's clock-to-output q and hold time t are those of SDFHx1 (58.1,
+40.0 and 29.6 ps clock-to-output at SS, TT and FF, and 2.6 ps hold). With the shared
+tap, hold is met on slice-to-feeder paths while 0.95 (p + Q) exceeds 1.05 B + t
++ 8 ps, and on feeder-to-slice paths while 0.95 (B + q) exceeds 1.05 p + H + 8 ps.
+The views of slice s10e and of its slide revision give the windows below.
+
+======  ==========  ==========  ====================  ====================
+Corner  Q (ps)      H (ps)      B window (ps)         Slice's own mean (ps)
+======  ==========  ==========  ====================  ====================
+SS      415.9       305.9       278 to 371            333.1
+TT      304.9       227.4       213 to 270            246.7
+FF      241.3       183.5       178 to 213            197.8
+======  ==========  ==========  ====================  ====================
+
+The window is narrowest at FF (35 ps), and flat timing reads hold at the far
+slices' feeders about 3 ps worse than the views (top run 06). The groups' lead
+over the pin is set to 333 ps at SS. The chain and subtree delay about 0.58 as
+much at FF as at SS, so the lead is about 193 ps at FF, 15 ps inside the lower
+bound and 20 ps inside the upper. Every register of a slice group, not only the
+group's mean, must lie inside the window at every corner.
+
+Ingress and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's least delay of 20 ps counts from the mean register arrival M, and the
+hold check sets the reference's early clock against the capture register's late
+clock. Hold therefore needs about 0.10 M + 8 ps + t from the 20 ps and the input's
+own wire, some 60 ps at SS with M near 770 ps. The ingress groups are clocked 35
+ps ahead of the slice groups at SS, which keeps them inside the 55.6 ps port-skew
+limit with room for their own spread. The rest of each input's hold is repaired
+with delay cells, about one for each of the 385 inputs. Each input is captured
+under its pin, so its setup keeps over 500 ps. The release outputs,
+``in_tready`` and the scan outputs stay in the centre groups. Their least output
+delay of 0 ps needs about 0.05 M + 8 ps of clock-to-output and route, which the
+repair adds where the route is short.
+
+Centre paths and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+A path from a landing buffer to the merge registers shares only the trunk and
+the split. About 80 ps of split and 333 ps of chain lie unshared on each side,
+so the derates take about 40 ps of setup at SS from these paths, against about
+30 ps on the top of record. The worst of them, landing buffer 7 to
+``merge_data``, had 10.5 ps at SS on the top of record, so setup by class is
+judged at the tree step and the global route.
+
+Scan chains start at the scan port, run through the slice's four chains and then
+through the top registers of the strip. Every hop is a hold check at FF in shift
+mode and gets hold repair like any other path. Chains are regrouped by clock
+leaf after the tree, as before.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The figures below compare the top of record with the plan's estimates.
+
+===========================================  ============================  ====================
+Figure                                       t17 (top run 07)              Plan
+===========================================  ============================  ====================
+Slice pin arrival at SS                      582.9 ps                      about 440 ps
+Mean top register arrival at SS / FF         868.6 / 542.4 ps              about 770 / 470 ps
+Unshared clock path, slice to feeder, FF     about 520 ps                  about 390 ps, all
+                                                                           after the tap
+Derate cost on boundary hold, FF             about 50 ps                   about 22 ps
+Landing gates against free registers         -33 to +38 ps                 within 10 ps
+Hold buffers, slice boundary                 about 7,500                   hundreds
+Hold buffers, landing buffers                about 7,800                   hundreds
+Hold buffers, input ports                    about 2,800                   about 400 delay cells
+===========================================  ============================  ====================
+
+6.3 Resets
 ----------
 
 Both resets are timed against ``axil_clk`` with the register bus budget of
@@ -300,7 +463,7 @@ logic and to every slice. The minimum assertion is four ``axil_clk`` cycles for
 each reset. The time to the first accepted transfer is set by the timer wheel
 clear (64 cycles) and the credit return.
 
-6.3 Scan and clock gating
+6.4 Scan and clock gating
 -------------------------
 
 Scan is full scan. SDFH scan flip-flops are swapped in by an OpenDB script after

@@ -494,6 +494,30 @@ top-ports-trial:
 	cp $(TRIAL_RESULTS)/$(CTS_TRIAL)_ports/6_1_fill.sdc $(TRIAL_RESULTS)/$(CTS_TRIAL)_ports/6_final.sdc
 
 # -----------------------------------------------------------------------------
+# Planned clock distribution of the top
+# -----------------------------------------------------------------------------
+
+# The tree step and global route of the specification's plan (section 6.2)
+# on the placed top of record, as the variant PLAN_VARIANT. The list of
+# cells not to use is written out without the kit's delay cells, as for the
+# trial delaycells, since each stage applies the list again after its hooks.
+include flow/rob_top/tree.mk
+PLAN_VARIANT     ?= plan
+TOP_PLAN          = $(TOP_SLICE) FLOW_VARIANT=$(PLAN_VARIANT) $(TOP_PLAN_SETTINGS)
+TOP_PLAN_RESULTS  = $(TOP_WORK)/results/asap7/rob_top/$(PLAN_VARIANT)
+
+.PHONY: top-plan-cts top-plan-grt
+top-plan-cts top-plan-grt: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
+
+top-plan-cts: $(TOP_RESULTS)/3_place.odb $(TOP_PLAN_SCRIPTS)
+	mkdir -p $(TOP_PLAN_RESULTS)
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_PLAN_RESULTS)/
+	$(call orfs,rob_top,$(TOP_PLAN) do-cts)
+
+top-plan-grt:
+	$(call orfs,rob_top,$(TOP_PLAN) do-5_1_grt)
+
+# -----------------------------------------------------------------------------
 # Top of the slide revision
 # -----------------------------------------------------------------------------
 

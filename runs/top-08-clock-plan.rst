@@ -1,0 +1,168 @@
+.. ----------------------------------------------------------------------------
+.. top-08-clock-plan.rst
+.. The top's planned clock distribution at the tree step and global route
+.. ----------------------------------------------------------------------------
+
+===================================================
+Top run 08: the planned clock distribution
+===================================================
+
+The top's clock was planned again from the data flow (Endeavour-ROB
+specification, section 6.2, reviewed in the design review, section 4). This
+record covers the script's development runs and the trials t19a and t19b of the
+plan on the placed top of record, judged at the tree step and on the global
+route against the same steps of t14 and of the delay-cell trial t18d (top run
+07). Neither trial was routed, and the top of record is unchanged.
+
+1. Method
+=========
+
+The plan's tree step is ``flow/scripts/cts_plan_build.tcl`` ahead of the tree
+builder and ``flow/scripts/cts_plan_finish.tcl`` after it, with the procedures
+of ``flow/scripts/clock_plan.tcl``. The global route's hook
+``flow/scripts/grt_plan.tcl`` measures the leads again on the routed wires. The
+settings are ``flow/rob_top/tree.mk``, and ``make top-plan-cts`` and ``make
+top-plan-grt`` run the two steps as the variant ``plan``. The trials were run
+from a scratch command line with the same settings, eight threads, as the
+variants ``p4`` (t19a) and ``p6`` (t19b).
+
+The hooks report, for every group at SS and FF, the mean and range of its free
+registers' clock arrival, each slice group's lead over its slice's pin, and
+each gate's registers against the group's free registers (messages FLW-1001
+and FLW-1002). Arrivals are midway between early and late, as sign-off takes
+the mean.
+
+2. Development runs
+===================
+
+Three runs of the first script decided the groups of the plan. With one group
+a slice, feeder 7's register read data, which placement puts beside the
+bridge, stretched slice 7's subtree over 460 um, and its lead stayed at 571 ps
+at SS with the chain at one buffer (``p1``)::
+
+    [INFO FLW-1001] tree slow slice7   free   448 mean 1007.0 range  984.6 to 1041.5  pin  436.2 lead  570.8
+
+Split into slice and landing groups, every slice's two groups came within
+322 to 344 ps of their pin at SS and 182 to 197 ps at FF (``p3``), but the
+centre, one subtree over the whole row, stayed about 200 ps later than the
+slice groups and the step's setup repair stopped at -213.6 ps::
+
+    [INFO FLW-1001] balanced slow centre   free  1179 mean  970.7 range  953.7 to 1013.5  against centre   +0.0
+
+The centre and the ingress were then split into three regions, each with a
+chain from the nearest tap.
+
+3. Trial t19a
+=============
+
+Trial t19a is the plan with sixteen slice and landing groups, three centre
+and three ingress regions and the ``axil_clk`` group (``p4``). The chains met their leads in eight rounds, but seven gates whose
+registers were early even on their group's root moved back and forth between
+rounds, and the bypass buffer's gate stayed 47 ps early::
+
+    [INFO FLW-1002] balanced slow centre1  16 gates, worst  -47.3 ps from the free registers (u_merge/u_bypass/_569_)
+    [INFO RSZ-0032] Inserted 2734 hold buffers.
+
+On the global route the slice pins came out 50 to 90 ps later than estimated
+and 38 ps apart (491.4 to 529.8 ps at SS), while the leads over the pins held
+(328.8 to 352.1 ps at SS, 189.6 to 200.7 ps at FF): the chains and subtrees are
+cells, the trunk and split wire. The route had no overflow.
+
+4. Trial t19b
+=============
+
+Two faults of t19a were mended for t19b (``p6``). A gate that is early on its
+group's root now keeps the delay buffers of its own that it has, and adds
+the difference, in place of building them again each round. Taps that lead
+the latest tap by more than about 15 ps get delay buffers ahead of them, so
+that the groups of different slices stay together.
+
+At the tree step the chains and gates settled in five rounds::
+
+    [INFO FLW-1003] tree balance, round 5: 0 chain buffers changed, 0 gates moved, slice groups at 773.6 ps
+    [INFO FLW-1002] balanced slow centre1  16 gates, worst  +16.2 ps from the free registers (u_merge/u_output/u_fifo/_1730_)
+    [INFO RSZ-0032] Inserted 2600 hold buffers.
+
+Every slice group's register lies inside the windows of the specification,
+section 6.2, at the end of the step:
+
+======  ======================  ======================  ==================
+Corner  Group means, lead (ps)  Every register (ps)     Window (ps)
+======  ======================  ======================  ==================
+SS      322.1 to 343.7          316.7 to 346.8          278 to 371
+FF      185.3 to 197.0          181.0 to 201.4          178 to 213
+======  ======================  ======================  ==================
+
+The ingress regions arrive 35.0 to 47.2 ps ahead of the centre at SS and 12.6
+to 19.5 ps at FF, and ``axil_clk`` 2.3 ps and 20.5 ps ahead.
+
+On the global route, three delay buffers went ahead of the early taps, and
+five chain buffers changed in the first round and none in the second. The
+slice pins then lay within 18.5 ps of each other (512.8 to 531.3 ps at SS),
+and the leads held::
+
+    [INFO FLW-1005] route balance: 3 delay buffers ahead of early taps
+    [INFO FLW-1003] route balance, round 1: 0 chain buffers changed, 0 gates moved, slice groups at 857.2 ps
+    [INFO RSZ-0032] Inserted 590 hold buffers.
+
+======  ======================  ======================  ==================
+Corner  Group means, lead (ps)  Every register (ps)     Window (ps)
+======  ======================  ======================  ==================
+SS      325.4 to 344.1          321.0 to 359.0          278 to 371
+FF      183.9 to 197.0          182.9 to 209.7          178 to 213
+======  ======================  ======================  ==================
+
+Every gate's registers lie within 17.6 ps of their group's free registers at
+SS. ``axil_clk`` is 8.7 ps late at SS and 22.4 ps early at FF against the
+centre, as the design review expected (C8). The route has no overflow; its
+layers are used up to 18.8% (M6).
+
+5. Against the top of record
+============================
+
+The table gives the tree step and the global route of both trials against
+the same steps of t14, the placed top of record's, and of t18d. Hold buffers
+are the netlist's ``hold<n>`` cells, counted in ``4_cts.odb`` and
+``5_1_grt.odb``.
+
+==============================  ============  ============  ============  ============
+Figure                          t14           t18d          t19a          t19b
+==============================  ============  ============  ============  ============
+Hold buffers, tree step         10,486        4,655         2,734         2,600
+Hold buffers, global route      12,390        5,573         3,287         3,190
+Of them delay cells             0             5,572         2,734         2,600
+Setup after the tree step (ps)  -2.5          -19.9         +14.1         +10.8
+Setup, global route (ps)        +16.8         +14.6         +14.2         +34.4
+Hold, global route (ps)         +5.3          +8.0          +7.7          +8.0
+Standard-cell area, global      9,200.6       8,858.0       8,641.6       8,634.8
+route (um2)
+Overflow                        0             0             0             0
+Slice pins at SS, global        581 to 623    n/a           491 to 530    513 to 531
+route (ps)
+Register mean at SS, global     934.0         n/a           862.9         857.2
+route (ps)
+==============================  ============  ============  ============  ============
+
+The setup and hold figures are the flow's own on its estimates, with the hold
+margin of 8 ps. For t14 the register mean and the pins are those that the
+flow's balance reported on its global route (top run 03). For t19 the
+register mean is the slice groups' mean, which the centre groups meet within
+12 ps. The t19 trials hold about a
+quarter of t14's hold buffers at the global route and 57% of t18d's; the
+target of release 1.1 is 2,000 in the routed netlist.
+
+6. What failed or went unchecked
+================================
+
+- Neither trial was routed, so no figure here is extracted, and nothing was
+  signed off. The route's hold repair used BUFx2 in both trials, because the
+  global-route stage applies the list of cells not to use again after its
+  hook. ``make top-plan-grt`` now writes the list out without the delay
+  cells; that was not run.
+- The slice pins arrive 513 to 531 ps after the port at SS on the global
+  route, not the plan's 440 ps, so the mean register arrival is 857 ps against
+  934 ps on t14's global route (868.6 ps on t17 extracted). The trunk and the
+  split are most of the insertion delay that remains.
+- The 2,600 hold buffers of the tree step were not sorted by class.
+- The leads were measured on estimates alone. Their hold on the extracted top
+  is open (design review, C9).

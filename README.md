@@ -32,6 +32,17 @@ every project check (31 steps, none failed). Its figures, report excerpts
 and routed top picture equal release 1.0's; `runs/release-03-manifest.txt`
 holds the hashes of its layout files for later releases to compare with.
 
+Release 1.1, a recovery of the top's clock distribution and hold buffers, is
+in progress and has not replaced release 1.0.1. Its clock plan is the
+specification's section 6.2, reviewed before layout (design review, section
+4). The plan's tree step and global route (`make top-plan-cts`, `make
+top-plan-grt`) have run as trials on the placed top of record: trial t19b
+has 3,190 hold buffers on the global route against t14's 12,390, every slice
+group's register inside the lead windows at SS and FF, no overflow and +34.4
+ps of setup on the flow's estimate (`runs/top-08-clock-plan.rst`). It has
+not been routed or signed off. The flow of record (`flow/rob_top/config.mk`)
+still builds release 1.0.1's top.
+
 Both releases hold both revisions: the base revision and the slide revision, the
 customer's ECO (interface specification, section 3.7), which is a script on the
 routed slice of record. Both levels of both revisions are signed off, and
@@ -84,9 +95,15 @@ not measured as one call (release run 03, section 5); thin margins at the
 top (slew 0.3168 ns against 0.32, flat hold +1.6 ps at FF); and repeated
 blocks of lines between the ECO scripts (`flow/scripts/eco_ports.tcl`,
 `eco_route.tcl` and `eco_slide.tcl`), left as they are since those scripts
-key the layout stages of record.
+key the layout stages of record. The planned clock's scripts repeat the
+chain-end swap and the constraints' second reading of `flow/scripts/cts_feed.tcl`
+and the clock buffer procedure of `cts_clocks.tcl`, which key the tree steps of
+record; `cts_feed.tcl` leaves the flow when the plan becomes the top of
+record.
 
-Figures come from the runs t17, e01 and s10e and their `signoff` runs.
+Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
+release 1.1's trial figures from t19b, whose tree step and global route ran on
+the scripts committed with `runs/top-08-clock-plan.rst`.
 Release 1.0.1's clean checkout gave them again (release run 03): the first
 call of `make signoff`, at `2b35a1f` with an empty build folder, rebuilt every
 layout stage in 6.1 hours, the slice's lane beside the top's; the second, at
@@ -120,7 +137,7 @@ memory (`runs/release-01-clean-checkout.rst`).
 | Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide` with `--release`, 30 checks (DRC, LVS, mutants and levels on the slide slice among them) | t17, e01 |
 | Top setup at SS, TT and FF, routed, extracted | met | +10.5, +178.6 and +245.4 ps (t15c: -73.2 ps at SS on the scan-port routes) | t17 |
 | Top hold at SS, TT and FF | met | +9.0, +10.4 and +1.6 ps | t17 |
-| Top hold buffers | hundreds (review aim) | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells, carried through the routed repair and the repeater stage, has 6,034 and stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks, with no full sign-off; see `runs/top-07-hold-causes.rst`) | t17 |
+| Top hold buffers | hundreds (review aim); at most 2,000 for release 1.1 | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells, carried through the routed repair and the repeater stage, has 6,034 and stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks, with no full sign-off; see `runs/top-07-hold-causes.rst`). The planned clock of release 1.1 has 3,190 on the global route of trial t19b, not yet routed (`runs/top-08-clock-plan.rst`) | t17, t19b |
 | Top clock slew at TT | at most 60 ps | 49.0 ps | t17 |
 | Top port skew | at most 55.6 ps | 41.9 ps on `u_reset/core_retime_n` (t15c: 58.9 ps) | t17 |
 | Top slew | at most 0.32 ns | 0.3168 ns | t17 |
@@ -192,6 +209,7 @@ also needs the Debian package `rumur`.
 | `make top-ports-dry` | The same stage's edits and estimated timing, without routing or writing |
 | `make top-hold-causes` | The top's hold buffers counted in its netlist and sorted by the units at both ends of their paths, at SS and FF, with the clock gates' lateness (`runs/top-07-hold-causes.rst`) |
 | `make top-cts-trial` | A trial of the top's tree step on the placed top of record (`CTS_TRIAL=gates`, `root` or `delaycells`), judged by the step's hold buffers; `make top-grt-trial`, `top-route-trial`, `top-final-trial`, `top-eco-trial`, `top-ports-trial` and `top-trial-timing` carry it on; no stage of record reads it |
+| `make top-plan-cts`, `make top-plan-grt` | The tree step and global route of the planned clock distribution (specification, section 6.2; settings in `flow/rob_top/tree.mk`) on the placed top of record, as the variant `plan`; no stage of record reads it |
 | `make slide-source`, `make slide-synth` | The slide revision's sources (base tree with the patches of `eco/`) and their synthesis |
 | `make slice-slide`, `make slice-slide-abstract` | The slide ECO on the routed slice of record (variant slide_patch), its threshold repair (variant slide) and views |
 | `make top-slide` | The top of the slide revision: the top of record with the slide slice's layout |
