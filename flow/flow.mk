@@ -324,7 +324,16 @@ top-check: $(TOP_RESULTS)/$(CHECK_STAGE).odb
 	$(call orfs,rob_top,$(TOP_SLICE) CHECK_ODB=$(CHECK_STAGE).odb \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run)
 
-$(eval $(call later_stages,rob_top,$(TOP_RESULTS),$(TOP_KEYS),$(TOP_SLICE),flow/scripts/grt_balance.tcl flow/scripts/set_rc_route.tcl,flow/scripts/cts_feed.tcl))
+# From the tree step on, the top's hold repair takes the kit's delay cells
+# (flow/rob_top/dont_use.mk); a later DONT_USE_CELLS on make's command line
+# wins over the first.
+include flow/rob_top/dont_use.mk
+TOP_LATER         = $(TOP_SLICE) DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_TREE_SCRIPTS  = flow/rob_top/tree.mk flow/rob_top/dont_use.mk flow/scripts/clock_plan.tcl \
+                    flow/scripts/cts_plan_build.tcl flow/scripts/cts_plan_finish.tcl \
+                    flow/scripts/scan_chain_ends.tcl flow/scripts/scan_gate_order.tcl
+
+$(eval $(call later_stages,rob_top,$(TOP_RESULTS),$(TOP_KEYS),$(TOP_LATER),flow/scripts/grt_plan.tcl flow/scripts/clock_plan.tcl flow/scripts/set_rc_route.tcl,$(TOP_TREE_SCRIPTS)))
 
 $(TOP_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds
 
@@ -344,7 +353,7 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 # from its guides, because routing only the touched nets stopped twice at
 # DRT-1231 on pins beside new hold buffers.
 TOP_ECO_RESULTS   = $(TOP_WORK)/results/asap7/rob_top/eco
-TOP_ECO           = $(TOP_SLICE) FLOW_VARIANT=eco ECO_MOVES= ECO_REROUTE_ALL=1 \
+TOP_ECO           = $(TOP_LATER) FLOW_VARIANT=eco ECO_MOVES= ECO_REROUTE_ALL=1 \
                     ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L ECO_BLOCK_INPUT_SLEW=75 \
                     ECO_BLOCK_INPUT_BUFFER=BUFx4_ASAP7_75t_L ECO_SETUP_MARGIN=20 \
                     ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=20
@@ -382,7 +391,7 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # either revision, where the top alone, through the slices' views, reads
 # them up to about 3 ps better (scripts/flat_hold_pins.py writes the list).
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
-TOP_PORTS         = $(TOP_SLICE) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
+TOP_PORTS         = $(TOP_LATER) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
                     ECO_CHAIN_SLACK=30 ECO_CHAIN_LENGTH=150 ECO_HOLD_FLOOR=10 ECO_SLEW_MARGIN=5 \
                     ECO_REROUTE_ALL=1 \
@@ -414,56 +423,26 @@ top-ports-dry: $(TOP_ECO_RESULTS)/6_final.gds
 	$(call orfs,rob_top,$(TOP_PORTS) ECO_DRY_RUN=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ports.tcl RUN_LOG_NAME_STEM=eco_ports_dry run)
 
 # -----------------------------------------------------------------------------
-# Trials of the top's tree step
+# Trials on the top
 # -----------------------------------------------------------------------------
 
-# The tree step on the placed top of record, as the variant named by
-# CTS_TRIAL, with flow/scripts/cts_$(CTS_TRIAL).tcl run ahead of the step's
-# repair (cts_trial.tcl). A trial is judged by the hold buffers that the
-# repair inserts and by its setup, against the same step of the top of
-# record; no stage of record reads it. Trials: gates (clock gates balanced
-# against the free registers), root (the register tree fed from the blocks'
-# trunk), delaycells (the tree of record, the kit's delay cells free for the
-# hold repair).
-CTS_TRIAL         ?= root
-CTS_GATE_TOLERANCE ?= 5
-TOP_TRIAL_RESULTS = $(TOP_WORK)/results/asap7/rob_top/$(CTS_TRIAL)
-
-# The trial delaycells frees the kit's delay cells HB1xp67 to HB4xp67 for the
-# step's hold repair: the pattern *xp* of the list of cells not to use is
-# written out without them.
-FLOW_XP_CELLS     = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 \
-                    AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 \
-                    AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 \
-                    NAND2xp5 NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 \
-                    NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 \
-                    OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 \
-                    OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
-ifeq ($(CTS_TRIAL),delaycells)
-top-cts-trial top-grt-trial top-route-trial top-final-trial top-eco-trial top-ports-trial: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) \
-                  SDF* ICG* DFFHQx4_ASAP7*
-endif
-
-.PHONY: top-cts-trial
-top-cts-trial: $(TOP_RESULTS)/3_place.odb
-	mkdir -p $(TOP_TRIAL_RESULTS)
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_TRIAL_RESULTS)/
-	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) \
-	  CTS_TRIAL_SCRIPT=$(CURDIR)/flow/scripts/cts_$(CTS_TRIAL).tcl \
-	  POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_trial.tcl do-cts)
+# A trial is a variant of the top (CTS_TRIAL) whose 4_cts.odb was made by
+# hand; these targets carry it through the top of record's later stages.
+# No stage of record reads it.
+CTS_TRIAL         ?= trial
 
 # A trial's global route and detailed route, as the top of record's stages
 .PHONY: top-grt-trial top-route-trial top-final-trial top-trial-timing
 top-grt-trial:
-	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) do-5_1_grt)
+	$(call orfs,rob_top,$(TOP_LATER) FLOW_VARIANT=$(CTS_TRIAL) do-5_1_grt)
 
 top-route-trial:
-	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) do-5_2_route)
+	$(call orfs,rob_top,$(TOP_LATER) FLOW_VARIANT=$(CTS_TRIAL) do-5_2_route)
 
 # A routed trial's fill and final database, which sign-off reads with
 # -D top_variant=$(CTS_TRIAL) (timing alone: make top-trial-timing)
 top-final-trial:
-	$(call orfs,rob_top,$(TOP_SLICE) FLOW_VARIANT=$(CTS_TRIAL) do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call orfs,rob_top,$(TOP_LATER) FLOW_VARIANT=$(CTS_TRIAL) do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 
 top-trial-timing:
 	signoff run signoff/rob_top.toml -D top_variant=$(TRIAL_TIMING_VARIANT) --only timing -j $(THREADS) \
@@ -492,30 +471,6 @@ top-ports-trial:
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ports.tcl RUN_LOG_NAME_STEM=eco_ports run)
 	$(call orfs,rob_top,$(TRIAL_PORTS) do-6_report)
 	cp $(TRIAL_RESULTS)/$(CTS_TRIAL)_ports/6_1_fill.sdc $(TRIAL_RESULTS)/$(CTS_TRIAL)_ports/6_final.sdc
-
-# -----------------------------------------------------------------------------
-# Planned clock distribution of the top
-# -----------------------------------------------------------------------------
-
-# The tree step and global route of the specification's plan (section 6.2)
-# on the placed top of record, as the variant PLAN_VARIANT. The list of
-# cells not to use is written out without the kit's delay cells, as for the
-# trial delaycells, since each stage applies the list again after its hooks.
-include flow/rob_top/tree.mk
-PLAN_VARIANT     ?= plan
-TOP_PLAN          = $(TOP_SLICE) FLOW_VARIANT=$(PLAN_VARIANT) $(TOP_PLAN_SETTINGS)
-TOP_PLAN_RESULTS  = $(TOP_WORK)/results/asap7/rob_top/$(PLAN_VARIANT)
-
-.PHONY: top-plan-cts top-plan-grt
-top-plan-cts top-plan-grt: FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
-
-top-plan-cts: $(TOP_RESULTS)/3_place.odb $(TOP_PLAN_SCRIPTS)
-	mkdir -p $(TOP_PLAN_RESULTS)
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_PLAN_RESULTS)/
-	$(call orfs,rob_top,$(TOP_PLAN) do-cts)
-
-top-plan-grt:
-	$(call orfs,rob_top,$(TOP_PLAN) do-5_1_grt)
 
 # -----------------------------------------------------------------------------
 # Top of the slide revision

@@ -21,10 +21,10 @@ The plan's tree step is ``flow/scripts/cts_plan_build.tcl`` ahead of the tree
 builder and ``flow/scripts/cts_plan_finish.tcl`` after it, with the procedures
 of ``flow/scripts/clock_plan.tcl``. The global route's hook
 ``flow/scripts/grt_plan.tcl`` measures the leads again on the routed wires. The
-settings are ``flow/rob_top/tree.mk``, and ``make top-plan-cts`` and ``make
-top-plan-grt`` run the two steps as the variant ``plan``. The trials were run
-from a scratch command line with the same settings, eight threads, as the
-variants ``p4`` (t19a) and ``p6`` (t19b).
+settings are ``flow/rob_top/tree.mk``. The trials were run on the placed top
+of record from a scratch command line with those settings, eight threads, as
+the variants ``p4`` (t19a) and ``p6`` (t19b). Since this record, the flow's
+own tree step and global route are the plan's (section 6).
 
 The hooks report, for every group at SS and FF, the mean and range of its free
 registers' clock arrival, each slice group's lead over its slice's pin, and
@@ -151,14 +151,35 @@ register mean is the slice groups' mean, which the centre groups meet within
 quarter of t14's hold buffers at the global route and 57% of t18d's; the
 target of release 1.1 is 2,000 in the routed netlist.
 
-6. What failed or went unchecked
+6. Scan chains by clock gate
+============================
+
+The tree step's 2,600 hold buffers of t19b were sorted by the units at the
+ends of the path that each serves, following each buffer to its driver and
+its load: 1,780 stood ahead of scan inputs, 1,224 of them on steps between
+two entries of one landing buffer, and 2 on the slices' boundary, against
+about 7,500 on t17's worst paths (top run 07, section 3). Placement interleaves the landing entries by bit, so a chain
+stitched by placement steps between the subtrees of the landing buffer's eight
+gates at nearly every flop, and the leaf order of ``scan_reorder.tcl`` keeps
+many of those steps, each a hold check across two gated subtrees.
+``flow/scripts/scan_gate_order.tcl`` groups each chain's flops by the gate
+that clocks them, or by the group for free registers, before the leaf order.
+Run on t19b's database ahead of the step's repair, it took the gate changes
+along the chains from 2,388 to 468 and the step's hold buffers to 926::
+
+    [INFO FLW-1006] scan gate order: 2367 scan inputs moved, gate changes 2388 before, 468 after
+    [INFO RSZ-0032] Inserted 926 hold buffers.
+
+Setup after the step read +8.3 ps. With it, the plan became the flow's top.
+
+7. What failed or went unchecked
 ================================
 
 - Neither trial was routed, so no figure here is extracted, and nothing was
   signed off. The route's hold repair used BUFx2 in both trials, because the
   global-route stage applies the list of cells not to use again after its
-  hook. ``make top-plan-grt`` now writes the list out without the delay
-  cells; that was not run.
+  hook. The flow now passes the list without the delay cells to every stage
+  of the top from the tree step on (``flow/rob_top/dont_use.mk``).
 - The slice pins arrive 513 to 531 ps after the port at SS on the global
   route, not the plan's 440 ps, so the mean register arrival is 857 ps against
   934 ps on t14's global route (868.6 ps on t17 extracted). The trunk and the

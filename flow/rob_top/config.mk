@@ -67,21 +67,4 @@ export SCAN_CHAIN_CLOCKS   = core_clk core_clk core_clk core_clk core_clk core_c
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Each slice's clock pin leads the top's registers by about the slice's own
-# mean register clock arrival: 357.5 ps at SS and 211.7 ps at FF behind a
-# BUFx4, extracted (run s08). The feed scales with the corner as the slice's
-# tree does (t12 extracted: 273 ps at SS, 158 ps at FF).
-export CTS_BLOCK_LEAD      = 350
-
-# The blocks' feed is measured again on the global route, and the lead
-# restored there before timing repair (run t10 lost 115 ps of it between the
-# estimate and the route).
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_balance.tcl
-export CTS_TRUNK_BUFFER    = BUFx12f_ASAP7_75t_L
-export CTS_TRUNK_PITCH     = 100
-
-# Repeaters every 60 um along the blocks' feed, so that its delay scales
-# with the corner as the register tree's does (run t11: the lead of 330 ps
-# at SS was 49 ps at FF). At 60 um a BUFx12f's wire adds a few ps.
-export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_feed.tcl
-export CTS_FEED_PITCH      = 60
+include $(TOP_DIR)/tree.mk

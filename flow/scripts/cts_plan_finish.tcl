@@ -35,6 +35,10 @@ clock_plan::report balanced
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS_DIR)/scan_chain_ends.tcl
+# The leaf order runs again after the gate order, which reads its chain
+# procedures, and takes out the buffers that the moves leave unloaded.
+source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
+source $::env(FLOW_SCRIPTS_DIR)/scan_gate_order.tcl
 source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
 
 # -----------------------------------------------------------------------------

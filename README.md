@@ -35,13 +35,16 @@ holds the hashes of its layout files for later releases to compare with.
 Release 1.1, a recovery of the top's clock distribution and hold buffers, is
 in progress and has not replaced release 1.0.1. Its clock plan is the
 specification's section 6.2, reviewed before layout (design review, section
-4). The plan's tree step and global route (`make top-plan-cts`, `make
-top-plan-grt`) have run as trials on the placed top of record: trial t19b
+4). The plan's tree step and global route have run as trials on the placed
+top of record: trial t19b
 has 3,190 hold buffers on the global route against t14's 12,390, every slice
 group's register inside the lead windows at SS and FF, no overflow and +34.4
 ps of setup on the flow's estimate (`runs/top-08-clock-plan.rst`). It has
-not been routed or signed off. The flow of record (`flow/rob_top/config.mk`)
-still builds release 1.0.1's top.
+not been routed or signed off. The flow's top (`flow/rob_top/config.mk`,
+`tree.mk`) is now built to the plan, with the scan
+chains grouped by clock gate (`flow/scripts/scan_gate_order.tcl`), which took
+the tree step's hold buffers from 2,600 to 926 on t19b's database. Release
+1.0.1's top is rebuilt from its own commit, `a727778`.
 
 Both releases hold both revisions: the base revision and the slide revision, the
 customer's ECO (interface specification, section 3.7), which is a script on the
@@ -208,8 +211,7 @@ also needs the Debian package `rumur`.
 | `make top-ports` | Repeaters on the routed top's long port routes under 30 ps of setup, clock buffer of a late port register moved, one flat-timing hold buffer (variant ports, the top of record) |
 | `make top-ports-dry` | The same stage's edits and estimated timing, without routing or writing |
 | `make top-hold-causes` | The top's hold buffers counted in its netlist and sorted by the units at both ends of their paths, at SS and FF, with the clock gates' lateness (`runs/top-07-hold-causes.rst`) |
-| `make top-cts-trial` | A trial of the top's tree step on the placed top of record (`CTS_TRIAL=gates`, `root` or `delaycells`), judged by the step's hold buffers; `make top-grt-trial`, `top-route-trial`, `top-final-trial`, `top-eco-trial`, `top-ports-trial` and `top-trial-timing` carry it on; no stage of record reads it |
-| `make top-plan-cts`, `make top-plan-grt` | The tree step and global route of the planned clock distribution (specification, section 6.2; settings in `flow/rob_top/tree.mk`) on the placed top of record, as the variant `plan`; no stage of record reads it |
+| `make top-grt-trial` | A trial variant of the top (`CTS_TRIAL`) whose tree step was made by hand, through the later stages of record: also `top-route-trial`, `top-final-trial`, `top-eco-trial`, `top-ports-trial` and `top-trial-timing`; no stage of record reads it |
 | `make slide-source`, `make slide-synth` | The slide revision's sources (base tree with the patches of `eco/`) and their synthesis |
 | `make slice-slide`, `make slice-slide-abstract` | The slide ECO on the routed slice of record (variant slide_patch), its threshold repair (variant slide) and views |
 | `make top-slide` | The top of the slide revision: the top of record with the slide slice's layout |
