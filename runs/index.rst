@@ -56,8 +56,9 @@ t18r     top    t14 place, root on trunk   tree, trial     -2.5      n/a        
 t18d     top    t14 place, HB delay cells  routed, timing  -19.7     n/a        -20.7      0         n/a     43,750  n/a         5,573         top-07-hold-causes
 t18de    top    t18d routed repair         timing, trial   -25.2     n/a        +5.5       0         n/a     44,365  n/a         6,034         top-07-hold-causes
 t18dp    top    t18de, port repeaters      timing, trial   -0.7      n/a        +3.9       0         n/a     44,369  n/a         6,034         top-07-hold-causes
-t19a     top    t14 place, clock plan      global route    +14.2     0          +7.7       0         n/a     41,701  8,641.6     3,287         top-08-clock-plan
-t19b     top    t19a, gates and taps       global route    +34.4     0          +8.0       0         n/a     41,635  8,634.8     3,190         top-08-clock-plan
+t19a     top    t14 place, clock plan      global route    +14.2     0          +7.7       0         n/a     41,701  8,116.8     3,287         top-08-clock-plan
+t19b     top    t19a, gates and taps       global route    +34.4     0          +8.0       0         n/a     41,635  8,110.1     3,190         top-08-clock-plan
+t20      top    plan of record, gate order routed          -21.1     n/a        -2.8       0         n/a     39,818  7,938.3     1,304         top-08-clock-plan
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or
@@ -77,9 +78,11 @@ any repair of the routed top (t14's own: setup -1.2 ps, hold -20.2 ps); t18de
 is its routed repair with the settings of t15c, t18dp the repeater stage of
 t17 on it.
 The trials t19a and t19b of the planned clock stop at the global route. Their
-rows give the flow's own figures on that step and its standard-cell area,
-with the standard cells (taps aside) and hold buffers counted in its
-database.
+rows give the flow's own figures on that step, with the standard cells and
+their area (taps aside) and the hold buffers counted in its database. Run
+t20's row gives the routed repair's first reading of its routed, extracted
+layout, with its cells, area and hold buffers counted the same way; so
+counted, t17 holds 52,587 standard cells of 8,838.1 um2.
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every
 floorplan target of the top: starting utilization 69.1% with the slices, 8 um

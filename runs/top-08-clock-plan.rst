@@ -172,7 +172,68 @@ along the chains from 2,388 to 468 and the step's hold buffers to 926::
 
 Setup after the step read +8.3 ps. With it, the plan became the flow's top.
 
-7. What failed or went unchecked
+7. The routed top t20
+=====================
+
+The flow of record then built the top to the plan (``make top-ports``, eight
+threads). Its tree step and global route repeated t19b's with the scan gate
+order: 926 hold buffers at the tree step, setup +8.3 ps, and 378 more on the
+global route::
+
+    [INFO FLW-1005] route balance: 8 delay buffers ahead of early taps
+    [INFO RSZ-0032] Inserted 378 hold buffers.
+
+The first routed top had to be built again. Each buffer that the plan's
+scripts placed drove a net of the buffer's own name, and the SPEF reader took
+such a net's nodes for pins of the instance of that name (STA-1652) and left
+the net without its wire. Read through the SPEF, the trunk's stages then took
+14.4 ps each against 28.5 ps on the placement estimate, the slice pins seemed
+to arrive at about 280 ps at SS, and ``axil_clk`` seemed 253 ps late against
+the centre, so the routed repair started from setup -132.6 ps and hold -219.5
+ps and stopped at GRT-0703. The buffers' nets are now named apart
+(``clock_plan::buffer``), and the rebuilt top, t20, reads every net of the SPEF
+without a warning. Its tree step, global route and hold buffers equal the
+first build's.
+
+The leads read on t20's own extraction (the flow's final report, read by the
+plan's report procedure) against the windows of the specification, section
+6.2, which count from the tap, about 5 ps ahead of the pin:
+
+======  ======================  ======================  ==================
+Corner  Group means, lead (ps)  Every register (ps)     Window (ps)
+======  ======================  ======================  ==================
+SS      310.4 to 344.4          303.9 to 365.0          278 to 371
+FF      177.9 to 197.3          173.6 to 215.8          178 to 213
+======  ======================  ======================  ==================
+
+At FF a few registers lie up to 8 ps past the window's upper bound and 0.6 ps
+below its lower. The slice pins arrive 526.5 to 563.2 ps after the port at
+SS and 349.6 to 368.4 ps at FF, and the groups' mean register arrival is
+873.8 ps at SS and 544.8 ps at FF, against t17's 868.6 and 542.4 ps: the plan
+moved the derates off the boundary but did not lower the insertion delay.
+``axil_clk`` is 35.2 ps ahead of the centre at SS and 52.2 ps at FF.
+
+The routed, extracted top before its repair, as the repair stage reads it::
+
+    [INFO FLW-0960] routed: setup -21.1 ps (23 endpoints under 0), hold -2.8 ps, 3 pins over the slew limit
+
+It holds 1,304 hold buffers, all HB4xp67 (133.1 um2), among 39,818 standard
+cells (7,938.3 um2), against t17's 14,222 among 52,587.
+
+The routed repair (``make top-eco``, the settings of t15c with the delay
+cells free) added 277 cells, among them 12 clock buffers beside far leaf sinks
+and 30 buffers beside slow slice inputs, routed every signal net again and
+ended with no router marker, but stopped at its own check::
+
+    [INFO FLW-0961] 277 cells added, 3 resized, 10 swapped to another Vt, 3 moved, 546 nets to route
+    [INFO DRT-0199]   Number of violations = 0.
+    [ERROR FLW-0963] unrouted nets after the repair
+
+The repeater stage and every sign-off of t20 wait on this stage. A second run
+of the stage as a scratch variant, with the check's report of each net that
+it finds unrouted, was started to name the nets.
+
+8. What failed or went unchecked
 ================================
 
 - Neither trial was routed, so no figure here is extracted, and nothing was
@@ -185,5 +246,11 @@ Setup after the step read +8.3 ps. With it, the plan became the flow's top.
   934 ps on t14's global route (868.6 ps on t17 extracted). The trunk and the
   split are most of the insertion delay that remains.
 - The 2,600 hold buffers of the tree step were not sorted by class.
-- The leads were measured on estimates alone. Their hold on the extracted top
-  is open (design review, C9).
+- The leads were read on t20's extraction by the flow's final report, not
+  by sign-off, and a few registers lie outside the FF window (section 7).
+- t20's routed repair stopped at FLW-0963, so t20 has no repeater stage, no
+  sign-off, no flat timing and no hand-off, and release 1.1 has no release
+  run.
+- The insertion delay is not lower than t17's. The trunk and split take 13
+  BUFx12f stages at a 60 um pitch and the taps' delay buffers; fewer,
+  stronger stages on the upper layers are the lead for the next version.

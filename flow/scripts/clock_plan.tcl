@@ -17,10 +17,13 @@ namespace eval clock_plan {
 # Buffers and lines
 # -----------------------------------------------------------------------------
 
+# A net named as an instance breaks the parasitics' name map: the SPEF
+# reader takes the net's nodes for that instance's pins and drops the net's
+# wire. Each buffer's output net therefore gets a name of its own.
 proc clock_plan::buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net

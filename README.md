@@ -33,18 +33,26 @@ and routed top picture equal release 1.0's; `runs/release-03-manifest.txt`
 holds the hashes of its layout files for later releases to compare with.
 
 Release 1.1, a recovery of the top's clock distribution and hold buffers, is
-in progress and has not replaced release 1.0.1. Its clock plan is the
-specification's section 6.2, reviewed before layout (design review, section
-4). The plan's tree step and global route have run as trials on the placed
-top of record: trial t19b
-has 3,190 hold buffers on the global route against t14's 12,390, every slice
-group's register inside the lead windows at SS and FF, no overflow and +34.4
-ps of setup on the flow's estimate (`runs/top-08-clock-plan.rst`). It has
-not been routed or signed off. The flow's top (`flow/rob_top/config.mk`,
-`tree.mk`) is now built to the plan, with the scan
-chains grouped by clock gate (`flow/scripts/scan_gate_order.tcl`), which took
-the tree step's hold buffers from 2,600 to 926 on t19b's database. Release
-1.0.1's top is rebuilt from its own commit, `a727778`.
+in progress and has not replaced release 1.0.1, which is rebuilt from its own
+commit, `a727778`. Its clock plan is the specification's section 6.2,
+reviewed before layout (design review, section 4), and the flow's top
+(`flow/rob_top/config.mk`, `tree.mk`) is now built to it. Top run 08
+(`runs/top-08-clock-plan.rst`) records the trials and the new top t20:
+
+- the slices' boundary, the landing buffers' gates and the input ports no
+  longer take thousands of hold buffers. The scan chains are grouped by clock
+  gate (`flow/scripts/scan_gate_order.tcl`), and the routed top t20 holds
+  1,304 hold buffers, all HB4xp67, among 39,818 standard cells (7,938.3 um2),
+  against t17's 14,222 among 52,587 (8,838.1 um2);
+- every slice group's lead over its slice's pin lies within 310 to 345 ps at
+  SS and 178 to 197 ps at FF on t20's extraction, with a few registers up to
+  8 ps outside the lead window at FF;
+- the mean register arrival is 873.8 ps at SS, no lower than t17's 868.6 ps:
+  the trunk and split reach the slice pins in 527 to 563 ps;
+- t20's routed repair (`make top-eco`) routed every net with no marker but
+  stopped at FLW-0963 (unrouted nets after the repair), so the repeater
+  stage, the sign-offs, flat timing, the hand-off and the release run of
+  release 1.1 have not run.
 
 Both releases hold both revisions: the base revision and the slide revision, the
 customer's ECO (interface specification, section 3.7), which is a script on the
@@ -105,8 +113,8 @@ record; `cts_feed.tcl` leaves the flow when the plan becomes the top of
 record.
 
 Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
-release 1.1's trial figures from t19b, whose tree step and global route ran on
-the scripts committed with `runs/top-08-clock-plan.rst`.
+release 1.1's figures from t19b and t20 (top run 08), which ran on the
+scripts committed with that record.
 Release 1.0.1's clean checkout gave them again (release run 03): the first
 call of `make signoff`, at `2b35a1f` with an empty build folder, rebuilt every
 layout stage in 6.1 hours, the slice's lane beside the top's; the second, at
@@ -140,7 +148,7 @@ memory (`runs/release-01-clean-checkout.rst`).
 | Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide` with `--release`, 30 checks (DRC, LVS, mutants and levels on the slide slice among them) | t17, e01 |
 | Top setup at SS, TT and FF, routed, extracted | met | +10.5, +178.6 and +245.4 ps (t15c: -73.2 ps at SS on the scan-port routes) | t17 |
 | Top hold at SS, TT and FF | met | +9.0, +10.4 and +1.6 ps | t17 |
-| Top hold buffers | hundreds (review aim); at most 2,000 for release 1.1 | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells, carried through the routed repair and the repeater stage, has 6,034 and stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks, with no full sign-off; see `runs/top-07-hold-causes.rst`). The planned clock of release 1.1 has 3,190 on the global route of trial t19b, not yet routed (`runs/top-08-clock-plan.rst`) | t17, t19b |
+| Top hold buffers | hundreds (review aim); at most 2,000 for release 1.1 | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells, carried through the routed repair and the repeater stage, has 6,034 and stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks, with no full sign-off; see `runs/top-07-hold-causes.rst`). Release 1.1's routed top t20, before its repair, holds 1,304, all HB4xp67; it is not signed off (`runs/top-08-clock-plan.rst`) | t17, t20 |
 | Top clock slew at TT | at most 60 ps | 49.0 ps | t17 |
 | Top port skew | at most 55.6 ps | 41.9 ps on `u_reset/core_retime_n` (t15c: 58.9 ps) | t17 |
 | Top slew | at most 0.32 ns | 0.3168 ns | t17 |
