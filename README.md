@@ -106,11 +106,8 @@ not measured as one call (release run 03, section 5); thin margins at the
 top (slew 0.3168 ns against 0.32, flat hold +1.6 ps at FF); and repeated
 blocks of lines between the ECO scripts (`flow/scripts/eco_ports.tcl`,
 `eco_route.tcl` and `eco_slide.tcl`), left as they are since those scripts
-key the layout stages of record. The planned clock's scripts repeat the
-chain-end swap and the constraints' second reading of `flow/scripts/cts_feed.tcl`
-and the clock buffer procedure of `cts_clocks.tcl`, which key the tree steps of
-record; `cts_feed.tcl` leaves the flow when the plan becomes the top of
-record.
+key the layout stages of record (D7 and D8 of the duplicates list; release
+1.1's item of writing them once is open).
 
 Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
 release 1.1's figures from t19b and t20 (top run 08), which ran on the
