@@ -230,8 +230,16 @@ ended with no router marker, but stopped at its own check::
     [ERROR FLW-0963] unrouted nets after the repair
 
 The repeater stage and every sign-off of t20 wait on this stage. A second run
-of the stage as a scratch variant, with the check's report of each net that
-it finds unrouted, was started to name the nets.
+of the stage as a scratch variant, with the check's own verbose report, named
+one net left without wire and without a marker::
+
+    [WARNING ODB-0232] Net net10408 is not routed.
+
+It runs from the repair's buffer ``wire10411`` (BUFx8, SLVT, at x = 371.6 um,
+y = 211.7 um) to ``u_slice6/scan_in[0]``, a route of about 125 um into the
+slice's port edge. Why the router left it was not traced. The trunk, the
+split and the taps stand in the row 2 um above the slices' port edge, where
+the slices' pins are reached, which is the first place to look.
 
 8. What failed or went unchecked
 ================================

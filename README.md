@@ -49,10 +49,10 @@ reviewed before layout (design review, section 4), and the flow's top
   8 ps outside the lead window at FF;
 - the mean register arrival is 873.8 ps at SS, no lower than t17's 868.6 ps:
   the trunk and split reach the slice pins in 527 to 563 ps;
-- t20's routed repair (`make top-eco`) routed every net with no marker but
-  stopped at FLW-0963 (unrouted nets after the repair), so the repeater
-  stage, the sign-offs, flat timing, the hand-off and the release run of
-  release 1.1 have not run.
+- t20's routed repair (`make top-eco`) routed every net but one with no
+  marker and stopped at FLW-0963: the repair buffer's net to
+  `u_slice6/scan_in[0]` has no wire. The repeater stage, the sign-offs, flat
+  timing, the hand-off and the release run of release 1.1 have not run.
 
 Both releases hold both revisions: the base revision and the slide revision, the
 customer's ECO (interface specification, section 3.7), which is a script on the
