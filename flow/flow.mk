@@ -175,7 +175,7 @@ slice-gds: $(SLICE_RESULTS)/6_final.gds
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rob_slice/eco
 SLICE_ECO_ABSTRACT = $(SLICE_ECO_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_ECO_RESULTS)/rob_slice_$(corner).lib)
 
-$(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl FORCE
+$(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl FORCE
 	$(update_key)
 
 # The router can stop with DRT-1231 on a pin of a net that the repair did not
@@ -233,7 +233,7 @@ $(SLICE_PATCH_RESULTS)/1_2_yosys.v: $(SLICE_KEYS)/slide-synth
 # The final database of the eco variant is written with its GDS.
 $(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_final.gds ;
 
-$(SLICE_KEYS)/slide: $(SLICE_ECO_RESULTS)/6_final.odb eco/slide_gates.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_slide.tcl FORCE
+$(SLICE_KEYS)/slide: $(SLICE_ECO_RESULTS)/6_final.odb eco/slide_gates.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_slide.tcl flow/scripts/eco_common.tcl FORCE
 	$(update_key)
 
 # Nets that stop the router with DRT-1231 although the patch left them alone
@@ -358,7 +358,7 @@ TOP_ECO           = $(TOP_LATER) FLOW_VARIANT=eco ECO_MOVES= ECO_REROUTE_ALL=1 \
                     ECO_BLOCK_INPUT_BUFFER=BUFx4_ASAP7_75t_L ECO_SETUP_MARGIN=20 \
                     ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=20
 
-$(TOP_KEYS)/eco: $(TOP_KEYS)/route flow/scripts/eco_route.tcl FORCE
+$(TOP_KEYS)/eco: $(TOP_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl FORCE
 	$(update_key)
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_KEYS)/eco $(TOP_RESULTS)/6_final.odb
@@ -398,7 +398,7 @@ TOP_PORTS         = $(TOP_LATER) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_EARLY_CLOCK='u_reset/core_retime_n*' \
                     ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt
 
-$(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_patch.tcl \
+$(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_common.tcl flow/scripts/eco_patch.tcl \
                    flow/rob_top/flat_hold_pins.txt FORCE
 	$(update_key)
 

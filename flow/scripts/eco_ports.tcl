@@ -22,16 +22,11 @@ if {$::env(FLOW_VARIANT) in {base eco}} {
   utl::error FLW 740 "the repeater ECO is written as a variant of its own, set FLOW_VARIANT"
 }
 
-source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_patch.tcl]
 
-proc env_or {name default} {
-  expr {[env_var_exists_and_non_empty $name] ? $::env($name) : $default}
-}
-
 set source_variant [env_or ECO_SOURCE_VARIANT eco]
-load_design ../$source_variant/6_final.odb ../$source_variant/6_final.sdc
-set_propagated_clock [all_clocks]
+eco_load $source_variant
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -56,18 +51,6 @@ foreach master [list $repeater $hold_buffer] {
 # route then takes an even number.
 set inverting [string match INV* $repeater]
 
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_state {id label} {
-  utl::info FLW $id [format "%s: setup %.1f ps (%d endpoints under 0), hold %.1f ps, %d pins over the slew limit" \
-    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
-}
-
 # The estimator must run over every net once before it estimates single
 # nets; the SPEF then replaces every estimate, and the nets that this ECO
 # changes are estimated again further down.
@@ -80,27 +63,7 @@ report_state 742 "routed $source_variant"
 # Layout of record
 # -----------------------------------------------------------------------------
 
-proc is_cell {inst} {
-  set master [$inst getMaster]
-  expr {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![$master isBlock]}
-}
-
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {$iterm getName}]
-}
-
-set places {}
-foreach inst [$block getInsts] {
-  if {[is_cell $inst]} {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-set signal_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set signal_pins [$net getName] [net_pins $net]
-  }
-}
+record_layout
 
 global_route -start_incremental
 
@@ -186,15 +149,6 @@ proc place_in_fill {inst x y} {
 # cross the top. Each with a setup slack under ECO_CHAIN_SLACK is followed
 # back through buffers that drive it alone to the first net that is not such
 # a buffer's output: the source.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc point_of {term} {
   if {[string match *dbBTerm* $term]} {
     lassign [$term getFirstPinLocation] found x y
@@ -445,45 +399,12 @@ if {[llength $hold_pins] > 0} {
 # Nets to route, and their estimates
 # -----------------------------------------------------------------------------
 
-set touched {}
-foreach inst [$block getInsts] {
-  if {![is_cell $inst]} continue
-  set name [$inst getName]
-  if {[dict exists $places $name]
-      && [list {*}[$inst getLocation] [$inst getOrient]] eq [dict get $places $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $signal_pins $name] || [dict get $signal_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
-  foreach name $::env(ECO_REROUTE_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 750 "no net $name"
-    }
-    dict set touched $name $net
-  }
-}
+set touched [touched_nets]
 
 # A moved cell changes no connection, so the timer keeps its old delays
 # until told.
 proc estimate_touched {} {
-  dict for {name net} $::touched {
-    set sta_net [sta::find_net $name]
-    if {$sta_net ne "NULL"} {
-      est::estimate_parasitic_net $sta_net
-    }
-  }
+  estimate_nets $::touched
   sta::delays_invalid
 }
 estimate_touched
@@ -569,56 +490,14 @@ if {[env_var_equals ECO_DRY_RUN 1]} {
 # Routing
 # -----------------------------------------------------------------------------
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $touched
 utl::info FLW 756 "[llength $repeaters] repeaters, [llength $hold_buffers] hold buffers and\
 [llength $moved_clock] moved clock buffers in, $removed buffers out, [llength $swapped] swapped,\
 [dict size $touched] nets to route"
 
-global_route -end_incremental
-
-# Routed with only its touched nets, this stage stopped twice with DRT-1231 on
-# a flip-flop's SE pin, 10 and 25 minutes in, once on a net that kept its
-# wires and once on one routed again beside new cells. With ECO_REROUTE_ALL = 1
-# every signal net loses its wires and is routed again from its guides, as
-# the routed repair does.
-if {[env_var_equals ECO_REROUTE_ALL 1]} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 762 "every signal net is routed again"
-}
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_ports_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1 {*}$route_args
-
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  utl::error FLW 757 "$markers router markers after the repeater ECO"
-}
-if {![design_is_routed]} {
-  utl::error FLW 758 "unrouted nets after the repeater ECO"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_ports_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file join $::env(RESULTS_DIR) .. $source_variant 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_global_route
+reroute_all
+route_and_write eco_ports "the repeater ECO" $source_variant 757 758
 
 estimate_touched
 report_state 759 "after the repeater ECO, [dict size $touched] nets estimated"

@@ -14,42 +14,24 @@ if {$::env(FLOW_VARIANT) eq "base"} {
   utl::error FLW 966 "the repair is written as a variant of its own, set FLOW_VARIANT"
 }
 
-source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # The routed variant that the repair starts from, base unless named
-set source_variant [expr {[env_var_exists_and_non_empty ECO_SOURCE_VARIANT] ? $::env(ECO_SOURCE_VARIANT) : "base"}]
-load_design ../$source_variant/6_final.odb ../$source_variant/6_final.sdc
-set_propagated_clock [all_clocks]
+set source_variant [env_or ECO_SOURCE_VARIANT base]
+eco_load $source_variant
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
 # Margins in ps and percent. The top routes every net again, and its wires
 # then move by more than the slice's few touched nets do.
-set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10.0}]
-set hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
-set slew_margin  [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set setup_margin [env_or ECO_SETUP_MARGIN 10.0]
+set hold_margin  [env_or ECO_HOLD_MARGIN 5.0]
+set slew_margin  [env_or ECO_SLEW_MARGIN 10]
 
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
-
-# extract_parasitics rewrites the wires of the database it reads (on s08,
-# 3.67 million wire opcodes became 1.68 million), and the detailed router
-# then found 494,000 markers in its first pass. The routed timing is
-# therefore read from the final report's SPEF of the same database, and this
-# layout is extracted only once it has been written.
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_state {id label} {
-  utl::info FLW $id [format "%s: setup %.1f ps (%d endpoints under 0), hold %.1f ps, %d pins over the slew limit" \
-    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
-}
 
 read_parasitics [file join $::env(RESULTS_DIR) .. $source_variant 6_final.spef]
 report_state 960 "routed"
@@ -65,7 +47,7 @@ report_state 960 "routed"
 # s10 came out 27.9 ps short on a path that no repair had touched.
 # The loop's margin for the slide's compare (ECO_LOOP_MARGIN, 60 ps unless
 # set) is held back from the base slice only; the slide revision spends it.
-set loop_margin [expr {[env_var_exists_and_non_empty ECO_LOOP_MARGIN] ? $::env(ECO_LOOP_MARGIN) : 60}]
+set loop_margin [env_or ECO_LOOP_MARGIN 60]
 
 if {[env_var_equals ECO_MOVES vt]} {
   set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
@@ -73,26 +55,7 @@ if {[env_var_equals ECO_MOVES vt]} {
     set_clock_uncertainty -setup [expr {35 + $loop_margin}] $loop_clock_pins
   }
 
-  set swaps 0
-  for {set round 0} {$round < 2000} {incr round} {
-    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-    if {[sta::time_sta_ui [get_property $path slack]] >= $setup_margin} break
-    set changed 0
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {![string match *dbITerm* $iterm]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
-      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
-      set twin [[ord::get_db] findMaster $twin]
-      if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-        incr swaps
-        incr changed
-      }
-    }
-    if {!$changed} break
-  }
+  set swaps [swap_worst_paths $setup_margin]
   if {[llength $loop_clock_pins]} {
     unset_clock_uncertainty -setup $loop_clock_pins
   }
@@ -110,28 +73,12 @@ if {[env_var_equals ECO_MOVES vt]} {
 
 remove_fillers
 
-# Master, place and nets of every cell before the repair
+# Master of every cell, and place and nets, before the repair
 set masters {}
-set places {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
-  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getName]
-  }
-  lsort $pins
-}
-
-set signal_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set signal_pins [$net getName] [net_pins $net]
-  }
-}
+record_layout
 
 # The window-update loop keeps 60 ps of setup for the slide ECO's second
 # compare (specification, section 9), as on the global route.
@@ -310,96 +257,18 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires.
-set moved 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name]} {
-    if {[list {*}[$inst getLocation] [$inst getOrient]] eq [dict get $places $name]
-        && $inst ni $resized} {
-      continue
-    }
-    incr moved
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $signal_pins $name] && [dict get $signal_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-# The router can stop with DRT-1231 on a pin of a net that keeps its wires,
-# even on a database with no change at all (s08: the scan enable net
-# u_window_update/net6295). Nets named in ECO_REROUTE_NETS lose their wires
-# too, and are then routed afresh.
-if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
-  foreach name $::env(ECO_REROUTE_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 965 "no net $name"
-    }
-    dict set touched $name $net
-  }
-}
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [touched_nets $resized]
+destroy_wires $touched
 utl::info FLW 961 "$added cells added, [llength $resized] resized, $swapped swapped to another Vt,\
-$moved moved, [dict size $touched] nets to route"
+$moved_cells moved, [dict size $touched] nets to route"
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-global_route -end_incremental
-
-# The top's repair stopped twice with DRT-1231 on scan-enable pins beside new
-# hold buffers, each time on a net that had kept its wires. With
-# ECO_REROUTE_ALL = 1 every signal net loses its wires and is routed again
-# from its guides.
-if {[env_var_equals ECO_REROUTE_ALL 1]} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 969 "every signal net is routed again"
-}
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1 {*}$route_args
-
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  utl::error FLW 962 "$markers router markers after the repair"
-}
-if {![design_is_routed]} {
-  utl::error FLW 963 "unrouted nets after the repair"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file join $::env(RESULTS_DIR) .. $source_variant 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_global_route
+reroute_all
+route_and_write eco_route "the repair" $source_variant 962 963
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

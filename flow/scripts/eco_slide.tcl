@@ -14,7 +14,7 @@ if {$::env(FLOW_VARIANT) in {base eco}} {
   utl::error FLW 700 "the slide ECO is written as a variant of its own, set FLOW_VARIANT"
 }
 
-source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # ECO_PATCH_PROCS defines eco_add and eco_connect, ECO_PATCH calls them.
 foreach name {ECO_PATCH_PROCS ECO_PATCH} {
@@ -23,8 +23,7 @@ foreach name {ECO_PATCH_PROCS ECO_PATCH} {
   }
 }
 
-load_design ../eco/6_final.odb ../eco/6_final.sdc
-set_propagated_clock [all_clocks]
+eco_load eco
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -37,22 +36,8 @@ set moved_limit_pct 2.0
 # Extracted timing
 # -----------------------------------------------------------------------------
 
-# Extraction rewrites the wires of the database it reads, and the router then
-# finds markers all over the slice (see eco_route.tcl). Timing therefore
-# comes from the eco variant's SPEF, and this layout is extracted only by the
-# final report, once it has been written.
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_state {id label} {
-  utl::info FLW $id [format "%s: setup %.1f ps (%d endpoints under 0), hold %.1f ps, %d pins over the slew limit" \
-    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
-}
-
+# Timing comes from the eco variant's SPEF (see eco_common.tcl), and this
+# layout is extracted only by the final report, once it has been written.
 # The estimate of single nets further down crashes in a session whose
 # estimator has never run (computeAverageCutResistance), so every net is
 # estimated once before the SPEF replaces the estimates.
@@ -64,30 +49,8 @@ report_state 702 "slice of record"
 # Slice of record
 # -----------------------------------------------------------------------------
 
-# Cells as sign-off's placed_cells counts them, without taps, fill and macros
-proc is_cell {inst} {
-  set master [$inst getMaster]
-  expr {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![$master isBlock]}
-}
-
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {$iterm getName}]
-}
-
-set places {}
-foreach inst [$block getInsts] {
-  if {[is_cell $inst]} {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
+record_layout
 set base_cells [dict size $places]
-
-set signal_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set signal_pins [$net getName] [net_pins $net]
-  }
-}
 
 # -----------------------------------------------------------------------------
 # Patch
@@ -270,15 +233,6 @@ if {[llength $waiting]} {
 # -----------------------------------------------------------------------------
 # Clock, scan enable and chain of the new flip-flops
 # -----------------------------------------------------------------------------
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # The net above a clock net's buffers: the port's net, or a clock gate's
 # output
@@ -505,81 +459,19 @@ if {$moved_pct > $moved_limit_pct} {
 # -----------------------------------------------------------------------------
 
 # Nets of new and moved cells, and nets whose pins changed, lose their wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![is_cell $inst]} continue
-  if {[dict exists $places $name]
-      && [list {*}[$inst getLocation] [$inst getOrient]] eq [dict get $places $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $signal_pins $name] || [dict get $signal_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-
-# The router can stop with DRT-1231 on a pin of a net that keeps its wires
-# (s08: a scan-enable net of the window update). Nets named in
-# ECO_REROUTE_NETS lose their wires too, and are then routed afresh.
-if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
-  foreach name $::env(ECO_REROUTE_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 711 "no net $name"
-    }
-    dict set touched $name $net
-  }
-}
+set touched [touched_nets]
 
 # Threshold swaps
 # The patch's gates lengthen paths from the context store through the
 # decision (placed and estimated, the real patch missed setup by 24.1 ps at
 # SS). Cells of the worst paths are swapped to their SLVT twins, which keep
 # pins and blockages, so no wire changes for them.
-dict for {name net} $touched {
-  set sta_net [sta::find_net $name]
-  if {$sta_net ne "NULL"} {
-    est::estimate_parasitic_net $sta_net
-  }
-}
+estimate_nets $touched
 report_state 719 "placed, new nets estimated"
-set swap_margin 10.0
-set swaps 0
-for {set round 0} {$round < 2000} {incr round} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-  if {[sta::time_sta_ui [get_property $path slack]] >= $swap_margin} break
-  set changed 0
-  foreach point [get_property $path points] {
-    set iterm [sta::sta_to_db_pin [get_property $point pin]]
-    if {![string match *dbITerm* $iterm]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
-    set twin [$db findMaster $twin]
-    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-      incr swaps
-      incr changed
-    }
-  }
-  if {!$changed} break
-}
+set swaps [swap_worst_paths 10.0]
 report_state 720 "after $swaps threshold swaps"
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $touched
 utl::info FLW 712 "[llength $added] cells added ([llength $flops] scan flops), $removed removed, $moved moved,\
 $fill_removed fill cells taken out, [dict size $touched] nets to route"
 
@@ -587,31 +479,8 @@ $fill_removed fill cells taken out, [dict size $touched] nets to route"
 # Routing
 # -----------------------------------------------------------------------------
 
-global_route -end_incremental
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_slide_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1 {*}$route_args
-
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  utl::error FLW 713 "$markers router markers after the slide ECO"
-}
-if {![design_is_routed]} {
-  utl::error FLW 714 "unrouted nets after the slide ECO"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_slide_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file join $::env(RESULTS_DIR) .. eco 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_global_route
+route_and_write eco_slide "the slide ECO" eco 713 714
 
 # -----------------------------------------------------------------------------
 # Timing and figures
@@ -620,12 +489,7 @@ file copy -force [file join $::env(RESULTS_DIR) .. eco 6_final.sdc] $::env(RESUL
 # Unchanged nets keep the eco variant's extracted parasitics. The new and
 # rerouted nets are estimated from their placement, so these figures are
 # estimates until the final report's extraction.
-dict for {name net} $touched {
-  set sta_net [sta::find_net $name]
-  if {$sta_net ne "NULL"} {
-    est::estimate_parasitic_net $sta_net
-  }
-}
+estimate_nets $touched
 report_state 715 "after the slide ECO, [dict size $touched] nets estimated"
 
 # Data and scan inputs of the new flops and of the flops after them
