@@ -383,19 +383,23 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # 40 ps better on the 534 um route to slice 6 than BUFx12f at 50 um, with
 # half the intrinsic delay a stage). Every net is routed again from its
 # guides, since routing only the changed ones stopped twice at DRT-1231.
-# The stage also moves the clock buffer of u_reset/core_retime_n, 58.9 ps
-# over the mean of the port registers at SS (limit 55.6), to the middle of
-# its 105 um input wire, and puts a delay
-# buffer ahead of each data pin in flow/rob_top/flat_hold_pins.txt: the
-# top's endpoints that flat timing of t16 read under 5 ps of hold at FF in
-# either revision, where the top alone, through the slices' views, reads
-# them up to about 3 ps better (scripts/flat_hold_pins.py writes the list).
+# The stage also gives u_reset/core_retime_n a clock buffer in the middle of
+# its wire from the tree (t15c: 58.9 ps over the mean of the port registers
+# at SS, limit 55.6; t20e: a 79 ps edge at TT, limit 60), and puts a delay
+# cell HB3xp67 ahead of each data pin in flow/rob_top/flat_hold_pins.txt: the
+# top's endpoints that flat timing of the routed repair read under 5 ps of
+# hold at SS or FF in either revision, where the top alone, through the
+# slices' views, reads them up to about 30 ps better at SS (top run 09;
+# scripts/flat_hold_pins.py writes the list). Before routing, cells of the
+# worst setup paths become SLVT until setup reaches 10 ps on the estimate
+# (t20e: landing buffer 7 to merge_data[7] at +1.4 ps).
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
 TOP_PORTS         = $(TOP_LATER) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
                     ECO_CHAIN_SLACK=30 ECO_CHAIN_LENGTH=150 ECO_HOLD_FLOOR=10 ECO_SLEW_MARGIN=5 \
                     ECO_REROUTE_ALL=1 \
-                    ECO_EARLY_CLOCK='u_reset/core_retime_n*' \
+                    ECO_EARLY_CLOCK='u_reset/core_retime_n*' ECO_EARLY_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
+                    ECO_HOLD_BUFFER=HB3xp67_ASAP7_75t_L ECO_SWAP_MARGIN=10 \
                     ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt
 
 $(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_common.tcl flow/scripts/eco_patch.tcl \

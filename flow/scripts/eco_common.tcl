@@ -56,27 +56,52 @@ proc estimate_nets {nets} {
 # Threshold swaps on the worst path until its slack reaches MARGIN ps: each
 # cell on it but flip-flops, latches and clock gates becomes its SLVT twin,
 # which has the same pins and blockages, so no wire changes. Returns the
-# number of swaps.
-proc swap_worst_paths {margin} {
-  set db [ord::get_db]
+# number of swaps. The path taken is the first group's worst, and the swaps
+# stop at a path with nothing left to swap or, in this first form, at the
+# first path with positive slack (see below). With BY_SLACK = 1 the worst
+# hundred endpoints of all groups are taken in each round, past those with
+# nothing to swap, as a level with two clocks and port paths needs (the
+# top's repeater stage made no swap the first way). The slice and its slide
+# revision keep the first form, by which their stages of record were built.
+proc swap_cells {path} {
+  set changed 0
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {![string match *dbITerm* $iterm]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+    set twin [[ord::get_db] findMaster $twin]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+proc swap_worst_paths {margin {by_slack 0}} {
   set swaps 0
   for {set round 0} {$round < 2000} {incr round} {
-    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-    if {[sta::time_sta_ui [get_property $path slack]] >= $margin} break
-    set changed 0
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {![string match *dbITerm* $iterm]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
-      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
-      set twin [$db findMaster $twin]
-      if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-        incr swaps
-        incr changed
-      }
+    if {$by_slack} {
+      set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+    } else {
+      set paths [lrange [find_timing_paths -path_delay max -group_path_count 1] 0 0]
     }
+    set changed 0
+    foreach path $paths {
+      # get_property gives the slack in the SDC's unit (ps). The first form
+      # converted it once more, so its test passed at any positive slack and
+      # it stopped there, short of MARGIN (slice s10e: +0.2 ps); the slice's
+      # stages of record were built so.
+      set slack [get_property $path slack]
+      if {!$by_slack} {
+        set slack [sta::time_sta_ui $slack]
+      }
+      if {$slack >= $margin} break
+      incr changed [swap_cells $path]
+    }
+    incr swaps $changed
     if {!$changed} break
   }
   return $swaps

@@ -301,19 +301,48 @@ foreach chain $chains {
 # its own short wire, but its input wire keeps the whole distance from the
 # leaf driver. Moved to the middle, it splits the distance into two halves,
 # and its sinks' clock comes earlier. ECO_EARLY_CLOCK names the registers
-# (patterns) whose clock buffer moves.
+# (patterns) whose clock buffer moves. Where the register's clock driver
+# also drives other sinks (top t20e: u_reset/core_retime_n at the west edge
+# on a BUFx12f of the centre's tree 71 um away, with a 79 ps edge at TT
+# against 60), a new buffer of ECO_EARLY_CLOCK_BUFFER takes the named
+# registers and stands in the middle of that distance instead.
 set moved_clock {}
+set early_buffers 0
 if {[env_var_exists_and_non_empty ECO_EARLY_CLOCK]} {
   foreach pattern $::env(ECO_EARLY_CLOCK) {
     foreach inst [$block getInsts] {
       if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-      set buffer [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+      set clock_net [[$inst findITerm CLK] getNet]
+      set buffer [[driver_of $clock_net] getInst]
       if {$buffer in $moved_clock} continue
-      set leaf_driver [driver_of [[$buffer findITerm A] getNet]]
-      set points {}
-      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {$iterm ne [$buffer findITerm Y]} {
-          lappend points [point_of $iterm]
+      set named {}
+      set others 0
+      foreach iterm [$clock_net getITerms] {
+        if {$iterm eq [$buffer findITerm Y]} continue
+        if {[string match $pattern [[$iterm getInst] getName]] && [[[$iterm getInst] getMaster] isSequential]} {
+          lappend named $iterm
+        } else {
+          incr others
+        }
+      }
+      if {$others} {
+        set leaf_driver [$buffer findITerm Y]
+        set name "clock_port_buffer_[incr early_buffers]"
+        set buffer [eco_add $name [env_or ECO_EARLY_CLOCK_BUFFER BUFx8_ASAP7_75t_L] \
+          [list A [$clock_net getName] Y ${name}_net]]
+        [$block findNet ${name}_net] setSigType [$clock_net getSigType]
+        foreach iterm $named {
+          $iterm disconnect
+          $iterm connect [$block findNet ${name}_net]
+        }
+        set points [lmap iterm $named {point_of $iterm}]
+      } else {
+        set leaf_driver [driver_of [[$buffer findITerm A] getNet]]
+        set points {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+          if {$iterm ne [$buffer findITerm Y]} {
+            lappend points [point_of $iterm]
+          }
         }
       }
       lassign [point_of $leaf_driver] from_x from_y
@@ -325,13 +354,17 @@ if {[env_var_exists_and_non_empty ECO_EARLY_CLOCK]} {
       }
       set to_x [expr {$sum_x / [llength $points]}]
       set to_y [expr {$sum_y / [llength $points]}]
-      lassign [$buffer getLocation] old_x old_y
+      if {!$others} {
+        lassign [$buffer getLocation] old_x old_y
+        set old_x [format %.1f [expr {$old_x / double($micron)}]]
+        set old_y [format %.1f [expr {$old_y / double($micron)}]]
+      }
       place_in_fill $buffer [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
       lassign [$buffer getLocation] new_x new_y
       lappend moved_clock $buffer
-      utl::info FLW 748 [format "clock buffer %s of %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" \
-        [$buffer getName] [$inst getName] [expr {$old_x / double($micron)}] [expr {$old_y / double($micron)}] \
-        [expr {$new_x / double($micron)}] [expr {$new_y / double($micron)}]]
+      utl::info FLW 748 [format "clock buffer %s of %s from %s to (%.1f, %.1f) um, %d other sinks on its driver" \
+        [$buffer getName] [$inst getName] [expr {$others ? "new" : "($old_x, $old_y)"}] \
+        [expr {$new_x / double($micron)}] [expr {$new_y / double($micron)}] $others]
     }
   }
 }
@@ -372,25 +405,35 @@ utl::info FLW 766 "[llength $hold_pins] named pins for delay buffers"
 set hold_buffers {}
 if {[llength $hold_pins] > 0} {
   foreach name $hold_pins {
+    # A name without a hierarchy separator is an output port (flat timing
+    # of t20e: scan_out[7]); the cell then stands between its driver and
+    # the port, beside the port.
     set split [string last / $name]
-    set inst_name [string range $name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$split < 0} {
+      set term [$block findBTerm $name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL" || [$term getIoType] ne "OUTPUT"} {
+        utl::error FLW 767 "no connected output port $name"
+      }
+    } else {
+      set inst_name [string range $name 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 749 "no instance for $name"
+      }
+      set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        utl::error FLW 767 "no connected pin $name"
+      }
     }
-    if {$inst eq "NULL"} {
-      utl::error FLW 749 "no instance for $name"
-    }
-    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 767 "no connected pin $name"
-    }
-    set net [$iterm getNet]
+    set net [$term getNet]
     set buffer_name "flat_hold_[expr {[llength $hold_buffers] + 1}]"
-    $iterm disconnect
+    $term disconnect
     set buffer [eco_add $buffer_name $hold_buffer [list A [$net getName] Y ${buffer_name}_net]]
-    $iterm connect [$block findNet ${buffer_name}_net]
-    place_in_fill $buffer {*}[point_of $iterm]
+    $term connect [$block findNet ${buffer_name}_net]
+    place_in_fill $buffer {*}[point_of $term]
     lappend hold_buffers $buffer
   }
 }
@@ -441,6 +484,21 @@ foreach line [split $slews \n] {
 set_max_transition $slew_limit [current_design]
 foreach line $swapped {
   utl::info FLW 752 "slew: $line"
+}
+
+# -----------------------------------------------------------------------------
+# Setup margin
+# -----------------------------------------------------------------------------
+
+# The stage routes every net again, and the routed repair's thinnest setup
+# path (t20e: landing buffer 7 to merge_data[7], +1.4 ps at SS in sign-off
+# and on this stage's estimate) can lose a few ps to that. Cells of the worst
+# paths become their SLVT twins until setup reaches ECO_SWAP_MARGIN ps; the
+# twins keep pins and blockages, so no wire moves for them.
+set swap_margin [env_or ECO_SWAP_MARGIN 0]
+if {$swap_margin > 0} {
+  set setup_swaps [swap_worst_paths $swap_margin 1]
+  report_state 768 "after $setup_swaps threshold swaps toward $swap_margin ps of setup"
 }
 
 # -----------------------------------------------------------------------------
