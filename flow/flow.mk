@@ -379,7 +379,8 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # slices 4 to 6, and from u_reset/core_retime_n to scan_out[5], on placement
 # estimates, and they missed setup by up to 73 ps once extracted (t15c). This
 # stage rebuilds every block input and output port route under 30 ps of setup
-# slack and over 150 um long with inverter pairs at a 40 um pitch (estimated
+# slack, and every block input route with an edge over 75 ps at its pin, when
+# over 150 um long, with inverter pairs at a 40 um pitch (estimated
 # 40 ps better on the 534 um route to slice 6 than BUFx12f at 50 um, with
 # half the intrinsic delay a stage). Every net is routed again from its
 # guides, since routing only the changed ones stopped twice at DRT-1231.
@@ -399,7 +400,7 @@ TOP_PORTS         = $(TOP_LATER) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_CHAIN_SLACK=30 ECO_CHAIN_LENGTH=150 ECO_HOLD_FLOOR=10 ECO_SLEW_MARGIN=5 \
                     ECO_REROUTE_ALL=1 \
                     ECO_EARLY_CLOCK='u_reset/core_retime_n*' ECO_EARLY_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
-                    ECO_HOLD_BUFFER=HB3xp67_ASAP7_75t_L ECO_SWAP_MARGIN=10 \
+                    ECO_HOLD_BUFFER=HB3xp67_ASAP7_75t_L ECO_SWAP_MARGIN=10 ECO_BLOCK_INPUT_SLEW=75 \
                     ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt
 
 $(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_common.tcl flow/scripts/eco_patch.tcl \

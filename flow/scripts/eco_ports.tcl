@@ -209,7 +209,20 @@ proc sta_pin {term} {
 set chains {}
 foreach load $loads {
   set slack [get_property [sta_pin $load] slack_max]
-  if {$slack >= $chain_slack} continue
+  # A block input's view takes a sharp edge at its pin, so a slow edge there
+  # costs setup inside the block that the top does not see: flat timing of
+  # t21's first build read -28.8 ps at SS inside slice 6 behind a 202 ps
+  # edge at u_slice6/scan_in[0], which the top read at +36.4 ps. Block
+  # inputs whose edge is slower than ECO_BLOCK_INPUT_SLEW ps are rebuilt too.
+  set slow 0
+  if {[string match *dbITerm* $load] && [env_var_exists_and_non_empty ECO_BLOCK_INPUT_SLEW]} {
+    set slew [get_property [sta_pin $load] slew_max]
+    set slow [expr {$slew > $::env(ECO_BLOCK_INPUT_SLEW)}]
+    if {$slow && $slack >= $chain_slack} {
+      utl::info FLW 769 [format "%s: %.1f ps edge, %.1f ps of setup, rebuilt for its edge" [$load getName] $slew $slack]
+    }
+  }
+  if {$slack >= $chain_slack && !$slow} continue
   lassign [chain_of [$load getNet]] source_net driver buffers
   # The route's length runs from the source through every buffer to the
   # load; t15c's route to scan_out[5] ran 680 um to a port 29 um away.
