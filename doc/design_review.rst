@@ -315,3 +315,18 @@ made stays open until that run is recorded.
        three regions, so no subtree spans more than a third of the row.
      - Tap arrivals and centre-against-group offsets at SS and FF in the
        tree-step report.
+   * - C11
+     - Found on the routed top, not by the review. The windows take Q from
+       the slices' views, which are written with the SDC's driving cell on
+       the slice's clock port, so each arc also holds that cell's delay into
+       the port wire, which the top's tap already gives. Flat timing of the
+       routed repair t20e read slice-to-feeder hold 26.3 ps short at SS and
+       8.2 ps at FF on feeder 3, where the top through the views read it met:
+       the views' outputs come about 25 ps early at SS in flat timing.
+     - High
+     - The repeater stage puts an HB3xp67 ahead of each of the 376 top
+       endpoints that flat timing of t20e read under 5 ps of hold, at SS or
+       FF, in either revision (top run 09, section 3). Views written without
+       the driving cell remove the cause; they rebuild the top from synthesis
+       on, and are open.
+     - ``make flat-timing`` for both revisions on t21, at SS and FF.

@@ -453,6 +453,15 @@ Hold buffers, landing buffers                about 7,800                   hundr
 Hold buffers, input ports                    about 2,800                   about 400 delay cells
 ===========================================  ============================  ====================
 
+Measured on the routed top (top runs 08 and 09): the slice pins arrive 526.5
+to 563.2 ps after the port at SS on t20, and sign-off reads the mean top
+register arrival of the routed repair t20e at 879.2 ps at SS and 547.3 ps at
+FF, above the plan's figures and t17's. The routed top t21 holds 1,793 hold
+buffers, 376 of them delay cells ahead of the endpoints that flat timing read
+under 5 ps of hold, where the views read slice outputs about 25 ps late at SS
+(design review, C11). The same plan with the trunk and split in SLVT cells
+(trial t22a) reads 814.1 ps at SS and 531.9 ps at FF.
+
 6.3 Resets
 ----------
 

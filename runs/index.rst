@@ -59,6 +59,11 @@ t18dp    top    t18de, port repeaters      timing, trial   -0.7      n/a        
 t19a     top    t14 place, clock plan      global route    +14.2     0          +7.7       0         n/a     41,701  8,116.8     3,287         top-08-clock-plan
 t19b     top    t19a, gates and taps       global route    +34.4     0          +8.0       0         n/a     41,635  8,110.1     3,190         top-08-clock-plan
 t20      top    plan of record, gate order routed          -21.1     n/a        -2.8       0         n/a     39,818  7,938.3     1,304         top-08-clock-plan
+t20e     top    t20 routed repair          timing          -18.6     n/a        -3.4       0         0       40,095  n/a         1,417         top-09-routed-plan
+t21a     top    t20e, repeater stage       sign-off        +19.1     0.0        +5.8       0         0       40,485  8,004.6     1,793         top-09-routed-plan
+t21      top    t21a, slow block inputs    repeater stage  n/a       n/a        n/a        0         n/a     n/a     n/a         n/a           top-09-routed-plan
+t22a     top    t20 plan, SLVT trunk       global route    -28.1     n/a        +8.0       0         n/a     n/a     n/a         1,326         top-09-routed-plan
+t22ae    top    t22a routed repair         timing          +14.1     n/a        -0.2       0         0       40,106  n/a         1,449         top-09-routed-plan
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or
@@ -82,7 +87,10 @@ rows give the flow's own figures on that step, with the standard cells and
 their area (taps aside) and the hold buffers counted in its database. Run
 t20's row gives the routed repair's first reading of its routed, extracted
 layout, with its cells, area and hold buffers counted the same way; so
-counted, t17 holds 52,587 standard cells of 8,838.1 um2.
+counted, t17 holds 52,587 standard cells of 8,838.1 um2. From t20e on, the
+top's rows give sign-off's timing (``--only timing``, or the whole run) and
+the hold buffers of ``scripts/hold_causes.py`` on its netlist; t22a's hold
+buffers are the sum of its tree step's and global route's repair messages.
 
 Run t02 reads the slice of run s05 through its placed abstract. It holds every
 floorplan target of the top: starting utilization 69.1% with the slices, 8 um

@@ -36,23 +36,55 @@ Release 1.1, a recovery of the top's clock distribution and hold buffers, is
 in progress and has not replaced release 1.0.1, which is rebuilt from its own
 commit, `a727778`. Its clock plan is the specification's section 6.2,
 reviewed before layout (design review, section 4), and the flow's top
-(`flow/rob_top/config.mk`, `tree.mk`) is now built to it. Top run 08
-(`runs/top-08-clock-plan.rst`) records the trials and the new top t20:
+(`flow/rob_top/config.mk`, `tree.mk`) is built to it. Top run 08
+(`runs/top-08-clock-plan.rst`) records the trials and the routed top t20, top
+run 09 (`runs/top-09-routed-plan.rst`) its routed repair t20e, its repeater
+stage t21 and the trial t22a:
 
-- the slices' boundary, the landing buffers' gates and the input ports no
-  longer take thousands of hold buffers. The scan chains are grouped by clock
-  gate (`flow/scripts/scan_gate_order.tcl`), and the routed top t20 holds
-  1,304 hold buffers, all HB4xp67, among 39,818 standard cells (7,938.3 um2),
-  against t17's 14,222 among 52,587 (8,838.1 um2);
-- every slice group's lead over its slice's pin lies within 310 to 345 ps at
-  SS and 178 to 197 ps at FF on t20's extraction, with a few registers up to
-  8 ps outside the lead window at FF;
-- the mean register arrival is 873.8 ps at SS, no lower than t17's 868.6 ps:
-  the trunk and split reach the slice pins in 527 to 563 ps;
-- t20's routed repair (`make top-eco`) routed every net but one with no
-  marker and stopped at FLW-0963: the repair buffer's net to
-  `u_slice6/scan_in[0]` has no wire. The repeater stage, the sign-offs, flat
-  timing, the hand-off and the release run of release 1.1 have not run.
+- t21 is the planned top through the routed repair and the repeater stage,
+  and the candidate top of release 1.1. Its first build, t21a, passed 28
+  checks of `signoff run signoff/rob_top.toml --release` (setup +19.1 ps,
+  hold +5.8 ps, DRC, LVS, clocks, mutants) and failed `levels` and
+  `record`, since the slice's sign-off folder had been copied from another
+  build; flat timing of t21a met hold (+3.4 ps at SS, +4.1 ps at FF) and
+  missed setup by 28.8 ps inside slice 6 behind a slow edge at its scan
+  input, which the repeater stage now rebuilds. The repeater stage of t21 was running when this was written.
+- its hold buffers: 1,793 among 40,485 standard cells (t21a), against
+  t17's 14,222 among 52,587 (8,838.1 um2). 376 of them are HB3xp67 delay cells that the repeater stage
+  puts ahead of the top endpoints that flat timing of t20e read under 5 ps
+  of hold. The slices' views read slice outputs about 25 ps later at SS than
+  flat timing does, since they are written with the SDC's driving cell on
+  the slice's clock port (design review, C11); writing them without it
+  rebuilds the top and is open;
+- the routed repair no longer stops at FLW-0963: a net that the incremental
+  global route leaves without guides is made anew and routed again
+  (`flow/scripts/eco_common.tcl`, where the three ECO scripts' shared steps
+  now stand once; the slice's stages built on it equal release run 03's
+  manifest);
+- the mean register arrival is not lower than t17's: sign-off of t20e, whose
+  tree t21 keeps, reads 879.2, 668.4 and 547.3 ps at SS, TT and FF against
+  868.6, 662.6 and 542.4. Trial t22a, the same plan with its trunk and split
+  in SLVT cells, reads 814.1, 632.1 and 531.9 ps through its routed repair,
+  but its ingress registers run 77 ps ahead of the mean at SS against the
+  55.6 ps port-skew limit, so it is not the flow's yet.
+
+Release 1.1's targets against release 1.0.1's figures, for the rows that
+moved (every figure names its run):
+
+| Figure | 1.0.1 (t17) | Release 1.1 target | Release 1.1 so far | Run |
+|---|---|---|---|---|
+| Top hold buffers, routed netlist (`make top-hold-causes`) | 14,222 | at most 2,000; aim a few hundred | 1,793: 1,417 from the tree, route and routed repair, 376 flat-hold delay cells | t21 |
+| Mean register clock arrival, `core_clk`, top registers, SS / TT / FF | 868.6 / 662.6 / 542.4 ps | lower, both revisions | 880.0 / 668.9 / 547.7 ps, not lower (t21a; open); trial t22a (SLVT trunk): 814.1 / 632.1 / 531.9 ps, with a port-skew miss | t21, t22ae |
+| Range of register arrival; slices' registers | 777.4 to 947.3 ps at SS (integration notes, section 3.2) | reported | not measured for t21 (open) | |
+| Top standard cells and cell area | 52,587; 8,838.1 um2 | reported; lower | 40,485; 8,004.6 um2 (t21a) | t21a |
+| Top power, sign-off figure | 574.88 mW | reported | 14.59 mW for the top's own cells (t21a, without the slices; t17's 574.88 mW holds 14.46 mW of its own and the slices' 8 x 70.05 mW) | t21 |
+| Top slew; flat hold at FF | 0.3168 ns; +1.6 ps | reported, more margin | 0.2799 ns; +4.1 ps at FF, +3.4 ps at SS (t21a) | t21 |
+| Sign-off with `--release` at the four levels | pass | pass | slices pass (`SIGNOFF PASS rob_slice` again on this build); top t21a 28 of 30, `levels` and `record` failed; the slide revision's top not run | t21, s10e, e01 |
+
+The release run of release 1.1 (one `make signoff` from a clean checkout),
+its hand-off and the integration notes' clocking sections for the new top
+have not been made; t21's stages were run in one build by the flow's own
+commands, not by one `make` call (top run 09, section 4).
 
 Both releases hold both revisions: the base revision and the slide revision, the
 customer's ECO (interface specification, section 3.7), which is a script on the
@@ -103,15 +135,15 @@ open-run proof covers two windows of one context bank, and the top's STATUS
 pulse has no tool proof (`runs/mutants-02-survivors.rst`, section 3). Also
 open: the wall time of one `make signoff` from an empty build, estimated but
 not measured as one call (release run 03, section 5); thin margins at the
-top (slew 0.3168 ns against 0.32, flat hold +1.6 ps at FF); and repeated
-blocks of lines between the ECO scripts (`flow/scripts/eco_ports.tcl`,
-`eco_route.tcl` and `eco_slide.tcl`), left as they are since those scripts
-key the layout stages of record (D7 and D8 of the duplicates list; release
-1.1's item of writing them once is open).
+top (slew 0.3168 ns against 0.32, flat hold +1.6 ps at FF). The ECO
+scripts' repeated blocks (`flow/scripts/eco_ports.tcl`, `eco_route.tcl` and
+`eco_slide.tcl`) now stand once in `flow/scripts/eco_common.tcl`; the slice
+stages rebuilt on them equal release run 03's layout manifest (top run 09,
+section 2).
 
 Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
-release 1.1's figures from t19b and t20 (top run 08), which ran on the
-scripts committed with that record.
+release 1.1's figures from t19b and t20 (top run 08) and t20e, t21a, t21 and
+t22a (top run 09), which ran on the scripts committed with those records.
 Release 1.0.1's clean checkout gave them again (release run 03): the first
 call of `make signoff`, at `2b35a1f` with an empty build folder, rebuilt every
 layout stage in 6.1 hours, the slice's lane beside the top's; the second, at
