@@ -204,7 +204,55 @@ view) and left two short routes of about 76 ps edges alone::
 The stage then ran again on t20e as t21, and the slices' own sign-offs were
 run on this build's slice and slide slice.
 
-T21 is being routed at the time of this record; its sign-off is not recorded here.
+t21's stage rebuilt the three scan-input routes into slices 4, 5 and 6 and
+routed every net again to zero markers::
+
+    [INFO FLW-0756] 36 repeaters, 376 hold buffers and 1 moved clock buffers in, 14 buffers out, 2 swapped, 804 nets to route
+    [INFO FLW-0759] after the repeater ECO, 804 nets estimated: setup 10.5 ps (0 endpoints under 0), hold 6.6 ps, 1 pins over the slew limit
+
+The slice's own sign-off ran again on this build (``SIGNOFF PASS rob_slice``
+with ``--release``, 29 checks, with release 1.0's figures: setup +0.2 ps,
+hold +4.2 ps, 70.052 mW). Sign-off of t21 with the release bars:
+
+T21_SIGNOFF
+
+Flat timing of t21 (``make flat-timing``, base revision) met hold in both
+modes, +3.7 ps at SS and +3.8 ps at FF (t17: +1.6 ps at FF), and the
+register behind slice 6's scan input now keeps +16.1 ps at SS (t21a: -28.8
+ps). It still misses setup
+at SS by 0.7 ps on three registers inside the slices, on a path that starts
+and ends in slice 1's release sequencer::
+
+    FLAT func SS setup -0.7 ps hold 3.7 ps tns -1.4 ps
+    FLAT NEAR func SS setup -0.71 u_slice1/u_release_sequencer/beat_seq[15]$_DFFE_PP_/D
+    FLAT NEAR func SS setup -0.59 u_slice4/u_release_sequencer/beat_seq[15]$_DFFE_PP_/D
+    FLAT NEAR func SS setup -0.14 u_slice0/u_release_sequencer/beat_seq[15]$_DFFE_PP_/D
+
+The slice alone keeps +0.2 ps there. In flat timing the slice's root buffer
+takes its edge from the top's tap, which also drives the heads of the slice
+and landing chains, rather than from the BUFx4 of the slice's SDC alone; its
+clock paths behind the common root then differ slightly, and the derates take
+about 0.9 ps more. t17's feed read +1.1 ps at SS. A tap of its own for the
+slice pin, or a stronger tap, is the top's remedy; it changes the tree and
+was not run. The check stays failed for t21 (FLAT FAIL).
+
+Hold buffers of t21 by class (``make top-hold-causes`` on its sign-off
+folder, SS; a buffer that several endpoints share counts for each)::
+
+    build/signoff/rob_top/layout/final.v: 1793 hold buffers among 40494 standard cells (hold<n> 1417, flat_hold_<n> 376)
+    start -> end             ends buffered buffers
+    feeder -> landing        8043      791     792
+    port -> other             385      363     697
+    parser -> skid            425      200     200
+    axil -> bridge             51       44     139
+    merge -> merge           1824      101     101
+    port -> axil               52       52      80
+
+``scripts/vt_share.py``: the top's 40,494 cells hold 313 SLVT (0.77%), the
+base engine 286,950 cells, 3,777 SLVT (1.32%).
+
+The routed top t21, drawn by ``flow/scripts/report_routed.tcl``, is
+``doc/images/top_routed_t21.png``.
 
 5. Trial t22a: the trunk and split in SLVT
 ==========================================
