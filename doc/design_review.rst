@@ -329,4 +329,6 @@ made stays open until that run is recorded.
        FF, in either revision (top run 09, section 3). Views written without
        the driving cell remove the cause; they rebuild the top from synthesis
        on, and are open.
-     - ``make flat-timing`` for both revisions on t21, at SS and FF.
+     - ``make flat-timing`` for both revisions on t21, at SS and FF: the base
+       revision's hold is met (+3.7 ps at SS, +3.8 ps at FF, top run 09); the
+       slide revision is open.

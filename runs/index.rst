@@ -61,7 +61,7 @@ t19b     top    t19a, gates and taps       global route    +34.4     0          
 t20      top    plan of record, gate order routed          -21.1     n/a        -2.8       0         n/a     39,818  7,938.3     1,304         top-08-clock-plan
 t20e     top    t20 routed repair          timing          -18.6     n/a        -3.4       0         0       40,095  n/a         1,417         top-09-routed-plan
 t21a     top    t20e, repeater stage       sign-off        +19.1     0.0        +5.8       0         0       40,485  8,004.6     1,793         top-09-routed-plan
-t21      top    t21a, slow block inputs    repeater stage  n/a       n/a        n/a        0         n/a     n/a     n/a         n/a           top-09-routed-plan
+t21      top    t21a, slow block inputs    sign-off        +14.3     0.0        +7.0       0         0       40,494  8,005.7     1,793         top-09-routed-plan
 t22a     top    t20 plan, SLVT trunk       global route    -28.1     n/a        +8.0       0         n/a     n/a     n/a         1,326         top-09-routed-plan
 t22ae    top    t22a routed repair         timing          +14.1     n/a        -0.2       0         0       40,106  n/a         1,449         top-09-routed-plan
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================

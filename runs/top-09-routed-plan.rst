@@ -214,7 +214,26 @@ The slice's own sign-off ran again on this build (``SIGNOFF PASS rob_slice``
 with ``--release``, 29 checks, with release 1.0's figures: setup +0.2 ps,
 hold +4.2 ps, 70.052 mW). Sign-off of t21 with the release bars:
 
-T21_SIGNOFF
+Sign-off of t21 with the release bars (``signoff run signoff/rob_top.toml
+--release``, 14 threads) passed 29 checks and failed one::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail cell_area_um2: 8005.7, recorded as 8838.1 (within 177)
+    figures: ... cell_area_um2=8005.7 wire_length_um=6.0629e+05 power_mw=575.01 period_ns=1.111 setup_slack_ns=0.014315 hold_slack_ns=0.006972 ...
+    SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Slack, clocks (clock slew 48.5 ps at TT, within 60), electrical (slew
+0.2823 ns against t17's 0.3168), DRC, LVS, IR drop, levels, goals and
+mutants pass. ``record`` compares the figures with ``runs/signoff.csv``,
+which holds release 1.0.1's; the cell area is 9.4% below t17's, outside the
+file's 2%. The file is renewed with the release run, not here, so t21 is not
+signed off. The power, with each slice's 70.05 mW from its own run, is
+575.01 mW against t17's 574.88 mW. Sign-off's mean register arrival of
+``core_clk`` is 881.9, 670.6 and 549.3 ps at SS, TT and FF (``axil_clk``
+842.6, 621.7 and 489.3 ps).
+
+The slide revision's top of t21 (its GDS merged with the slide slice's) and
+its sign-off were not run in this record.
 
 Flat timing of t21 (``make flat-timing``, base revision) met hold in both
 modes, +3.7 ps at SS and +3.8 ps at FF (t17: +1.6 ps at FF), and the
@@ -346,3 +365,11 @@ the faster trunk before t22a can be the flow's; it was not, in this record.
   hundreds for the first and about 400 for the second.
 - Two sign-off runs were stopped by hand: the slide revision's top of t21a
   and the slide slice's own run, to give t21's repeater stage the machine.
+  t21's slide revision (its top's GDS, sign-off and flat timing) was not run.
+- t21's sign-off fails ``record`` on its moved cell area until
+  ``runs/signoff.csv`` is renewed, and flat timing of t21 misses setup by
+  0.7 ps at SS inside slice 1 (section 4): both stay failed, with their
+  figures, in this record.
+- The hold buffers on the input ports (697) and from feeder to landing
+  (792) are well above the plan's figures; their causes were not sorted
+  further in this record.

@@ -42,15 +42,17 @@ run 09 (`runs/top-09-routed-plan.rst`) its routed repair t20e, its repeater
 stage t21 and the trial t22a:
 
 - t21 is the planned top through the routed repair and the repeater stage,
-  and the candidate top of release 1.1. Its first build, t21a, passed 28
-  checks of `signoff run signoff/rob_top.toml --release` (setup +19.1 ps,
-  hold +5.8 ps, DRC, LVS, clocks, mutants) and failed `levels` and
-  `record`, since the slice's sign-off folder had been copied from another
-  build; flat timing of t21a met hold (+3.4 ps at SS, +4.1 ps at FF) and
-  missed setup by 28.8 ps inside slice 6 behind a slow edge at its scan
-  input, which the repeater stage now rebuilds. The repeater stage of t21 was running when this was written.
-- its hold buffers: 1,793 among 40,485 standard cells (t21a), against
-  t17's 14,222 among 52,587 (8,838.1 um2). 376 of them are HB3xp67 delay cells that the repeater stage
+  and the candidate top of release 1.1. `signoff run signoff/rob_top.toml
+  --release` passes 29 checks (setup +14.3 ps, hold +7.0 ps, clocks, DRC,
+  LVS, IR drop, levels, mutants) and fails `record`: its cell area, 8,005.7
+  um2, is 9.4% below the 8,838.1 um2 that `runs/signoff.csv` holds for
+  release 1.0.1, outside the file's 2%, and the file is renewed with the
+  release run. So t21 is not signed off. Flat timing of t21 meets hold (+3.7
+  ps at SS, +3.8 ps at FF) and misses setup by 0.7 ps at SS on a path inside
+  slice 1, where the slice alone keeps +0.2 ps (FLAT FAIL, open). Its slide
+  revision was not run;
+- its hold buffers: 1,793 among 40,494 standard cells, against t17's 14,222
+  among 52,587. 376 of them are HB3xp67 delay cells that the repeater stage
   puts ahead of the top endpoints that flat timing of t20e read under 5 ps
   of hold. The slices' views read slice outputs about 25 ps later at SS than
   flat timing does, since they are written with the SDC's driving cell on
@@ -74,12 +76,12 @@ moved (every figure names its run):
 | Figure | 1.0.1 (t17) | Release 1.1 target | Release 1.1 so far | Run |
 |---|---|---|---|---|
 | Top hold buffers, routed netlist (`make top-hold-causes`) | 14,222 | at most 2,000; aim a few hundred | 1,793: 1,417 from the tree, route and routed repair, 376 flat-hold delay cells | t21 |
-| Mean register clock arrival, `core_clk`, top registers, SS / TT / FF | 868.6 / 662.6 / 542.4 ps | lower, both revisions | 880.0 / 668.9 / 547.7 ps, not lower (t21a; open); trial t22a (SLVT trunk): 814.1 / 632.1 / 531.9 ps, with a port-skew miss | t21, t22ae |
+| Mean register clock arrival, `core_clk`, top registers, SS / TT / FF | 868.6 / 662.6 / 542.4 ps | lower, both revisions | 881.9 / 670.6 / 549.3 ps, not lower (open); base revision only; trial t22a (SLVT trunk): 814.1 / 632.1 / 531.9 ps, with a port-skew miss | t21, t22ae |
 | Range of register arrival; slices' registers | 777.4 to 947.3 ps at SS (integration notes, section 3.2) | reported | not measured for t21 (open) | |
-| Top standard cells and cell area | 52,587; 8,838.1 um2 | reported; lower | 40,485; 8,004.6 um2 (t21a) | t21a |
-| Top power, sign-off figure | 574.88 mW | reported | 14.59 mW for the top's own cells (t21a, without the slices; t17's 574.88 mW holds 14.46 mW of its own and the slices' 8 x 70.05 mW) | t21 |
-| Top slew; flat hold at FF | 0.3168 ns; +1.6 ps | reported, more margin | 0.2799 ns; +4.1 ps at FF, +3.4 ps at SS (t21a) | t21 |
-| Sign-off with `--release` at the four levels | pass | pass | slices pass (`SIGNOFF PASS rob_slice` again on this build); top t21a 28 of 30, `levels` and `record` failed; the slide revision's top not run | t21, s10e, e01 |
+| Top standard cells and cell area | 52,587; 8,838.1 um2 | reported; lower | 40,494; 8,005.7 um2 | t21 |
+| Top power, sign-off figure | 574.88 mW | reported | 575.01 mW, each slice at the 70.05 mW of its own run | t21 |
+| Top slew; flat hold at FF | 0.3168 ns; +1.6 ps | reported, more margin | 0.2823 ns; flat hold +3.8 ps at FF, +3.7 ps at SS; flat setup -0.7 ps at SS inside slice 1 (open) | t21 |
+| Sign-off with `--release` at the four levels | pass | pass | `SIGNOFF PASS rob_slice` again on this build; top 29 of 30, `record` failed on the moved cell area; the slide revision's slice and top not run on t21 (open) | t21, s10e, e01 |
 
 The release run of release 1.1 (one `make signoff` from a clean checkout),
 its hand-off and the integration notes' clocking sections for the new top
@@ -177,7 +179,7 @@ memory (`runs/release-01-clean-checkout.rst`).
 | Top `signoff`, slide | `SIGNOFF PASS` | `SIGNOFF PASS rob_top_slide` with `--release`, 30 checks (DRC, LVS, mutants and levels on the slide slice among them) | t17, e01 |
 | Top setup at SS, TT and FF, routed, extracted | met | +10.5, +178.6 and +245.4 ps (t15c: -73.2 ps at SS on the scan-port routes) | t17 |
 | Top hold at SS, TT and FF | met | +9.0, +10.4 and +1.6 ps | t17 |
-| Top hold buffers | hundreds (review aim); at most 2,000 for release 1.1 | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells, carried through the routed repair and the repeater stage, has 6,034 and stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks, with no full sign-off; see `runs/top-07-hold-causes.rst`). Release 1.1's routed top t20, before its repair, holds 1,304, all HB4xp67; it is not signed off (`runs/top-08-clock-plan.rst`) | t17, t20 |
+| Top hold buffers | hundreds (review aim); at most 2,000 for release 1.1 | 14,222 in the netlist, 130 of them for flat hold (open: unshared clock paths, late clock gates and input ports; two trials that change the tree did not lower the count, and a trial with the kit's delay cells, carried through the routed repair and the repeater stage, has 6,034 and stands 0.7 ps of setup and 4.2 ps of port skew short of the timing checks, with no full sign-off; see `runs/top-07-hold-causes.rst`). Release 1.1's candidate top t21 holds 1,793 (`runs/top-09-routed-plan.rst`); it is not signed off | t17, t21 |
 | Top clock slew at TT | at most 60 ps | 49.0 ps | t17 |
 | Top port skew | at most 55.6 ps | 41.9 ps on `u_reset/core_retime_n` (t15c: 58.9 ps) | t17 |
 | Top slew | at most 0.32 ns | 0.3168 ns | t17 |
