@@ -330,5 +330,5 @@ made stays open until that run is recorded.
        the driving cell remove the cause; they rebuild the top from synthesis
        on, and are open.
      - ``make flat-timing`` for both revisions on t21, at SS and FF: the base
-       revision's hold is met (+3.7 ps at SS, +3.8 ps at FF, top run 09); the
-       slide revision is open.
+       revision's hold is met (+3.7 ps at SS, +3.8 ps at FF, top run 09), and
+       the slide revision's (+4.6 ps at SS, +3.6 ps at FF).

@@ -270,6 +270,15 @@ folder, SS; a buffer that several endpoints share counts for each)::
 ``scripts/vt_share.py``: the top's 40,494 cells hold 313 SLVT (0.77%), the
 base engine 286,950 cells, 3,777 SLVT (1.32%).
 
+Flat timing of the slide revision on t21 (``tests/flat/flat_timing.sh`` with
+the slide slice's sign-off folder of release run 03, whose netlist and SPEF
+equal this build's by the layout manifest, and t21's sign-off folder; the
+slide revision's top shares t21's netlist and parasitics) passes::
+
+    FLAT func SS setup 0.7 ps hold 4.6 ps tns 0.0 ps
+    FLAT func FF setup 215.1 ps hold 3.6 ps tns 0.0 ps
+    FLAT PASS
+
 The routed top t21, drawn by ``flow/scripts/report_routed.tcl``, is
 ``doc/images/top_routed_t21.png``.
 
@@ -365,7 +374,8 @@ the faster trunk before t22a can be the flow's; it was not, in this record.
   hundreds for the first and about 400 for the second.
 - Two sign-off runs were stopped by hand: the slide revision's top of t21a
   and the slide slice's own run, to give t21's repeater stage the machine.
-  t21's slide revision (its top's GDS, sign-off and flat timing) was not run.
+  t21's slide revision (its top's GDS and sign-off) was not run; its flat
+  timing was, on the slide slice's sign-off folder of release run 03.
 - t21's sign-off fails ``record`` on its moved cell area until
   ``runs/signoff.csv`` is renewed, and flat timing of t21 misses setup by
   0.7 ps at SS inside slice 1 (section 4): both stay failed, with their

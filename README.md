@@ -49,8 +49,9 @@ stage t21 and the trial t22a:
   release 1.0.1, outside the file's 2%, and the file is renewed with the
   release run. So t21 is not signed off. Flat timing of t21 meets hold (+3.7
   ps at SS, +3.8 ps at FF) and misses setup by 0.7 ps at SS on a path inside
-  slice 1, where the slice alone keeps +0.2 ps (FLAT FAIL, open). Its slide
-  revision was not run;
+  slice 1, where the slice alone keeps +0.2 ps (FLAT FAIL, open). In the
+  slide revision flat timing passes (setup +0.7 ps at SS, hold +3.6 ps at
+  FF); its top's GDS and sign-off were not run;
 - its hold buffers: 1,793 among 40,494 standard cells, against t17's 14,222
   among 52,587. 376 of them are HB3xp67 delay cells that the repeater stage
   puts ahead of the top endpoints that flat timing of t20e read under 5 ps
@@ -80,7 +81,7 @@ moved (every figure names its run):
 | Range of register arrival; slices' registers | 777.4 to 947.3 ps at SS (integration notes, section 3.2) | reported | not measured for t21 (open) | |
 | Top standard cells and cell area | 52,587; 8,838.1 um2 | reported; lower | 40,494; 8,005.7 um2 | t21 |
 | Top power, sign-off figure | 574.88 mW | reported | 575.01 mW, each slice at the 70.05 mW of its own run | t21 |
-| Top slew; flat hold at FF | 0.3168 ns; +1.6 ps | reported, more margin | 0.2823 ns; flat hold +3.8 ps at FF, +3.7 ps at SS; flat setup -0.7 ps at SS inside slice 1 (open) | t21 |
+| Top slew; flat hold at FF | 0.3168 ns; +1.6 ps | reported, more margin | 0.2823 ns; flat hold +3.8 ps at FF, +3.7 ps at SS; flat setup -0.7 ps at SS inside slice 1 (open); slide revision's flat timing passes, hold +3.6 ps at FF | t21 |
 | Sign-off with `--release` at the four levels | pass | pass | `SIGNOFF PASS rob_slice` again on this build; top 29 of 30, `record` failed on the moved cell area; the slide revision's slice and top not run on t21 (open) | t21, s10e, e01 |
 
 The release run of release 1.1 (one `make signoff` from a clean checkout),
