@@ -317,18 +317,20 @@ made stays open until that run is recorded.
        tree-step report.
    * - C11
      - Found on the routed top, not by the review. The windows take Q from
-       the slices' views, which are written with the SDC's driving cell on
-       the slice's clock port, so each arc also holds that cell's delay into
-       the port wire, which the top's tap already gives. Flat timing of the
-       routed repair t20e read slice-to-feeder hold 26.3 ps short at SS and
-       8.2 ps at FF on feeder 3, where the top through the views read it met:
-       the views' outputs come about 25 ps early at SS in flat timing.
+       the slices' views. Flat timing of the routed repair t20e read
+       slice-to-feeder hold 26.3 ps short at SS and 8.2 ps at FF on feeder 3,
+       where the top through the views read it met: the slice outputs come
+       about 25 ps earlier at SS in flat timing than the views give. The views
+       are written with the SDC's driving cell on the slice's clock port, and
+       such a view holds about that much of the cell's delay in every arc
+       (``signoff help closing``); that was not confirmed with a view
+       written without it.
      - High
      - The repeater stage puts an HB3xp67 ahead of each of the 376 top
        endpoints that flat timing of t20e read under 5 ps of hold, at SS or
        FF, in either revision (top run 09, section 3). Views written without
-       the driving cell remove the cause; they rebuild the top from synthesis
-       on, and are open.
+       the driving cell are the next step against the cause; they rebuild the
+       top from synthesis on, and are open.
      - ``make flat-timing`` for both revisions on t21, at SS and FF: the base
        revision's hold is met (+3.7 ps at SS, +3.8 ps at FF, top run 09), and
        the slide revision's (+4.6 ps at SS, +3.6 ps at FF).

@@ -4,13 +4,14 @@
 .. and the SLVT trunk trial t22a
 .. ----------------------------------------------------------------------------
 
-===========================================================================
-Top run 09: the planned top routed, repaired and signed off; an SLVT trunk
-===========================================================================
+========================================================================
+Top run 09: the planned top repaired, repeated and judged; an SLVT trunk
+========================================================================
 
 Top run 08 built the planned top t20 to routing, and its routed repair stopped
 at FLW-0963 with one net unrouted. This record takes t20 through the routed
-repair (t20e) and the repeater stage (t21) to sign-off, and records the trial
+repair (t20e) and the repeater stage (t21) to its sign-off, which passes 29
+of 30 checks, and records the trial
 t22a, the same plan with its trunk and split in SLVT cells. Every run here
 was made at eight threads in one build folder; the stages of t21 were run by
 the flow's own commands, the repeater stage from the command line that
@@ -39,8 +40,9 @@ Two remedies were tried on the scratch variant. Keeping the buffers beside
 block inputs from the repair (``set_dont_touch``) stopped the slew repair,
 which must buffer the wire ahead of such a buffer (RSZ-3006). Connecting the
 net's pins again inside a second incremental round left it without guides
-(FLW-0973 again). Moving its pins to a new net, which then takes the old
-one's name, gave it 19 guides in one round. That is now part of the
+(FLW-0973 again). In a session on the database that the stopped repair had
+written, moving its pins to a new net inside an incremental round gave the
+new net 19 guides; the new net now takes the old one's name. That is now part of the
 shared routing step (``finish_global_route`` in
 ``flow/scripts/eco_common.tcl``), and a net still without guides after the
 second round stops the stage there, minutes in, rather than after the
@@ -96,13 +98,15 @@ Its worst path runs from ``u_slice3/u_release_sequencer/rls_data[69]`` to
 tap at 510.4 ps, reaches the slice register at 790.0 ps behind the slice's
 clock gate and the data pin at 880.4 ps: 370.0 ps after the tap with the
 early derate. The capture register, on the slice 3 chain, is clocked at
-963.1 ps, 69.6 ps of which the common path to the tap credits back. The
-slices' views give the least clock-to-output as 415.9 ps at SS (specification,
-section 6.2, Q). The view is written with the SDC's driving cell on the slice's
-clock port (``flow/scripts/abstract.tcl``), and its delay into the port wire
-stands in every arc, while the top's tap drives that same pin; so the view
-reads each slice output some 25 ps later than flat timing at SS, and the top,
-through the views, reads hold on these paths that much better. On t17 the
+963.1 ps, and the common path to the tap credits 69.6 ps back. The slices'
+views give the least clock-to-output as 415.9 ps at SS (specification,
+section 6.2, Q), about 25 ps more than flat timing's 370.0 ps with the
+derate taken off (389.5 ps), so the top, through the views, reads hold on
+these paths that much better. The views are written with the SDC's driving
+cell on the slice's clock port (``flow/scripts/abstract.tcl``), while the
+top's tap drives that same pin, and ``signoff help closing`` gives such a
+view about 25 ps of that cell's delay in every arc on this kit; that
+matches, but no view without the driving cell was written to confirm it. On t17 the
 thousands of hold buffers on these paths hid the difference (top run 06 read
 3 ps); the plan's shared tap leaves the paths near their window's edge, so it
 shows.
@@ -201,8 +205,9 @@ view) and left two short routes of about 76 ps edges alone::
     [INFO FLW-0747] u_slice6/scan_in[0]: 43.8 ps, 534 um from scan_in[6]; 5 buffers out, 14 repeaters in
     [INFO FLW-0753] u_slice6/scan_in[0]: setup 55.5 ps (was 43.8) at slow, hold 186.7 ps at fast, 14 repeaters for wire10411, place8470, place8471, place8472, wire2958
 
-The stage then ran again on t20e as t21, and the slices' own sign-offs were
-run on this build's slice and slide slice.
+The stage then ran again on t20e as t21, and the slice's own sign-off was
+run on this build's slice (the slide slice's was started and then stopped,
+section 6).
 
 t21's stage rebuilt the three scan-input routes into slices 4, 5 and 6 and
 routed every net again to zero markers::

@@ -56,9 +56,9 @@ stage t21 and the trial t22a:
   among 52,587. 376 of them are HB3xp67 delay cells that the repeater stage
   puts ahead of the top endpoints that flat timing of t20e read under 5 ps
   of hold. The slices' views read slice outputs about 25 ps later at SS than
-  flat timing does, since they are written with the SDC's driving cell on
-  the slice's clock port (design review, C11); writing them without it
-  rebuilds the top and is open;
+  flat timing does, which matches their being written with the SDC's driving
+  cell on the slice's clock port (design review, C11); views written without
+  it, and the top rebuilt on them, are open;
 - the routed repair no longer stops at FLW-0963: a net that the incremental
   global route leaves without guides is made anew and routed again
   (`flow/scripts/eco_common.tcl`, where the three ECO scripts' shared steps
