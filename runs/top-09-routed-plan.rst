@@ -72,8 +72,10 @@ in e01), with the slide slice's views. ``scripts/layout_manifest.py`` then
 compared the build with release run 03's manifest: all 22 files of the slice
 and slide slice (netlists, DEF, SPEF, GDS, LEF and Liberty views) are equal.
 
-The shared threshold swap has two forms (section 4). The slice's stages keep
-the one by which they were built.
+The shared threshold swap was later split into two forms (section 4). The
+slice's stages keep the first, whose steps are those by which they were built,
+but they were compared with the manifest before that split and not built
+again after it.
 
 3. Flat timing of t20e: the views' clock-to-output
 ==================================================
