@@ -28,9 +28,11 @@ if {![info exists ::env(FLOW_TIMING_MODEL)]} {
 # Scan enable
 # -----------------------------------------------------------------------------
 
-# Functional mode holds scan enable low. The implementation flow sets
-# FLOW_SCAN_ENABLE_FREE and leaves it free, so that shift paths also get
-# hold repair.
+# Functional mode holds scan enable low, so its input delay below times
+# nothing in this mode; the shift mode times it. The implementation flow sets
+# FLOW_SCAN_ENABLE_FREE and leaves it free, so that shift paths and the scan
+# enable tree also get hold repair, against the same 20 ps minimum input delay
+# as the shift mode's.
 if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

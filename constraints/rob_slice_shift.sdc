@@ -28,8 +28,10 @@ if {![info exists ::env(FLOW_TIMING_MODEL)]} {
 # Scan enable
 # -----------------------------------------------------------------------------
 
-# Shift mode holds scan enable high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is a timed input of this mode, not a constant: it rises before
+# the first shift edge and falls before the capture edge, and every SE pin and
+# clock-gate test enable must settle before the next edge. It takes the same
+# budget as every other port of the mode (below).
 
 # -----------------------------------------------------------------------------
 # Boundary
@@ -42,7 +44,7 @@ set outside_min 20
 set outside [at_mean_arrival core_clk]
 
 set inputs [get_ports {pkt_valid pkt_data[*] rls_credit reg_valid reg_write reg_addr[*] reg_wdata[*]
-                       wheel_tick core_rst_n scan_in[*]}]
+                       wheel_tick core_rst_n scan_en scan_in[*]}]
 set outputs [get_ports {pkt_credit rls_valid rls_data[*] reg_rvalid reg_rdata[*] scan_out[*]}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs

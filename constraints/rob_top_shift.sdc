@@ -22,8 +22,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk axil_cl
 # Scan enable
 # -----------------------------------------------------------------------------
 
-# Shift mode holds scan enable high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is a timed input of this mode, not a constant: it rises before
+# the first shift edge and falls before the capture edge, and every SE pin and
+# clock-gate test enable must settle before the next edge. It takes the same
+# budget as every other port of the mode (below).
 
 # -----------------------------------------------------------------------------
 # Ports
@@ -34,7 +36,7 @@ set_case_analysis 1 [get_ports scan_en]
 set core_outside [at_mean_arrival core_clk]
 set axil_outside [at_mean_arrival axil_clk]
 
-set core_inputs [get_ports {in_tvalid in_tdata[*] in_tuser[*] rel_ready scan_in[*]}]
+set core_inputs [get_ports {in_tvalid in_tdata[*] in_tuser[*] rel_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {in_tready rel_valid rel_data[*] scan_out[*]}]
 set axil_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*]
                             axil_bready axil_arvalid axil_araddr[*] axil_rready

@@ -18,7 +18,7 @@
    );
  
    context_store u_context_store (
-@@ -330,7 +332,8 @@
+@@ -333,7 +335,8 @@
      .count_flush     (count_flush),
      .count_expiry    (count_expiry),
      .count_duplicate (count_duplicate),

@@ -15,6 +15,12 @@ module timer_wheel
   input  logic [LOCAL_BITS-1:0]  arm_window,
   input  logic [BUCKET_BITS-1:0] arm_bucket,
 
+  // Disarm: a context write that leaves its window unarmed, with the bucket
+  // that the context names
+  input  logic                   disarm_valid,
+  input  logic [LOCAL_BITS-1:0]  disarm_window,
+  input  logic [BUCKET_BITS-1:0] disarm_bucket,
+
   // Expiry
   output logic                   expiry_valid,
   output logic [LOCAL_BITS-1:0]  expiry_window,
@@ -26,6 +32,8 @@ module timer_wheel
   localparam int BANKS      = 2;
   localparam int ROW_BITS   = WINDOWS / BANKS;
   localparam int TICK_BITS  = 4;
+  localparam int SLOTS      = 2;
+  localparam int SLOT_BITS  = LOCAL_BITS - 1;
 
   typedef enum logic [1:0] {
     CLEAR,
@@ -49,8 +57,47 @@ module timer_wheel
   logic [BANKS-1:0][ROW_BITS-1:0] row_data;
   logic [BANKS-1:0]               arm_bank;
   logic [BANKS-1:0]               clear_bank;
+  logic [BANKS-1:0]               unarm_bank;
+  logic [BANKS-1:0][SLOT_BITS-1:0] unarm_bit;
+  logic [WINDOWS-1:0]             drop;
 
   assign advance = (state == IDLE) & (ticks != '0);
+
+  // ---------------------------------------------------------------------------
+  // Entries of unarmed windows
+  // ---------------------------------------------------------------------------
+
+  // A window keeps its entry in the row of its bucket until that row drains.
+  // When a context write leaves the window unarmed, the entry is cleared
+  // with a masked write, so that the row no longer hands it out as an
+  // expiry. The request is registered, and only a window that armed since
+  // its last clear asks for one (entered). Each bank keeps up to SLOTS
+  // requests, written in cycles that carry no arm, no row clear and no
+  // row read; a request that finds its bank's slots full is dropped and
+  // leaves the entry, which then costs one update cycle when its row comes
+  // due, as before this clear existed. An arm of a window cancels the
+  // window's waiting request, so that a clear never follows a newer arm.
+  logic                   request_valid;
+  logic [LOCAL_BITS-1:0]  request_window;
+  logic [BUCKET_BITS-1:0] request_bucket;
+  logic [WINDOWS-1:0]     entered;
+  logic                   request_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= disarm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_window <= disarm_window;
+    request_bucket <= disarm_bucket;
+  end
+
+  assign request_live = request_valid & entered[request_window] &
+                        ~(arm_valid & (arm_window == request_window));
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                   write;
@@ -58,9 +105,54 @@ module timer_wheel
     logic [ROW_BITS-1:0]    write_data;
     logic [ROW_BITS-1:0]    write_mask;
 
+    logic [SLOTS-1:0]                  slot_valid;
+    logic [SLOTS-1:0][SLOT_BITS-1:0]   slot_window;
+    logic [SLOTS-1:0][BUCKET_BITS-1:0] slot_bucket;
+    logic                              pick;
+    logic                              port_free;
+    logic                              enqueue;
+    logic                              enqueue_slot;
+    logic                              known;
+
     // Arms never wait, so a clear of the same bank takes a later cycle
     assign arm_bank[bank]   = arm_valid & (arm_window[LOCAL_BITS-1] == 1'(bank));
     assign clear_bank[bank] = (state == CLEAR) | (clear_due[bank] & ~arm_bank[bank]);
+
+    // Slot 0 first
+    assign pick             = ~slot_valid[0];
+    assign port_free        = ~arm_bank[bank] & ~clear_bank[bank] & ~advance;
+    assign unarm_bank[bank] = port_free & (|slot_valid);
+    assign unarm_bit[bank]  = slot_window[pick];
+
+    assign known        = (slot_valid[0] & (slot_window[0] == request_window[SLOT_BITS-1:0])) |
+                          (slot_valid[1] & (slot_window[1] == request_window[SLOT_BITS-1:0]));
+    assign enqueue      = request_live & (request_window[LOCAL_BITS-1] == 1'(bank)) & ~known;
+    assign enqueue_slot = slot_valid[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid <= '0;
+      end else begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if ((unarm_bank[bank] && pick == 1'(slot)) ||
+              (arm_bank[bank] && arm_window[SLOT_BITS-1:0] == slot_window[slot])) begin
+            slot_valid[slot] <= 1'b0;
+          end
+          if (enqueue && enqueue_slot == 1'(slot) && !slot_valid[slot]) begin
+            slot_valid[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (enqueue && enqueue_slot == 1'(slot) && !slot_valid[slot]) begin
+          slot_window[slot] <= request_window[SLOT_BITS-1:0];
+          slot_bucket[slot] <= request_bucket;
+        end
+      end
+    end
 
     always_comb begin
       if (arm_bank[bank]) begin
@@ -68,13 +160,24 @@ module timer_wheel
         write_row  = arm_bucket;
         write_data = '1;
         write_mask = ROW_BITS'(1) << arm_window[LOCAL_BITS-2:0];
-      end else begin
-        write      = clear_bank[bank];
+      end else if (clear_bank[bank]) begin
+        write      = 1'b1;
         write_row  = (state == CLEAR) ? clear_row : bucket;
         write_data = '0;
         write_mask = '1;
+      end else begin
+        write      = unarm_bank[bank];
+        write_row  = slot_bucket[pick];
+        write_data = '0;
+        write_mask = ROW_BITS'(1) << unarm_bit[bank];
       end
     end
+
+    // An entry cleared in the row that is being captured or drained leaves
+    // the captured copy too (no entry is cleared in the cycle of the read).
+    assign drop[bank*ROW_BITS +: ROW_BITS] =
+      (ROW_BITS'(unarm_bank[bank] & (state == CAPTURE || state == DRAIN) &
+                 (slot_bucket[pick] == bucket)) << unarm_bit[bank]);
 
     sram_wheel u_sram (
       .clk        (clk),
@@ -86,6 +189,22 @@ module timer_wheel
       .write_data (write_data),
       .write_mask (write_mask)
     );
+  end
+
+  // A window enters on its arm and leaves when its entry is cleared
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entered <= '0;
+    end else begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        if (arm_valid && arm_window == LOCAL_BITS'(window)) begin
+          entered[window] <= 1'b1;
+        end else if (unarm_bank[window / ROW_BITS] &&
+                     unarm_bit[window / ROW_BITS] == SLOT_BITS'(window % ROW_BITS)) begin
+          entered[window] <= 1'b0;
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -153,10 +272,17 @@ module timer_wheel
   // Expiry hand-off
   // ---------------------------------------------------------------------------
 
+  logic [WINDOWS-1:0]    live_pending;
   logic [WINDOWS-1:0]    lowest;
   logic [LOCAL_BITS-1:0] lowest_index;
+  logic                  retract;
 
-  assign lowest = pending & (~pending + 1'b1);
+  assign live_pending = pending & ~drop;
+  assign lowest       = live_pending & (~live_pending + 1'b1);
+
+  // An expiry waiting for the window update is withdrawn when its entry is
+  // cleared, and the next one takes its place
+  assign retract = expiry_valid & ~take & drop[expiry_window];
 
   always_comb begin
     lowest_index = '0;
@@ -170,15 +296,17 @@ module timer_wheel
       pending      <= '0;
       expiry_valid <= 1'b0;
     end else if (state == CAPTURE) begin
-      pending      <= {row_data[1], row_data[0]};
-    end else if (!expiry_valid || take) begin
-      pending      <= pending & ~lowest;
-      expiry_valid <= |pending;
+      pending      <= {row_data[1], row_data[0]} & ~drop;
+    end else if (!expiry_valid || take || retract) begin
+      pending      <= live_pending & ~lowest;
+      expiry_valid <= |live_pending;
+    end else begin
+      pending      <= live_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!expiry_valid || take) begin
+    if (!expiry_valid || take || retract) begin
       expiry_window <= lowest_index;
     end
   end

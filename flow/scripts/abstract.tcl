@@ -23,6 +23,12 @@ if {$::env(ABSTRACT_STAGE) ne "3_place"} {
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Scan enable is a constant only in functional mode. The view carries its
+# arcs to the SE pins and clock-gate test enables, so that the top times the
+# scan enable tree in shift mode through the slice; in functional mode the
+# top's own case analysis holds the pin constant and disables them.
+unset_case_analysis [get_ports scan_en]
+
 # The routed slice is read with its extracted parasitics, a placed one with
 # estimates.
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef

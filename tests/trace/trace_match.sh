@@ -11,12 +11,18 @@ cd "$root"
 candidate=${1:-rtl}
 build=${TRACE_BUILD:-build/trace}
 reference=$(grep -v '^#' tests/trace/REFERENCE | head -1)
+mapfile -t reference_patches < <(grep -v '^#' tests/trace/REFERENCE | tail -n +2 | grep -v '^\s*$')
 seeds=(1 2 3 4)
 cycles=20000
 
 rm -rf "$build/reference" "$build/candidate"
 mkdir -p "$build/reference"
 git archive "$reference" rtl | tar -x -C "$build/reference"
+for reference_patch in "${reference_patches[@]}"; do
+  [ -f "$reference_patch" ] || { echo "TRACE ERROR: reference patch $reference_patch is missing"; exit 1; }
+  patch -s -p1 -d "$build/reference" < "$reference_patch" \
+    || { echo "TRACE ERROR: reference patch $reference_patch does not apply"; exit 1; }
+done
 mkdir -p "$build/candidate"
 cp -r "$candidate" "$build/candidate/rtl"
 
@@ -51,4 +57,4 @@ for seed in "${seeds[@]}"; do
   releases=$(awk '$4 == 1' "$build/reference.$seed.trace" | wc -l)
   echo "seed $seed: $cycles cycles, $releases release beats, traces equal"
 done
-echo "TRACE MATCH against $reference"
+echo "TRACE MATCH against $reference${reference_patches[*]:+ with ${reference_patches[*]}}"
