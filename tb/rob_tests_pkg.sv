@@ -2692,10 +2692,16 @@ package rob_tests_pkg;
         write_read_together(REG_SCRATCH, value, slice_address(s, WORD_TIMEOUT), 32'(20 + s), 32'h0000_003F);
       end
 
-      program_timers(15, 3);
+      // A packet held behind its pair can wait out the whole release stall,
+      // and its timeout, late but never early, may then release it first.
+      // The back-up phase therefore runs with 40 buckets of 128 cycles.
+      program_timers(127, 40);
       wait_tick_settled();
       queue_backup(1'b0);
       queue_backup(1'b1);
+
+      program_timers(15, 3);
+      wait_tick_settled();
 
       // The directed window patterns leave the random draw of the sweep as it
       // was without them.
