@@ -54,12 +54,13 @@ is not supported.
 
 A reset of one domain alone behaves as follows.
 
-* ``core_rst_n`` alone. ``in_tready`` is low while the core logic is in reset,
-  ``rel_valid`` is low, and every packet and handle inside the engine is dropped.
-  Register contents return to their reset values. The AXI4-Lite slave keeps
-  running. It accepts no new access while the core is in reset (its ready
-  outputs are low). An access that was accepted before the core reset reached the
-  bridge completes with ``SLVERR``, read data 0, and has no effect.
+* ``core_rst_n`` alone. ``in_tready`` and ``rel_valid`` are low from the third
+  ``core_clk`` edge after the first ``axil_clk`` edge that samples ``core_rst_n``
+  low, and every packet and handle inside the engine is dropped. Register
+  contents return to their reset values. The AXI4-Lite slave keeps running. It
+  accepts no new access while the core is in reset (its ready outputs are low).
+  An access that the core has not answered by that ``axil_clk`` edge completes
+  with ``SLVERR``, read data 0, and has no effect.
 * ``axil_rst_n`` alone. All AXI4-Lite outputs are low while it is asserted and
   the slave forgets any access in progress. A write that had already been passed
   to the core domain takes effect there. Packet processing is not affected.
@@ -70,7 +71,7 @@ then returns its ingress credits. The first ingress transfer is accepted when
 samples ``core_rst_n`` high. Packets accepted then wait in the skid buffer until
 their slice has returned its first credit, which happens by core cycle 100 after
 that edge. The first AXI4-Lite access is accepted in the first or second ``axil_clk``
-cycle after the last reset ends.
+cycle after the first ``axil_clk`` edge that samples the last reset high.
 
 2. Top-level ports
 ==================
@@ -211,8 +212,10 @@ Code  Kind            Meaning
 7     (unused)        Never sent
 ====  ==============  ===========================================================
 
-The engine keeps sequence order within each window. The order of beats of
-different windows is free.
+The engine keeps sequence order within each window. Beats of one window leave in
+the order of the decisions that release them, so a duplicate or late beat can carry
+lower numbers than a beat before it. Bypass beats are not ordered with them. The
+order of beats of different windows is free.
 
 3. Reorder windows
 ==================
@@ -254,7 +257,8 @@ A packet released at once leaves in a beat of its own (count 0). Its first_seq i
 its own sequence number. Duplicate, late and bypass beats have the run flag at 0.
 A complete run released by a flush or a timeout keeps the flush or timeout kind
 and has the run flag set. Kind incomplete is used only for an unfinished run and
-for a middle or last fragment that does not continue a run.
+for a middle or last fragment that does not continue a run, and always has the run
+flag set.
 
 3.3 Release scan
 ----------------
@@ -296,8 +300,17 @@ window changes from holding nothing to holding something, for TIMEOUT + 1 wheel
 buckets from the current bucket, and stays armed while the window holds packets.
 When the wheel reaches that bucket, every held packet of the window is released in
 order (kind timeout, or incomplete for an unfinished run, with runs split as in
-section 3.3) and the base becomes the highest number released. A window that no
-longer holds anything, or that was re-armed for another bucket, ignores the expiry.
+section 3.3) and the base becomes the highest number released.
+
+The wheel keeps one entry for each armed window, in the row of its bucket. When a
+window stops holding packets, its entry is cleared, so the row no longer names it
+when it comes due. Each of the wheel's two banks (local windows 0 to 63 and 64 to
+127) keeps up to two such clears, and writes one in each cycle in which it takes no
+arm, no row clear and no row read. A clear that finds both places of its bank
+taken is dropped. Its entry then stays until its row drains, and reaches the window
+update as an expiry that the window ignores, at the cost of one update cycle. A
+window whose entry is cleared while its row drains is taken out of the drain as
+well.
 
 A flush or a slide whose arrival is held leaves the timer of a window that held
 packets before it armed for the bucket it had. That arrival can therefore expire
@@ -306,8 +319,8 @@ less than TIMEOUT buckets after it came.
 A wheel bucket lasts TICK_PERIOD + 1 core cycles. A timeout is never early. It
 expires no sooner than TIMEOUT x (TICK_PERIOD + 1) cycles after arming. It can be
 late while a slice drains expiries (section 3.5). A new TICK_PERIOD takes effect at
-the end of the current bucket, and the first bucket after a core reset lasts
-1,024 cycles. A tick that arrives while a slice's wheel is still draining a row is
+the end of the current bucket, and the first bucket after a core reset ends 1,027
+core cycles after the first ``axil_clk`` edge that samples ``core_rst_n`` high. A tick that arrives while a slice's wheel is still draining a row is
 dropped, which makes timeouts later, never earlier.
 
 3.5 Slice throughput and bounds
@@ -323,9 +336,10 @@ the slice loses at most ``INGRESS_DEPTH`` minus 5 cycles to expiries and stalls
 during the stream. Seven credits cover the credit loop (specification, section
 4.2) and the skid buffer takes two more packets, so the stream absorbs 3 lost
 cycles at ``INGRESS_DEPTH`` 8 and 15 at 20. The next lost cycle holds ``in_tready``
-low for 6 cycles, after which the stream absorbs 6 more. ``rob_top`` is built with
-``INGRESS_DEPTH`` 8. An in-sequence packet leaves ``rel_data`` within 20 core
-cycles of its ingress transfer when no other traffic contends with it
+low for 6 cycles, after which the stream absorbs 5 more lost cycles, or
+``INGRESS_DEPTH`` minus 5 when that is fewer. ``rob_top`` is built with
+``INGRESS_DEPTH`` 8. A packet released on arrival leaves ``rel_data`` within 20
+core cycles of its ingress transfer when no other traffic contends with it
 (specification, section 4).
 
 The release bus carries one beat per cycle. The merge grants the eight slices and
@@ -369,11 +383,17 @@ the first bucket after the core reset (section 3.4) expires. At
 ``INGRESS_DEPTH`` 20 the queue absorbs more of that burst, and fewer runs
 miss.
 
-An expiry that waits behind a stream of packets takes at most 65 cycles. A wheel
-row with *n* windows to expire therefore drains in at most 65 *n* cycles while the
-ingress queue of the slice is never empty, and in *n* + 2 cycles when it is empty.
-A window's timeout is late by at most the drain time of the rows ahead of its own
-row.
+An expiry that waits behind a stream of packets takes at most 65 cycles. The
+windows to expire of a row are those that still hold packets and were armed in its
+bucket, and those whose entry stayed because its clear was dropped (section 3.4).
+A window that has emptied costs the drain nothing. A wheel row with *n* windows to
+expire keeps the wheel busy for at most 65 *n* + 4 cycles after its tick while the
+ingress queue of the slice is never empty, and *n* + 4 cycles when it is empty.
+An arm of a bank in the cycle of that bank's row clear puts the clear back by one
+cycle and adds one cycle to these times. A tick in that time is dropped, so a
+TICK_PERIOD below 4 lengthens every bucket even when no window expires, and arms
+that meet a row clear can lengthen a bucket at TICK_PERIOD 4 as well. A window's timeout is late by at most the drain time of the
+rows ahead of its own row.
 
 3.6 Meeting requests
 --------------------
@@ -493,7 +513,7 @@ The AXI4-Lite slave handles one access at a time. A write is accepted when both
 ``axil_awvalid`` and ``axil_wvalid`` are high. ``axil_wstrb`` is ignored and the whole
 word is written. Byte addresses are word aligned (bits 1:0 are ignored). Every
 response is ``OKAY`` (0), except ``SLVERR`` (2) for an access cut by a core reset.
-Unmapped addresses read 0 and ignore writes. An access to a slice takes at most 16
+Unmapped addresses read 0 and ignore writes. Every access takes at most 16
 ``axil_clk`` cycles from acceptance to response.
 
 The register map is given below.
