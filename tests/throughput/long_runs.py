@@ -2,14 +2,6 @@
 # long_runs.py
 # Sustained rate of the workload over long windows
 # -----------------------------------------------------------------------------
-"""Long workload runs of the top bench at INGRESS_DEPTH 8 and 20.
-
-Each run is the bench's workload with a measured window of --cycles core
-cycles (+workload_cycles) and its rate goal left to this script
-(+no_rate_check); the run itself must still end in BENCH PASS, with every
-packet released and the counters checked. A run below 900 Mpps fails unless
-its key is on the open list (tests/throughput/open.toml) with a reason.
-"""
 
 import argparse
 import concurrent.futures
@@ -98,7 +90,10 @@ def read_log(text):
     return figures, None
 
 
-def judge(results, open_items, minimum_packets, prefix):
+# A run below 900 Mpps passes as open only if its key is listed, its rate is
+# at or above the row's lowest_mpps, and its first refusal came after at least
+# the open list's busy_cycles cycles with a release beat in each.
+def judge(results, open_items, busy_cycles, minimum_packets, prefix):
     """Lines of the report and the verdict: PASS, OPEN or FAIL."""
     lines = []
     failed = False
@@ -112,20 +107,37 @@ def judge(results, open_items, minimum_packets, prefix):
             lines.append(f"FAIL depth {depth} seed {seed}: {figures['packets']} packets, "
                          f"fewer than {minimum_packets}")
             failed = True
-        row = (f"depth {depth:2d} seed {seed:2d}  {figures['mpps']:7.2f} Mpps  "
+        row = (f"depth {depth:2d} seed {seed:2d}  {figures['mpps']:8.3f} Mpps  "
                f"{figures['packets']:6d} packets  {figures['stalls']:3d} in_tready low")
         if figures["first_refusal"] is not None:
             row += (f"  first refusal at cycle {figures['first_refusal']} after "
                     f"{figures['busy_before']} busy release cycles")
         lines.append(row)
-        if figures["mpps"] < GOAL_MPPS:
-            key = key_of(prefix, depth)
-            missed_keys.add(key)
-            if key in open_items:
-                lines.append(f"  open {key}: {open_items[key]}")
-            else:
-                lines.append(f"  FAIL {key}: below {GOAL_MPPS:.0f} Mpps and not on the open list")
-                failed = True
+        if figures["mpps"] >= GOAL_MPPS:
+            continue
+
+        key = key_of(prefix, depth)
+        missed_keys.add(key)
+        if key not in open_items:
+            lines.append(f"  FAIL {key}: below {GOAL_MPPS:.0f} Mpps and not on the open list")
+            failed = True
+            continue
+        item = open_items[key]
+        faults = []
+        if figures["mpps"] < item["lowest_mpps"]:
+            faults.append(f"{figures['mpps']:.3f} Mpps is below the open bound of "
+                          f"{item['lowest_mpps']:.2f} Mpps")
+        if figures["first_refusal"] is None:
+            faults.append("below 900 Mpps without a refusal line")
+        elif figures["busy_before"] < busy_cycles:
+            faults.append(f"first refusal after {figures['busy_before']} busy release cycles, "
+                          f"fewer than the {busy_cycles} of a saturated bus")
+        for fault in faults:
+            lines.append(f"  FAIL {key}: {fault}")
+        if faults:
+            failed = True
+        else:
+            lines.append(f"  open {key} (bound {item['lowest_mpps']:.2f} Mpps): {item['reason']}")
     for key in sorted(key for key in set(open_items) - missed_keys if key.startswith(prefix + "_")):
         lines.append(f"note: {key} is on the open list but no run missed it")
     if failed:
@@ -138,13 +150,23 @@ def judge(results, open_items, minimum_packets, prefix):
 
 
 def read_open(path):
-    items = {}
+    """Open rows by key, and the busy release cycles of a saturated bus."""
     with open(path, "rb") as file:
-        for item in tomllib.load(file).get("open", []):
-            if not item.get("reason"):
-                raise SystemExit(f"long_runs: open item {item.get('key')} in {path} has no reason")
-            items[item["key"]] = item["reason"]
-    return items
+        content = tomllib.load(file)
+    busy_cycles = content.get("saturated", {}).get("busy_cycles")
+    if not isinstance(busy_cycles, int) or busy_cycles < 1:
+        raise SystemExit(f"long_runs: {path} gives no busy_cycles in its saturated table")
+    items = {}
+    for item in content.get("open", []):
+        key = item.get("key")
+        lowest = item.get("lowest_mpps")
+        if not item.get("reason"):
+            raise SystemExit(f"long_runs: open item {key} in {path} has no reason")
+        if isinstance(lowest, bool) or not isinstance(lowest, (int, float)) or not 0 < lowest < GOAL_MPPS:
+            raise SystemExit(f"long_runs: open item {key} in {path} has no lowest_mpps under "
+                             f"{GOAL_MPPS:.0f}")
+        items[key] = {"reason": item["reason"], "lowest_mpps": float(lowest)}
+    return items, busy_cycles
 
 
 def main():
@@ -161,7 +183,7 @@ def main():
                         help="judge these logs instead of running (self-test)")
     args = parser.parse_args()
 
-    open_items = read_open(args.open)
+    open_items, busy_cycles = read_open(args.open)
     logs = {}
     if args.logs:
         for entry in args.logs:
@@ -178,7 +200,7 @@ def main():
             logs = {run_key: future.result() for run_key, future in futures.items()}
 
     results = {run_key: read_log(log.read_text()) for run_key, log in logs.items()}
-    lines, verdict = judge(results, open_items, args.min_packets, args.key)
+    lines, verdict = judge(results, open_items, busy_cycles, args.min_packets, args.key)
     report = "\n".join(lines + [f"THROUGHPUT {verdict}: {len(results)} runs of {args.cycles} cycles"])
     print(report)
     if not args.logs:
