@@ -60,7 +60,9 @@
     "plusargs": [
       "+test=workload",
       "+test=timeouts",
-      "+test=sweep +seed=5"
+      "+test=sweep +seed=5",
+      "+test=pair_stream",
+      "+test=pair_timeout"
     ]
   },
   "spec": "doc/interface.rst",

@@ -165,7 +165,7 @@ diff -ruN a/tb/rob_bench_pkg.sv b/tb/rob_bench_pkg.sv
 diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
 --- a/tb/rob_tests_pkg.sv
 +++ b/tb/rob_tests_pkg.sv
-@@ -388,8 +388,10 @@
+@@ -395,8 +395,10 @@
        return (setting == 0) ? 1 : (setting == 63) ? 62 : setting;
      endfunction
  
@@ -178,7 +178,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        int armed;
        int now;
        armed = effective_timeout(arm_timeout[window]);
-@@ -397,7 +399,7 @@
+@@ -404,7 +406,7 @@
        return board.expire(window, (armed < now) ? armed : now, (armed > now) ? armed : now,
                            (arm_tick[window] < tick_period) ? arm_tick[window] : tick_period,
                            (arm_tick[window] > tick_period) ? arm_tick[window] : tick_period,
@@ -187,7 +187,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
      endfunction
  
      task wait_cycles(int count);
-@@ -490,6 +492,7 @@
+@@ -497,6 +499,7 @@
  
      // sequence numbers and fragment kinds of one window's episode
      function void plan_episode(int window);
@@ -195,7 +195,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        logic [15:0] base;
        logic [15:0] seqs  [$];
        logic [1:0]  frags [$];
-@@ -500,8 +503,17 @@
+@@ -507,8 +510,17 @@
        int          length;
        int          other;
        int          position;
@@ -214,7 +214,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        count = $urandom_range(12, 2);
        style = $urandom_range(9, 0);
        for (int i = 1; i <= count; i++) begin
-@@ -568,9 +580,14 @@
+@@ -575,9 +587,14 @@
          frags.push_back(FRAG_NONE);
        end
  
@@ -230,7 +230,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
          frags.push_front(FRAG_NONE);
        end
  
-@@ -987,8 +1004,8 @@
+@@ -994,8 +1011,8 @@
      // -------------------------------------------------------------------------
  
      function void event_summary();
@@ -241,7 +241,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        for (int s = 0; s < SLICES; s++) begin
          totals[0] += board.model.packets[s];
          totals[1] += board.model.written[s];
-@@ -997,9 +1014,11 @@
+@@ -1004,9 +1021,11 @@
          totals[4] += board.model.expiries[s];
          totals[5] += board.model.duplicates[s];
          totals[6] += board.model.late[s];
@@ -255,7 +255,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
      endfunction
  
      task check_counters();
-@@ -1014,6 +1033,7 @@
+@@ -1021,6 +1040,7 @@
          reg_expect(slice_address(s, WORD_EXPIRIES), board.model.expiries[s]);
          reg_expect(slice_address(s, WORD_DUPLICATES), board.model.duplicates[s]);
          reg_expect(slice_address(s, WORD_LATE), board.model.late[s]);
@@ -263,7 +263,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        end
      endtask
  
-@@ -1041,10 +1061,11 @@
+@@ -1048,10 +1068,11 @@
  
      // decides the steps on a private model and checks the last step's beats
      function void model_example(logic [15:0] base, step_t steps [$], string expected,
@@ -277,7 +277,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        private_model.decide(0, base, 24'h1, FRAG_NONE);
        foreach (steps[i]) begin
          private_model.beats.delete();
-@@ -1162,6 +1183,8 @@
+@@ -1183,6 +1204,8 @@
                   first_refusal, first_refusal_busy);
        if (mpps < 900.0)
          fail($sformatf("throughput %0.1f Mpps below 900", mpps));
@@ -286,7 +286,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
  
        // idle slices: register data bits, full windows, runs across a gap
        drain();
-@@ -1225,7 +1248,7 @@
+@@ -1246,7 +1269,7 @@
      task window_edges(logic [15:0] base);
        int window;
  
@@ -295,7 +295,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        window = fresh_window($urandom_range(7, 0));
        push_steps(window, '{step(base), step(base + 16'd16)}, 1'b0);
        push_run(window, base + 16'd1, 15);
-@@ -1304,7 +1327,7 @@
+@@ -1325,7 +1348,7 @@
        window_edges(16'($urandom));
        window_edges(16'(65520 + $urandom_range(15, 0)));
  
@@ -304,7 +304,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        for (int distance = 17; distance <= 64; distance++) begin
          window = fresh_window(distance % SLICES);
          base   = 16'($urandom);
-@@ -1328,8 +1351,12 @@
+@@ -1349,8 +1372,12 @@
  
      // A flush 33 to 48 past the last episode's base releases whatever it
      // left held and starts the next episode at a base of the given residue.
@@ -318,7 +318,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        steps.push_back(step(base));
      endfunction
  
-@@ -2650,11 +2677,728 @@
+@@ -2718,6 +2745,719 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -1035,8 +1035,10 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
 +    endtask
 +
 +    // -------------------------------------------------------------------------
-     // Run
+     // Pair streams: one slice at line rate, every window arming and emptying
      // -------------------------------------------------------------------------
+ 
+@@ -2884,6 +3624,10 @@
  
      task run();
  
@@ -1047,10 +1049,10 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        // power-on reset, judged by nothing before it ends
        repeat (2) @(posedge bus.axil_clk);
        apply_reset(1'b1, 1'b1, 8);
-@@ -2674,6 +3418,9 @@
-         "latency":   test_latency();
-         "stalls":    test_stalls();
+@@ -2905,6 +3649,9 @@
          "sweep":     test_sweep();
+         "pair_stream":  test_pair_stream();
+         "pair_timeout": test_pair_timeout();
 +        "slide_windows": test_slide_windows();
 +        "slide_slots":   test_slide_slots();
 +        "slide_counter": test_slide_counter();

@@ -2718,6 +2718,167 @@ package rob_tests_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Pair streams: one slice at line rate, every window arming and emptying
+    // -------------------------------------------------------------------------
+
+    // A pair is s+1 and then s of one window. The window arms its timer on
+    // the first packet and empties on the second, and the pair leaves in one
+    // in-sequence beat, so the stream leaves the timer wheel with nothing to
+    // expire.
+    localparam int PAIR_SLICE  = 0;
+    localparam int PAIR_PERIOD = 4000;
+    localparam int PAIR_SPANS  = 10;
+
+    int          pair_windows [$];
+    logic [15:0] pair_base [WINDOWS];
+    longint      pair_age_max;
+
+    // every window of the slice starts from one packet in sequence
+    task pair_bases(int slice);
+      int window;
+      pair_windows.delete();
+      for (int local_window = 0; local_window < 128; local_window++) begin
+        window              = slice + SLICES * local_window;
+        window_used[window] = 1'b1;
+        pair_base[window]   = 16'($urandom);
+        void'(push_packet(window, pair_base[window]));
+        pair_windows.push_back(window);
+      end
+      wait_sent();
+      wait_released(1000);
+    endtask
+
+    // a packet ready for every cycle
+    function void pair_top_up();
+      int window;
+      while (send_queue.size() < 8) begin
+        window = pair_windows[$urandom_range(pair_windows.size() - 1, 0)];
+        void'(push_packet(window, pair_base[window] + 16'd2));
+        void'(push_packet(window, pair_base[window] + 16'd1));
+        pair_base[window] += 16'd2;
+      end
+    endfunction
+
+    // A pair's beat is due once its second packet is decided. One still
+    // inside a whole bucket later means that the first packet stayed held,
+    // and is found long before its timeout could release it.
+    function void pair_check_out();
+      int     window;
+      longint age;
+      foreach (pair_windows[i]) begin
+        window = pair_windows[i];
+        if (board.expected[window].size() > 0) begin
+          age = bus.cycle - board.expected[window][0].origin;
+          if (age > pair_age_max)
+            pair_age_max = age;
+          if (age > tick_period + 1)
+            fail($sformatf("pair of window %0d not out %0d cycles after its second packet: %s", window,
+                           age, describe_beat(board.expected[window][0].data)));
+        end
+      end
+    endfunction
+
+    task pair_cycle();
+      pair_top_up();
+      @(posedge bus.core_clk);
+      pair_check_out();
+    endtask
+
+    // lowest accepted rate over 4,000 cycles, at each end of the depth range
+    function real pair_lowest_mpps();
+      return (ingress_depth >= 20) ? 897.61 : 890.41;
+    endfunction
+
+    task test_pair_stream();
+      longint      start;
+      longint      counted;
+      longint      packets;
+      real         mpps;
+      real         lowest;
+      logic [31:0] expiries;
+
+      // reset values of TICK_PERIOD and TIMEOUT
+      reg_expect(REG_TICK_PERIOD, 32'h0000_03FF);
+      reg_expect(slice_address(PAIR_SLICE, WORD_TIMEOUT), 32'd8);
+
+      pair_bases(PAIR_SLICE);
+      pair_age_max = 0;
+      counted      = accepted_total;
+      while (accepted_total == counted)
+        pair_cycle();
+
+      start   = bus.cycle;
+      counted = accepted_total;
+      lowest  = 1.0e9;
+      for (int span = 0; span < PAIR_SPANS; span++) begin
+        while (bus.cycle < start + PAIR_PERIOD * (span + 1))
+          pair_cycle();
+        packets = accepted_total - counted;
+        counted = accepted_total;
+        mpps    = real'(packets) / (real'(PAIR_PERIOD) * period_ns / 1000.0);
+        if (mpps < lowest)
+          lowest = mpps;
+        $display("pair stream cycles %0d to %0d: %0d packets, %0.2f Mpps", span * PAIR_PERIOD,
+                 (span + 1) * PAIR_PERIOD, packets, mpps);
+        if (mpps < pair_lowest_mpps())
+          fail($sformatf("pair stream accepted %0d packets in %0d cycles, %0.2f Mpps, below %0.2f",
+                         packets, PAIR_PERIOD, mpps, pair_lowest_mpps()));
+      end
+      $display("FIGURE pair_stream_lowest_mpps %0.2f", lowest);
+      $display("pair stream: oldest beat inside %0d cycles after its packet", pair_age_max);
+
+      wait_sent();
+      wait_released(1000);
+      reg_read(slice_address(PAIR_SLICE, WORD_EXPIRIES), expiries);
+      if (expiries != 0)
+        fail($sformatf("EXPIRIES of slice %0d reads %0d after the pair stream", PAIR_SLICE, expiries));
+    endtask
+
+    // One window of the slice holds a packet behind a gap while the others
+    // take the pair stream. The packet must leave as a timeout at most
+    // TIMEOUT + 1 buckets after its arrival, plus 65 + 4 cycles for a row of
+    // one expiry to drain behind the stream after its tick and one more for
+    // an arm that meets the row clear, plus the 20 cycles of the in-sequence
+    // path from ingress to release: 3,162 cycles.
+    task test_pair_timeout();
+      localparam int TICK    = 1023;
+      localparam int TIMEOUT = 2;
+      localparam int LEAD    = 5000;
+      int          held;
+      longint      start;
+      longint      bound;
+      longint      arrival;
+
+      program_timers(TICK, TIMEOUT);
+      wait_tick_settled();
+      pair_bases(PAIR_SLICE);
+      held = pair_windows[$urandom_range(pair_windows.size() - 1, 0)];
+      pair_windows = pair_windows.find(window) with (window != held);
+
+      pair_age_max = 0;
+      start        = bus.cycle;
+      while (bus.cycle < start + LEAD)
+        pair_cycle();
+
+      void'(push_packet(held, pair_base[held] + 16'd2));
+      push_quiet(held);
+      while (!board.waiting_expiry(held))
+        pair_cycle();
+      arrival = board.arm_cycle[held];
+      bound   = longint'(TIMEOUT + 1) * (TICK + 1) + 65 + 4 + 1 + 20;
+      while (board.waiting_expiry(held)) begin
+        if (bus.cycle > arrival + bound)
+          fail($sformatf("window %0d held past a gap since cycle %0d, no timeout within %0d cycles", held,
+                         arrival, bound));
+        pair_cycle();
+      end
+      $display("FIGURE pair_timeout_cycles %0d", last_release[held] - arrival);
+      $display("pair timeout: window %0d out %0d cycles after its packet, bound %0d", held,
+               last_release[held] - arrival, bound);
+      $display("pair stream: oldest beat inside %0d cycles after its packet", pair_age_max);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
@@ -2742,6 +2903,8 @@ package rob_tests_pkg;
         "latency":   test_latency();
         "stalls":    test_stalls();
         "sweep":     test_sweep();
+        "pair_stream":  test_pair_stream();
+        "pair_timeout": test_pair_timeout();
         default:     fail($sformatf("unknown test %s", test_name));
       endcase
 

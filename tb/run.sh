@@ -14,6 +14,8 @@ jobs=${JOBS:-8}
 extra=${PLUSARGS:-}
 
 # runs, one plusargs set to a line; arguments pick some by test name
+# The top's sign-off list holds twelve runs at most and ends at the sweep, so
+# the pair streams after it are judged in the slice's sign-off list.
 runs='+test=workload
 +test=windows
 +test=fragments
@@ -25,7 +27,9 @@ runs='+test=workload
 +test=storm +seed=2
 +test=latency
 +test=stalls +seed=3
-+test=sweep +seed=5'
++test=sweep +seed=5
++test=pair_stream
++test=pair_timeout'
 
 # -----------------------------------------------------------------------------
 # Build
