@@ -365,20 +365,24 @@ The rates below were measured on the bench's workload by ``make
 throughput-seeds`` (fifty seeds of the bench's own measured window, 4,000
 cycles) and ``make throughput-long`` (eight seeds of a 56,000-cycle window,
 about 56,000 packets each). Every run ends with every handle released and the
-counters checked. The bench's own run (seed 1) reads 900.1 Mpps.
+counters checked. The bench's own run (seed 1) reads 900.1 Mpps. Both targets
+fail a run below the lowest rate of its row, and a run below 900 Mpps whose
+first refusal follows fewer than 8 cycles with a release beat in each, one
+round of a slice's eight release credits.
 
 ==========  =================  ======  ========================  ===================
-Window      ``INGRESS_DEPTH``  Runs    Below 900 Mpps            Lowest rate (Mpps)
+Window      ``INGRESS_DEPTH``  Runs    Below 900 Mpps            Lowest rate (Mpps),
+                                                                 truncated, the bound
 ==========  =================  ======  ========================  ===================
-4,000       8                  50      10                        890.41
-4,000       20                 50      2                         897.61
-56,000      8                  8       3 (seeds 1, 4 and 5)      899.88
-56,000      20                 8       1 (seed 5)                899.91
+4,000       8                  50      7                         890.18 (seed 42)
+4,000       20                 50      2                         897.38 (seed 5)
+56,000      8                  8       1 (seed 1)                899.88
+56,000      20                 8       1 (seed 5)                899.89
 ==========  =================  ======  ========================  ===================
 
-In every run below 900 Mpps the first refusal came after 21 to 112 cycles
+In every run below 900 Mpps the first refusal came after 21 to 108 cycles
 with a release beat in each, which is the bound of the release bus above. In
-14 of the 16 such runs it fell between cycles 1,340 and 1,440, when the row of
+9 of the 11 such runs it fell between cycles 1,343 and 1,430, when the row of
 the first bucket after the core reset (section 3.4) expires. At
 ``INGRESS_DEPTH`` 20 the queue absorbs more of that burst, and fewer runs
 miss.
