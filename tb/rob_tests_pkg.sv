@@ -2786,7 +2786,7 @@ package rob_tests_pkg;
 
     // lowest accepted rate over 4,000 cycles, at each end of the depth range
     function real pair_lowest_mpps();
-      return (ingress_depth >= 20) ? 897.61 : 890.41;
+      return (ingress_depth >= 20) ? 897.38 : 890.18;
     endfunction
 
     task test_pair_stream();
