@@ -73,7 +73,9 @@ module timer_wheel
   // expiry. The request is registered, and only a window that armed since
   // its last clear asks for one (entered). Each bank keeps up to SLOTS
   // requests, written in cycles that carry no arm, no row clear and no
-  // row read; a request that finds its bank's slots full is dropped and
+  // row read, or together with an arm of the same row, whose masked write
+  // takes the clear's bit as well; a request that finds its bank's slots
+  // full is dropped and
   // leaves the entry, which then costs one update cycle when its row comes
   // due, as before this clear existed. An arm of a window cancels the
   // window's waiting request, so that a clear never follows a newer arm.
@@ -110,6 +112,7 @@ module timer_wheel
     logic [SLOTS-1:0][BUCKET_BITS-1:0] slot_bucket;
     logic                              pick;
     logic                              port_free;
+    logic                              with_arm;
     logic                              enqueue;
     logic                              enqueue_slot;
     logic                              known;
@@ -121,7 +124,9 @@ module timer_wheel
     // Slot 0 first
     assign pick             = ~slot_valid[0];
     assign port_free        = ~arm_bank[bank] & ~clear_bank[bank] & ~advance;
-    assign unarm_bank[bank] = port_free & (|slot_valid);
+    assign with_arm         = arm_bank[bank] & (|slot_valid) & (slot_bucket[pick] == arm_bucket) &
+                              (slot_window[pick] != arm_window[SLOT_BITS-1:0]);
+    assign unarm_bank[bank] = (port_free & (|slot_valid)) | with_arm;
     assign unarm_bit[bank]  = slot_window[pick];
 
     assign known        = (slot_valid[0] & (slot_window[0] == request_window[SLOT_BITS-1:0])) |
@@ -158,8 +163,8 @@ module timer_wheel
       if (arm_bank[bank]) begin
         write      = 1'b1;
         write_row  = arm_bucket;
-        write_data = '1;
-        write_mask = ROW_BITS'(1) << arm_window[LOCAL_BITS-2:0];
+        write_data = ROW_BITS'(1) << arm_window[LOCAL_BITS-2:0];
+        write_mask = write_data | (ROW_BITS'(with_arm) << unarm_bit[bank]);
       end else if (clear_bank[bank]) begin
         write      = 1'b1;
         write_row  = (state == CLEAR) ? clear_row : bucket;
