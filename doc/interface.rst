@@ -305,9 +305,9 @@ section 3.3) and the base becomes the highest number released.
 The wheel keeps one entry for each armed window, in the row of its bucket. When a
 window stops holding packets, its entry is cleared, so the row no longer names it
 when it comes due. Each of the wheel's two banks (local windows 0 to 63 and 64 to
-127) keeps up to two such clears, and writes one in each cycle in which it takes no
-arm, no row clear and no row read. A clear that finds both places of its bank
-taken is dropped. Its entry then stays until its row drains, and reaches the window
+127) keeps up to two such clears. It writes one with an arm of the same row, or
+in a cycle in which it takes no arm, no row clear and no row read. A clear that
+finds both places of its bank taken is dropped. Its entry then stays until its row drains, and reaches the window
 update as an expiry that the window ignores, at the cost of one update cycle. A
 window whose entry is cleared while its row drains is taken out of the drain as
 well.
