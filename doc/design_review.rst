@@ -180,14 +180,17 @@ stays open with the figure of the run named.
      - Cover
    * - 1
      - After a burst of expiries, more than one beat a cycle can be due on the
-       single release bus, and ``in_tready`` falls with ``rel_ready`` high. 10 of
+       single release bus, and ``in_tready`` falls with ``rel_ready`` high. 7 of
        50 workload seeds measured below 900 Mpps at ``INGRESS_DEPTH`` 8 (worst
-       890.4, seed 42) and 2 of 50 at 20.
+       890.19, seed 42) and 2 of 50 at 20, on the RTL with the wheel mended
+       (case 3).
      - The bound belongs to the single release bus and is stated in the interface
        specification, section 3.5. The bench's workload (seed 1) measures
        900.1 Mpps. Not fixed in the RTL.
-     - Workload sweep of seeds 1 to 50, which prints the first refused cycle and
-       the release beats before it. Not part of the bench.
+     - ``make throughput-seeds`` and ``make throughput-long``, which hold each
+       depth to its lowest measured rate and each miss to a first refusal after
+       saturated release cycles (interface specification, section 3.5). Not
+       part of the bench.
    * - 2
      - The slice's critical path runs from the ingress queue's read pointer
        through the head's window to the fragment map's 128-row read select, across
@@ -197,6 +200,37 @@ stays open with the figure of the run named.
        (``make slice-eco``). A registered head window in the ingress queue would
        cut the path; the RTL is unchanged.
      - ``signoff`` slack of the slice.
+   * - 3
+     - The timer wheel kept the entry of a window that had emptied until its
+       row drained. Each such entry reached the window update as an expiry
+       that took an update cycle and did nothing, a row held every window
+       armed in its bucket (up to 128), and the ticks that came while it
+       drained were dropped. Pairs into one slice at one packet a cycle (case
+       A) were accepted at 879.8 Mpps in the worst 4,000 cycles at
+       ``INGRESS_DEPTH`` 8 and 885.2 at 20, and a packet held beside that
+       stream with TICK_PERIOD 1023 and TIMEOUT 2 (case B) left 18,650 and
+       27,834 cycles after its ingress.
+     - Mended in the RTL (commits ``708efba`` and ``c35b44b``): a context write
+       that leaves its window unarmed clears the window's entry (interface
+       specification, section 3.4). Case A now reads 900.09 Mpps in every
+       4,000 cycles and case B 2,901 and 2,885 cycles, at both depths. A
+       clear that finds its bank's two places taken is still dropped and
+       costs its update cycle.
+     - Bench runs ``test=pair_stream`` and ``test=pair_timeout``, which fail
+       on the RTL before the mend.
+   * - 4
+     - Scan enable was timed in no sign-off mode. Both functional SDCs held
+       ``scan_en`` at 0 and both shift SDCs at 1, so the tree from the port to
+       every SE pin and clock-gate test enable was timed only by the
+       implementation flow, for hold against the functional clock, and the
+       slice's views and the hand-off SDC carried no arc of it.
+     - The shift SDCs of both levels time ``scan_en`` as an input of the mode
+       with its 3,000 ps and 20 ps budget, and the slice's views are written
+       with the functional case analysis on ``scan_en`` lifted, so that the
+       top times the tree through the slices in shift mode. The integration
+       notes' port table says so.
+     - ``signoff`` shift mode at both levels, on the layout built from these
+       constraints (open until that layout is signed off).
 
 4. Findings of the top clock plan review
 ========================================
