@@ -62,7 +62,9 @@
       "+test=timeouts",
       "+test=sweep +seed=5",
       "+test=pair_stream",
-      "+test=pair_timeout"
+      "+test=pair_timeout",
+      "+test=pair_bank",
+      "+test=pair_bank +bank=1"
     ]
   },
   "spec": "doc/interface.rst",

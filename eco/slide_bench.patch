@@ -1038,7 +1038,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
      // Pair streams: one slice at line rate, every window arming and emptying
      // -------------------------------------------------------------------------
  
-@@ -2884,6 +3624,10 @@
+@@ -2921,6 +3661,10 @@
  
      task run();
  
@@ -1049,10 +1049,10 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        // power-on reset, judged by nothing before it ends
        repeat (2) @(posedge bus.axil_clk);
        apply_reset(1'b1, 1'b1, 8);
-@@ -2905,6 +3649,9 @@
-         "sweep":     test_sweep();
+@@ -2943,6 +3687,9 @@
          "pair_stream":  test_pair_stream();
          "pair_timeout": test_pair_timeout();
+         "pair_bank":    test_pair_bank();
 +        "slide_windows": test_slide_windows();
 +        "slide_slots":   test_slide_slots();
 +        "slide_counter": test_slide_counter();

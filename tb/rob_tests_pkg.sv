@@ -2732,12 +2732,13 @@ package rob_tests_pkg;
     int          pair_windows [$];
     logic [15:0] pair_base [WINDOWS];
     longint      pair_age_max;
+    longint      pair_age_limit;
 
-    // every window of the slice starts from one packet in sequence
-    task pair_bases(int slice);
+    // every window of the range starts from one packet in sequence
+    task pair_bases(int slice, int first_local = 0, int last_local = 127);
       int window;
       pair_windows.delete();
-      for (int local_window = 0; local_window < 128; local_window++) begin
+      for (int local_window = first_local; local_window <= last_local; local_window++) begin
         window              = slice + SLICES * local_window;
         window_used[window] = 1'b1;
         pair_base[window]   = 16'($urandom);
@@ -2760,8 +2761,8 @@ package rob_tests_pkg;
     endfunction
 
     // A pair's beat is due once its second packet is decided. One still
-    // inside a whole bucket later means that the first packet stayed held,
-    // and is found long before its timeout could release it.
+    // inside pair_age_limit cycles later means that the first packet stayed
+    // held, and is found before its timeout could release it.
     function void pair_check_out();
       int     window;
       longint age;
@@ -2771,7 +2772,7 @@ package rob_tests_pkg;
           age = bus.cycle - board.expected[window][0].origin;
           if (age > pair_age_max)
             pair_age_max = age;
-          if (age > tick_period + 1)
+          if (age > pair_age_limit)
             fail($sformatf("pair of window %0d not out %0d cycles after its second packet: %s", window,
                            age, describe_beat(board.expected[window][0].data)));
         end
@@ -2790,6 +2791,22 @@ package rob_tests_pkg;
     endfunction
 
     task test_pair_stream();
+
+      // reset values of TICK_PERIOD and TIMEOUT
+      reg_expect(REG_TICK_PERIOD, 32'h0000_03FF);
+      reg_expect(slice_address(PAIR_SLICE, WORD_TIMEOUT), 32'd8);
+
+      pair_age_limit = tick_period + 1;
+      pair_spans("pair_stream", 0, 127);
+    endtask
+
+    // The stream over a range of the slice's windows, in PAIR_SPANS spans
+    // from its first accepted packet, each held to the lowest rate of the
+    // depth, then EXPIRIES of the slice must read 0. The bases are sent here,
+    // ahead of the loops. With its first wait inside them, Verilator 5.046
+    // dropped the first count of this task and printed the figures' starting
+    // values.
+    task pair_spans(string name, int first_local, int last_local);
       longint      start;
       longint      counted;
       longint      packets;
@@ -2797,11 +2814,7 @@ package rob_tests_pkg;
       real         lowest;
       logic [31:0] expiries;
 
-      // reset values of TICK_PERIOD and TIMEOUT
-      reg_expect(REG_TICK_PERIOD, 32'h0000_03FF);
-      reg_expect(slice_address(PAIR_SLICE, WORD_TIMEOUT), 32'd8);
-
-      pair_bases(PAIR_SLICE);
+      pair_bases(PAIR_SLICE, first_local, last_local);
       pair_age_max = 0;
       counted      = accepted_total;
       while (accepted_total == counted)
@@ -2818,20 +2831,20 @@ package rob_tests_pkg;
         mpps    = real'(packets) / (real'(PAIR_PERIOD) * period_ns / 1000.0);
         if (mpps < lowest)
           lowest = mpps;
-        $display("pair stream cycles %0d to %0d: %0d packets, %0.2f Mpps", span * PAIR_PERIOD,
+        $display("%s cycles %0d to %0d: %0d packets, %0.2f Mpps", name, span * PAIR_PERIOD,
                  (span + 1) * PAIR_PERIOD, packets, mpps);
         if (mpps < pair_lowest_mpps())
-          fail($sformatf("pair stream accepted %0d packets in %0d cycles, %0.2f Mpps, below %0.2f",
+          fail($sformatf("%s accepted %0d packets in %0d cycles, %0.2f Mpps, below %0.2f", name,
                          packets, PAIR_PERIOD, mpps, pair_lowest_mpps()));
       end
-      $display("FIGURE pair_stream_lowest_mpps %0.2f", lowest);
-      $display("pair stream: oldest beat inside %0d cycles after its packet", pair_age_max);
+      $display("FIGURE %s_lowest_mpps %0.2f", name, lowest);
+      $display("%s: oldest beat inside %0d cycles after its packet", name, pair_age_max);
 
       wait_sent();
       wait_released(1000);
       reg_read(slice_address(PAIR_SLICE, WORD_EXPIRIES), expiries);
       if (expiries != 0)
-        fail($sformatf("EXPIRIES of slice %0d reads %0d after the pair stream", PAIR_SLICE, expiries));
+        fail($sformatf("EXPIRIES of slice %0d reads %0d after %s", PAIR_SLICE, expiries, name));
     endtask
 
     // One window of the slice holds a packet behind a gap while the others
@@ -2852,6 +2865,7 @@ package rob_tests_pkg;
       program_timers(TICK, TIMEOUT);
       wait_tick_settled();
       pair_bases(PAIR_SLICE);
+      pair_age_limit = tick_period + 1;
       held = pair_windows[$urandom_range(pair_windows.size() - 1, 0)];
       pair_windows = pair_windows.find(window) with (window != held);
 
@@ -2876,6 +2890,29 @@ package rob_tests_pkg;
       $display("pair timeout: window %0d out %0d cycles after its packet, bound %0d", held,
                last_release[held] - arrival, bound);
       $display("pair stream: oldest beat inside %0d cycles after its packet", pair_age_max);
+    endtask
+
+    // The pair stream over the 64 windows of one wheel bank (+bank=0 or 1)
+    // with buckets of 16 cycles. Every pair arms and clears an entry of the
+    // same bank, whose row read and row clear come every 16 cycles, so its
+    // clears have the fewest cycles to be written in. A dropped clear leaves
+    // an entry that costs an update cycle when its row comes due. TIMEOUT 8
+    // keeps a window armed for at least 128 cycles, which no pair outlives,
+    // and a pair's beat must leave within half of that.
+    task test_pair_bank();
+      localparam int TICK    = 15;
+      localparam int TIMEOUT = 8;
+      int bank;
+
+      bank = 0;
+      void'($value$plusargs("bank=%d", bank));
+      if (bank < 0 || bank > 1)
+        fail($sformatf("no wheel bank %0d", bank));
+
+      program_timers(TICK, TIMEOUT);
+      wait_tick_settled();
+      pair_age_limit = TIMEOUT * (TICK + 1) / 2;
+      pair_spans("pair_bank", 64 * bank, 64 * bank + 63);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2905,6 +2942,7 @@ package rob_tests_pkg;
         "sweep":     test_sweep();
         "pair_stream":  test_pair_stream();
         "pair_timeout": test_pair_timeout();
+        "pair_bank":    test_pair_bank();
         default:     fail($sformatf("unknown test %s", test_name));
       endcase
 
