@@ -72,12 +72,10 @@ module timer_wheel
   // with a masked write, so that the row no longer hands it out as an
   // expiry. The request is registered, and only a window that armed since
   // its last clear asks for one (entered). Each bank keeps up to SLOTS
-  // requests, written in cycles that carry no arm, no row clear and no
-  // row read, or together with an arm of the same row, whose masked write
-  // takes the clear's bit as well; a request that finds its bank's slots
-  // full is dropped and
-  // leaves the entry, which then costs one update cycle when its row comes
-  // due, as before this clear existed. An arm of a window cancels the
+  // requests. An arm's write takes a request for its own row as well, and a
+  // cycle without an arm, a row clear or a row read writes the oldest. A
+  // request that finds both places taken is dropped, and its entry costs one
+  // update cycle when the row comes due. An arm of a window cancels the
   // window's waiting request, so that a clear never follows a newer arm.
   logic                   request_valid;
   logic [LOCAL_BITS-1:0]  request_window;
@@ -110,6 +108,11 @@ module timer_wheel
     logic [SLOTS-1:0]                  slot_valid;
     logic [SLOTS-1:0][SLOT_BITS-1:0]   slot_window;
     logic [SLOTS-1:0][BUCKET_BITS-1:0] slot_bucket;
+    logic                              oldest;
+    logic [SLOTS-1:0]                  match;
+    logic [SLOTS-1:0]                  served;
+    logic [SLOTS-1:0]                  cancel;
+    logic [SLOTS-1:0]                  remain;
     logic                              pick;
     logic                              port_free;
     logic                              with_arm;
@@ -121,41 +124,54 @@ module timer_wheel
     assign arm_bank[bank]   = arm_valid & (arm_window[LOCAL_BITS-1] == 1'(bank));
     assign clear_bank[bank] = (state == CLEAR) | (clear_due[bank] & ~arm_bank[bank]);
 
-    // Slot 0 first
-    assign pick             = ~slot_valid[0];
+    // An arm takes a waiting clear of its own row; a free cycle takes the
+    // older clear, so that none waits behind newer ones
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign match[slot]  = slot_valid[slot] & (slot_bucket[slot] == arm_bucket) &
+                            (slot_window[slot] != arm_window[SLOT_BITS-1:0]);
+      assign cancel[slot] = arm_bank[bank] & slot_valid[slot] &
+                            (slot_window[slot] == arm_window[SLOT_BITS-1:0]);
+      assign served[slot] = unarm_bank[bank] & (pick == 1'(slot));
+      assign remain[slot] = slot_valid[slot] & ~served[slot] & ~cancel[slot];
+    end
+
+    always_comb begin
+      if (arm_bank[bank]) begin
+        pick = ~match[0];
+      end else if (&slot_valid) begin
+        pick = oldest;
+      end else begin
+        pick = ~slot_valid[0];
+      end
+    end
+
     assign port_free        = ~arm_bank[bank] & ~clear_bank[bank] & ~advance;
-    assign with_arm         = arm_bank[bank] & (|slot_valid) & (slot_bucket[pick] == arm_bucket) &
-                              (slot_window[pick] != arm_window[SLOT_BITS-1:0]);
+    assign with_arm         = arm_bank[bank] & (|match);
     assign unarm_bank[bank] = (port_free & (|slot_valid)) | with_arm;
     assign unarm_bit[bank]  = slot_window[pick];
 
+    // A request takes a place that is freed in its own cycle
     assign known        = (slot_valid[0] & (slot_window[0] == request_window[SLOT_BITS-1:0])) |
                           (slot_valid[1] & (slot_window[1] == request_window[SLOT_BITS-1:0]));
-    assign enqueue      = request_live & (request_window[LOCAL_BITS-1] == 1'(bank)) & ~known;
-    assign enqueue_slot = slot_valid[0];
+    assign enqueue      = request_live & (request_window[LOCAL_BITS-1] == 1'(bank)) & ~known &
+                          ~(&remain);
+    assign enqueue_slot = remain[0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid <= '0;
       end else begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-          if ((unarm_bank[bank] && pick == 1'(slot)) ||
-              (arm_bank[bank] && arm_window[SLOT_BITS-1:0] == slot_window[slot])) begin
-            slot_valid[slot] <= 1'b0;
-          end
-          if (enqueue && enqueue_slot == 1'(slot) && !slot_valid[slot]) begin
-            slot_valid[slot] <= 1'b1;
-          end
+          slot_valid[slot] <= remain[slot] | (enqueue & (enqueue_slot == 1'(slot)));
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (enqueue && enqueue_slot == 1'(slot) && !slot_valid[slot]) begin
-          slot_window[slot] <= request_window[SLOT_BITS-1:0];
-          slot_bucket[slot] <= request_bucket;
-        end
+      if (enqueue) begin
+        oldest                    <= ~enqueue_slot;
+        slot_window[enqueue_slot] <= request_window[SLOT_BITS-1:0];
+        slot_bucket[enqueue_slot] <= request_bucket;
       end
     end
 
@@ -164,7 +180,7 @@ module timer_wheel
         write      = 1'b1;
         write_row  = arm_bucket;
         write_data = ROW_BITS'(1) << arm_window[LOCAL_BITS-2:0];
-        write_mask = write_data | (ROW_BITS'(with_arm) << unarm_bit[bank]);
+        write_mask = with_arm ? (write_data | (ROW_BITS'(1) << unarm_bit[bank])) : write_data;
       end else if (clear_bank[bank]) begin
         write      = 1'b1;
         write_row  = (state == CLEAR) ? clear_row : bucket;
@@ -181,8 +197,8 @@ module timer_wheel
     // An entry cleared in the row that is being captured or drained leaves
     // the captured copy too (no entry is cleared in the cycle of the read).
     assign drop[bank*ROW_BITS +: ROW_BITS] =
-      (ROW_BITS'(unarm_bank[bank] & (state == CAPTURE || state == DRAIN) &
-                 (slot_bucket[pick] == bucket)) << unarm_bit[bank]);
+      (unarm_bank[bank] && (state == CAPTURE || state == DRAIN) && slot_bucket[pick] == bucket) ?
+        ROW_BITS'(1) << unarm_bit[bank] : '0;
 
     sram_wheel u_sram (
       .clk        (clk),
