@@ -59,7 +59,6 @@ module timer_wheel
   logic [BANKS-1:0]               clear_bank;
   logic [BANKS-1:0]               unarm_bank;
   logic [BANKS-1:0][SLOT_BITS-1:0] unarm_bit;
-  logic [WINDOWS-1:0]             drop;
 
   assign advance = (state == IDLE) & (ticks != '0);
 
@@ -68,19 +67,19 @@ module timer_wheel
   // ---------------------------------------------------------------------------
 
   // A window keeps its entry in the row of its bucket until that row drains.
-  // When a context write leaves the window unarmed, the entry is cleared
-  // with a masked write, so that the row no longer hands it out as an
-  // expiry. The request is registered, and only a window that armed since
-  // its last clear asks for one (entered). Each bank keeps up to SLOTS
-  // requests. An arm's write takes a request for its own row as well, and a
-  // cycle without an arm, a row clear or a row read writes the oldest. A
-  // request that finds both places taken is dropped, and its entry costs one
-  // update cycle when the row comes due. An arm of a window cancels the
-  // window's waiting request, so that a clear never follows a newer arm.
+  // Armed holds one bit for each window from its arm to the first context
+  // write that leaves it unarmed, and a row hands out only the entries of
+  // armed windows, so that an emptied window costs its row no update cycle.
+  // The entry itself is cleared too, so that it cannot reach the window
+  // update once the window has armed again for another bucket: each bank
+  // keeps up to SLOTS such clears and writes the oldest in a cycle without
+  // an arm, a row clear or a row read. A clear that finds both places taken
+  // is dropped. An arm of a window cancels its waiting clear, so that a
+  // clear never follows a newer arm.
   logic                   request_valid;
   logic [LOCAL_BITS-1:0]  request_window;
   logic [BUCKET_BITS-1:0] request_bucket;
-  logic [WINDOWS-1:0]     entered;
+  logic [WINDOWS-1:0]     armed;
   logic                   request_live;
 
   always_ff @(posedge clk) begin
@@ -96,8 +95,22 @@ module timer_wheel
     request_bucket <= disarm_bucket;
   end
 
-  assign request_live = request_valid & entered[request_window] &
+  assign request_live = request_valid & armed[request_window] &
                         ~(arm_valid & (arm_window == request_window));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= '0;
+    end else begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        if (arm_valid && arm_window == LOCAL_BITS'(window)) begin
+          armed[window] <= 1'b1;
+        end else if (request_valid && request_window == LOCAL_BITS'(window)) begin
+          armed[window] <= 1'b0;
+        end
+      end
+    end
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                   write;
@@ -109,13 +122,10 @@ module timer_wheel
     logic [SLOTS-1:0][SLOT_BITS-1:0]   slot_window;
     logic [SLOTS-1:0][BUCKET_BITS-1:0] slot_bucket;
     logic                              oldest;
-    logic [SLOTS-1:0]                  match;
     logic [SLOTS-1:0]                  served;
     logic [SLOTS-1:0]                  cancel;
     logic [SLOTS-1:0]                  remain;
     logic                              pick;
-    logic                              port_free;
-    logic                              with_arm;
     logic                              enqueue;
     logic                              enqueue_slot;
     logic                              known;
@@ -124,33 +134,19 @@ module timer_wheel
     assign arm_bank[bank]   = arm_valid & (arm_window[LOCAL_BITS-1] == 1'(bank));
     assign clear_bank[bank] = (state == CLEAR) | (clear_due[bank] & ~arm_bank[bank]);
 
-    // An arm takes a waiting clear of its own row; a free cycle takes the
-    // older clear, so that none waits behind newer ones
+    // Oldest waiting clear first
+    assign pick             = (&slot_valid) ? oldest : ~slot_valid[0];
+    assign unarm_bank[bank] = ~arm_bank[bank] & ~clear_bank[bank] & ~advance & (|slot_valid);
+    assign unarm_bit[bank]  = slot_window[pick];
+
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign match[slot]  = slot_valid[slot] & (slot_bucket[slot] == arm_bucket) &
-                            (slot_window[slot] != arm_window[SLOT_BITS-1:0]);
       assign cancel[slot] = arm_bank[bank] & slot_valid[slot] &
                             (slot_window[slot] == arm_window[SLOT_BITS-1:0]);
       assign served[slot] = unarm_bank[bank] & (pick == 1'(slot));
       assign remain[slot] = slot_valid[slot] & ~served[slot] & ~cancel[slot];
     end
 
-    always_comb begin
-      if (arm_bank[bank]) begin
-        pick = ~match[0];
-      end else if (&slot_valid) begin
-        pick = oldest;
-      end else begin
-        pick = ~slot_valid[0];
-      end
-    end
-
-    assign port_free        = ~arm_bank[bank] & ~clear_bank[bank] & ~advance;
-    assign with_arm         = arm_bank[bank] & (|match);
-    assign unarm_bank[bank] = (port_free & (|slot_valid)) | with_arm;
-    assign unarm_bit[bank]  = slot_window[pick];
-
-    // A request takes a place that is freed in its own cycle
+    // A request takes a place freed in its own cycle
     assign known        = (slot_valid[0] & (slot_window[0] == request_window[SLOT_BITS-1:0])) |
                           (slot_valid[1] & (slot_window[1] == request_window[SLOT_BITS-1:0]));
     assign enqueue      = request_live & (request_window[LOCAL_BITS-1] == 1'(bank)) & ~known &
@@ -179,8 +175,8 @@ module timer_wheel
       if (arm_bank[bank]) begin
         write      = 1'b1;
         write_row  = arm_bucket;
-        write_data = ROW_BITS'(1) << arm_window[LOCAL_BITS-2:0];
-        write_mask = with_arm ? (write_data | (ROW_BITS'(1) << unarm_bit[bank])) : write_data;
+        write_data = '1;
+        write_mask = ROW_BITS'(1) << arm_window[LOCAL_BITS-2:0];
       end else if (clear_bank[bank]) begin
         write      = 1'b1;
         write_row  = (state == CLEAR) ? clear_row : bucket;
@@ -190,15 +186,9 @@ module timer_wheel
         write      = unarm_bank[bank];
         write_row  = slot_bucket[pick];
         write_data = '0;
-        write_mask = ROW_BITS'(1) << unarm_bit[bank];
+        write_mask = unarm_bank[bank] ? ROW_BITS'(1) << unarm_bit[bank] : '0;
       end
     end
-
-    // An entry cleared in the row that is being captured or drained leaves
-    // the captured copy too (no entry is cleared in the cycle of the read).
-    assign drop[bank*ROW_BITS +: ROW_BITS] =
-      (unarm_bank[bank] && (state == CAPTURE || state == DRAIN) && slot_bucket[pick] == bucket) ?
-        ROW_BITS'(1) << unarm_bit[bank] : '0;
 
     sram_wheel u_sram (
       .clk        (clk),
@@ -210,22 +200,6 @@ module timer_wheel
       .write_data (write_data),
       .write_mask (write_mask)
     );
-  end
-
-  // A window enters on its arm and leaves when its entry is cleared
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entered <= '0;
-    end else begin
-      for (int window = 0; window < WINDOWS; window++) begin
-        if (arm_valid && arm_window == LOCAL_BITS'(window)) begin
-          entered[window] <= 1'b1;
-        end else if (unarm_bank[window / ROW_BITS] &&
-                     unarm_bit[window / ROW_BITS] == SLOT_BITS'(window % ROW_BITS)) begin
-          entered[window] <= 1'b0;
-        end
-      end
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -298,12 +272,12 @@ module timer_wheel
   logic [LOCAL_BITS-1:0] lowest_index;
   logic                  retract;
 
-  assign live_pending = pending & ~drop;
+  assign live_pending = pending & armed;
   assign lowest       = live_pending & (~live_pending + 1'b1);
 
-  // An expiry waiting for the window update is withdrawn when its entry is
-  // cleared, and the next one takes its place
-  assign retract = expiry_valid & ~take & drop[expiry_window];
+  // A waiting expiry of a window that is no longer armed is withdrawn, and
+  // the next one takes its place
+  assign retract = expiry_valid & ~take & ~armed[expiry_window];
 
   always_comb begin
     lowest_index = '0;
@@ -317,7 +291,7 @@ module timer_wheel
       pending      <= '0;
       expiry_valid <= 1'b0;
     end else if (state == CAPTURE) begin
-      pending      <= {row_data[1], row_data[0]} & ~drop;
+      pending      <= {row_data[1], row_data[0]};
     end else if (!expiry_valid || take || retract) begin
       pending      <= live_pending & ~lowest;
       expiry_valid <= |live_pending;
