@@ -210,14 +210,15 @@ stays open with the figure of the run named.
        ``INGRESS_DEPTH`` 8 and 885.2 at 20, and a packet held beside that
        stream with TICK_PERIOD 1023 and TIMEOUT 2 (case B) left 18,650 and
        27,834 cycles after its ingress.
-     - Mended in the RTL (commits ``708efba`` and ``c35b44b``): a context write
-       that leaves its window unarmed clears the window's entry (interface
-       specification, section 3.4). Case A now reads 900.09 Mpps in every
-       4,000 cycles and case B 2,901 and 2,885 cycles, at both depths. A
-       clear that finds its bank's two places taken is still dropped and
-       costs its update cycle.
-     - Bench runs ``test=pair_stream`` and ``test=pair_timeout``, which fail
-       on the RTL before the mend.
+     - Mended in the RTL (commit ``dbe5866``): a row hands out only the
+       entries of windows that are still armed, and the entry of a window that
+       empties is cleared (interface specification, section 3.4). Case A now
+       reads 900.09 Mpps in every 4,000 cycles, and so do pairs over one bank
+       with 16-cycle buckets, which lost up to 60 packets in 4,000 cycles under
+       two earlier forms of the mend. Case B reads 2,901 cycles at
+       ``INGRESS_DEPTH`` 8.
+     - Bench runs ``test=pair_stream``, ``test=pair_timeout`` and
+       ``test=pair_bank``, which fail on the RTL before the mend.
    * - 4
      - Scan enable was timed in no sign-off mode. Both functional SDCs held
        ``scan_en`` at 0 and both shift SDCs at 1, so the tree from the port to

@@ -302,15 +302,17 @@ When the wheel reaches that bucket, every held packet of the window is released 
 order (kind timeout, or incomplete for an unfinished run, with runs split as in
 section 3.3) and the base becomes the highest number released.
 
-The wheel keeps one entry for each armed window, in the row of its bucket. When a
-window stops holding packets, its entry is cleared, so the row no longer names it
-when it comes due. Each of the wheel's two banks (local windows 0 to 63 and 64 to
-127) keeps up to two such clears. It writes one with an arm of the same row, or
-in a cycle in which it takes no arm, no row clear and no row read. A clear that
-finds both places of its bank taken is dropped. Its entry then stays until its row drains, and reaches the window
-update as an expiry that the window ignores, at the cost of one update cycle. A
-window whose entry is cleared while its row drains is taken out of the drain as
-well.
+The wheel keeps one entry for each armed window, in the row of its bucket, and a
+flag for each window that is set when the window arms and cleared by the first
+context write that leaves it holding nothing. A row that comes due hands the
+window update only the entries of windows whose flag is set, so a window that
+has emptied costs the drain nothing, even when its row is being drained. Its
+entry is also cleared. Each of the wheel's two banks (local windows 0 to 63
+and 64 to 127) keeps up to two such clears and writes the older in a cycle in
+which it takes no arm, no row clear and no row read. A clear that finds both
+places taken is dropped. Its entry then stays until its row drains and costs
+one update cycle there only if the window has armed again, for another
+bucket, by then. The window ignores that expiry.
 
 A flush or a slide whose arrival is held leaves the timer of a window that held
 packets before it armed for the bucket it had. That arrival can therefore expire
@@ -320,8 +322,9 @@ A wheel bucket lasts TICK_PERIOD + 1 core cycles. A timeout is never early. It
 expires no sooner than TIMEOUT x (TICK_PERIOD + 1) cycles after arming. It can be
 late while a slice drains expiries (section 3.5). A new TICK_PERIOD takes effect at
 the end of the current bucket, and the first bucket after a core reset ends 1,027
-core cycles after the first ``axil_clk`` edge that samples ``core_rst_n`` high. A tick that arrives while a slice's wheel is still draining a row is
-dropped, which makes timeouts later, never earlier.
+core cycles after the first ``axil_clk`` edge that samples ``core_rst_n`` high. A
+tick that arrives while a slice's wheel is still draining a row is dropped, which
+makes timeouts later, never earlier.
 
 3.5 Slice throughput and bounds
 -------------------------------
@@ -389,8 +392,9 @@ miss.
 
 An expiry that waits behind a stream of packets takes at most 65 cycles. The
 windows to expire of a row are those that still hold packets and were armed in its
-bucket, and those whose entry stayed because its clear was dropped (section 3.4).
-A window that has emptied costs the drain nothing. A wheel row with *n* windows to
+bucket, and those that have armed again for another bucket while an entry in the
+row stayed because its clear was dropped (section 3.4). A window that has emptied
+costs the drain nothing. A wheel row with *n* windows to
 expire keeps the wheel busy for at most 65 *n* + 4 cycles after its tick while the
 ingress queue of the slice is never empty, and *n* + 4 cycles when it is empty.
 An arm of a bank in the cycle of that bank's row clear puts the clear back by one
