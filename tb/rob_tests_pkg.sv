@@ -2895,8 +2895,8 @@ package rob_tests_pkg;
     // The pair stream over the 64 windows of one wheel bank (+bank=0 or 1)
     // with buckets of 16 cycles. Every pair arms and clears an entry of the
     // same bank, whose row read and row clear come every 16 cycles, so its
-    // clears have the fewest cycles to be written in. A dropped clear leaves
-    // an entry that costs an update cycle when its row comes due. TIMEOUT 8
+    // clears have the fewest cycles to be written in. A dropped clear costs
+    // its row an update cycle only once its window has armed again. TIMEOUT 8
     // keeps a window armed for at least 128 cycles, which no pair outlives,
     // and a pair's beat must leave within half of that.
     task test_pair_bank();

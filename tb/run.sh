@@ -16,10 +16,6 @@ extra=${PLUSARGS:-}
 # runs, one plusargs set to a line; arguments pick some by test name
 # The top's sign-off list holds twelve runs at most and ends at the sweep, so
 # the pair streams after it are judged in the slice's sign-off list.
-# pair_bank is a listed miss on the current timer wheel. With buckets of 16
-# cycles, clears of one bank are still dropped, and a span of 4,000 cycles
-# takes as few as 3,940 packets at INGRESS_DEPTH 8 and 3,958 at 20, below the
-# lowest rates of the interface specification, section 3.5 (3,956 and 3,988).
 runs='+test=workload
 +test=windows
 +test=fragments
