@@ -214,9 +214,9 @@ stays open with the figure of the run named.
        entries of windows that are still armed, and the entry of a window that
        empties is cleared (interface specification, section 3.4). Case A now
        reads 900.09 Mpps in every 4,000 cycles, and so do pairs over one bank
-       with 16-cycle buckets, which lost up to 60 packets in 4,000 cycles under
-       two earlier forms of the mend. Case B reads 2,901 cycles at
-       ``INGRESS_DEPTH`` 8.
+       with 16-cycle buckets, which lost up to 72 packets in 4,000 cycles under
+       two earlier forms of the mend. Case B reads 2,901 and 2,885 cycles at
+       ``INGRESS_DEPTH`` 8 and 20.
      - Bench runs ``test=pair_stream``, ``test=pair_timeout`` and
        ``test=pair_bank``, which fail on the RTL before the mend.
    * - 4
