@@ -54,7 +54,7 @@ SLICE_KEYS        = $(SLICE_WORK)/keys
 $(SLICE_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_slice/config.mk constraints/rob_slice_func.sdc FORCE
 	$(update_key)
 
-$(SLICE_KEYS)/floorplan: $(SLICE_KEYS)/synth flow/rob_slice/macros.tcl flow/rob_slice/pins.tcl flow/rob_slice/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl FORCE
+$(SLICE_KEYS)/floorplan: $(SLICE_KEYS)/synth flow/rob_slice/macros.tcl flow/rob_slice/pins.tcl flow/rob_slice/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl flow/scripts/loop_region.tcl FORCE
 	$(update_key)
 
 $(SLICE_KEYS)/place: $(SLICE_KEYS)/floorplan flow/scripts/scan_stitch.tcl flow/scripts/repair_placed.tcl flow/scripts/connect_supplies.tcl FORCE

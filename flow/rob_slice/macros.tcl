@@ -98,3 +98,6 @@ for {set level 0} {$level < 2} {incr level} {
 set y [snap_down [expr {$stack_top - 2 * $context_height - $timer_height}]]
 place_bank [lindex $timer_banks 0] $west_back $y MY
 place_bank [lindex $timer_banks 1] [expr {$east_back - $timer_width}] $y R0
+
+# Window-update loop registers between the context banks
+source $::env(FLOW_SCRIPTS_DIR)/loop_region.tcl
