@@ -64,6 +64,9 @@ t21a     top    t20e, repeater stage       sign-off        +19.1     0.0        
 t21      top    t21a, slow block inputs    sign-off        +14.3     0.0        +7.0       0         0       40,494  8,005.7     1,793         top-09-routed-plan
 t22a     top    t20 plan, SLVT trunk       global route    -28.1     n/a        +8.0       0         n/a     n/a     n/a         1,326         top-09-routed-plan
 t22ae    top    t22a routed repair         timing          +14.1     n/a        -0.2       0         0       40,106  n/a         1,449         top-09-routed-plan
+s11a     slice  c35b44b, wheel ride-along  global route    n/a       n/a        n/a        35        n/a     n/a     n/a         n/a           slice-07-wheel-mend
+s11b     slice  dbe5866, armed flags       place           +0.7      0.0        +0.2       n/a       n/a     30,662  n/a         n/a           slice-07-wheel-mend
+s11c     slice  s11b, loop region          place           +10.9     0.0        +4.9       n/a       n/a     30,654  n/a         n/a           slice-07-wheel-mend
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or
