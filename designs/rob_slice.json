@@ -64,7 +64,8 @@
       "+test=pair_stream",
       "+test=pair_timeout",
       "+test=pair_bank",
-      "+test=pair_bank +bank=1"
+      "+test=pair_bank +bank=1",
+      "+test=rearm"
     ]
   },
   "spec": "doc/interface.rst",

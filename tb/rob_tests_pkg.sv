@@ -2916,6 +2916,157 @@ package rob_tests_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Re-armed windows: wheel entries left behind under a one-slice stream
+    // -------------------------------------------------------------------------
+
+    // Each wheel bank of the slice keeps REARM_HELD windows holding one
+    // packet behind a gap. A group of eight packets fills the gap of the two
+    // windows of bank 1 that have held longest, which empties them, and holds
+    // a packet in two windows of bank 1 that emptied three groups before, then
+    // does the same in bank 0. A window holds for 126 cycles, inside the 160
+    // that its timeout of 10 buckets of 16 lasts at least, and arms again 26
+    // cycles after it empties. The row of its earlier arm comes due 9 to 24
+    // cycles into the next hold, and an entry left there would cost the
+    // stream one update cycle once it has waited 64. Each bank takes two
+    // clears and two arms in four cycles and then has four cycles without an
+    // arm, so no clear of the stream finds both places taken, and the second
+    // clear of a group waits in the second place.
+    localparam int REARM_TICK    = 15;
+    localparam int REARM_TIMEOUT = 10;
+    localparam int REARM_HELD    = 32;
+    localparam int REARM_EMPTY   = 6;
+    localparam int REARM_PERIOD  = 2000;
+    localparam int REARM_SPANS   = 4;
+
+    // No window expires during the stream and no clear is dropped, so the
+    // slice loses no update cycle. A span is allowed one, which can hold
+    // in_tready low for 6 cycles: 897.39 Mpps, above the lowest workload
+    // rate of 890.18.
+    localparam int REARM_LOSS    = 6;
+
+    int rearm_held  [2][$];
+    int rearm_empty [2][$];
+
+    // two fills and two holds in each bank, bank 1 first
+    function void rearm_group();
+      int window;
+      for (int bank = 1; bank >= 0; bank--) begin
+        for (int i = 0; i < 2; i++) begin
+          if (rearm_held[bank].size() >= REARM_HELD) begin
+            window = rearm_held[bank].pop_front();
+            void'(push_packet(window, pair_base[window] + 16'd1));
+            pair_base[window] += 16'd2;
+            rearm_empty[bank].push_back(window);
+          end else begin
+            window = rearm_empty[bank][$];
+            void'(push_packet(window, pair_base[window] + 16'd1));
+            pair_base[window] += 16'd1;
+          end
+        end
+        for (int i = 0; i < 2; i++) begin
+          window = rearm_empty[bank].pop_front();
+          void'(push_packet(window, pair_base[window] + 16'd2));
+          rearm_held[bank].push_back(window);
+        end
+      end
+    endfunction
+
+    task rearm_cycle();
+      if (send_queue.size() < 8)
+        rearm_group();
+      @(posedge bus.core_clk);
+    endtask
+
+    // Last, the window at the top of each bank holds a packet behind a gap
+    // and is left quiet while the stream goes on. Its row has at most two
+    // windows to expire, and a row ahead of it at most one, so it must leave
+    // within TIMEOUT + 1 buckets, 65 + 4 cycles of drain for each window to
+    // expire and one for each arm that meets a row clear, and the 20 cycles
+    // of the path from ingress to release: 336 cycles.
+    task test_rearm();
+      longint      start;
+      longint      counted;
+      longint      packets;
+      longint      bound;
+      longint      arrival;
+      longint      latest;
+      real         mpps;
+      real         lowest;
+      real         limit;
+      int          probes [2];
+      logic [31:0] expiries;
+
+      program_timers(REARM_TICK, REARM_TIMEOUT);
+      wait_tick_settled();
+      pair_bases(PAIR_SLICE);
+      for (int bank = 0; bank < 2; bank++) begin
+        rearm_held[bank].delete();
+        rearm_empty[bank].delete();
+        for (int local_window = 0; local_window < REARM_HELD + REARM_EMPTY; local_window++)
+          rearm_empty[bank].push_back(PAIR_SLICE + SLICES * (64 * bank + local_window));
+        probes[bank] = PAIR_SLICE + SLICES * (64 * bank + 63);
+      end
+
+      counted = accepted_total;
+      while (accepted_total == counted)
+        rearm_cycle();
+
+      // accepted packets in each span
+      start   = bus.cycle;
+      counted = accepted_total;
+      lowest  = 1.0e9;
+      limit   = real'(REARM_PERIOD - REARM_LOSS) / (real'(REARM_PERIOD) * period_ns / 1000.0);
+      for (int span = 0; span < REARM_SPANS; span++) begin
+        while (bus.cycle < start + REARM_PERIOD * (span + 1))
+          rearm_cycle();
+        packets = accepted_total - counted;
+        counted = accepted_total;
+        mpps    = real'(packets) / (real'(REARM_PERIOD) * period_ns / 1000.0);
+        if (mpps < lowest)
+          lowest = mpps;
+        $display("rearm cycles %0d to %0d: %0d packets, %0.2f Mpps", span * REARM_PERIOD,
+                 (span + 1) * REARM_PERIOD, packets, mpps);
+        if (packets < REARM_PERIOD - REARM_LOSS)
+          fail($sformatf("rearm accepted %0d packets in %0d cycles, %0.2f Mpps, below %0.2f", packets,
+                         REARM_PERIOD, mpps, limit));
+      end
+      $display("FIGURE rearm_lowest_mpps %0.2f", lowest);
+
+      // timeouts behind the stream
+      for (int bank = 0; bank < 2; bank++) begin
+        void'(push_packet(probes[bank], pair_base[probes[bank]] + 16'd2));
+        push_quiet(probes[bank]);
+      end
+      while (!board.waiting_expiry(probes[0]) || !board.waiting_expiry(probes[1]))
+        rearm_cycle();
+      bound = longint'(REARM_TIMEOUT + 1) * (REARM_TICK + 1) + 2 * (65 + 4 + 1) + 20;
+      while (board.waiting_expiry(probes[0]) || board.waiting_expiry(probes[1])) begin
+        foreach (probes[bank]) begin
+          arrival = board.arm_cycle[probes[bank]];
+          if (board.waiting_expiry(probes[bank]) && bus.cycle > arrival + bound)
+            fail($sformatf("window %0d held past a gap since cycle %0d, no timeout within %0d cycles",
+                           probes[bank], arrival, bound));
+        end
+        rearm_cycle();
+      end
+      latest = 0;
+      foreach (probes[bank])
+        if (last_release[probes[bank]] - board.arm_cycle[probes[bank]] > latest)
+          latest = last_release[probes[bank]] - board.arm_cycle[probes[bank]];
+      $display("FIGURE rearm_timeout_cycles %0d", latest);
+
+      // every held window filled, then only the two timeouts counted
+      for (int bank = 0; bank < 2; bank++)
+        foreach (rearm_held[bank][i])
+          void'(push_packet(rearm_held[bank][i], pair_base[rearm_held[bank][i]] + 16'd1));
+      wait_sent();
+      wait_released(1000);
+      reg_read(slice_address(PAIR_SLICE, WORD_EXPIRIES), expiries);
+      if (expiries != 2)
+        fail($sformatf("EXPIRIES of slice %0d reads %0d after rearm, not 2", PAIR_SLICE, expiries));
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
@@ -2940,6 +3091,7 @@ package rob_tests_pkg;
         "latency":   test_latency();
         "stalls":    test_stalls();
         "sweep":     test_sweep();
+        "rearm":     test_rearm();
         "pair_stream":  test_pair_stream();
         "pair_timeout": test_pair_timeout();
         "pair_bank":    test_pair_bank();

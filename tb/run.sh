@@ -15,7 +15,7 @@ extra=${PLUSARGS:-}
 
 # runs, one plusargs set to a line; arguments pick some by test name
 # The top's sign-off list holds twelve runs at most and ends at the sweep, so
-# the pair streams after it are judged in the slice's sign-off list.
+# the one-slice streams after it are judged in the slice's sign-off list.
 runs='+test=workload
 +test=windows
 +test=fragments
@@ -31,7 +31,8 @@ runs='+test=workload
 +test=pair_stream
 +test=pair_timeout
 +test=pair_bank
-+test=pair_bank +bank=1'
++test=pair_bank +bank=1
++test=rearm'
 
 # -----------------------------------------------------------------------------
 # Build
