@@ -218,7 +218,9 @@ stays open with the figure of the run named.
        two earlier forms of the mend. Case B reads 2,901 and 2,885 cycles at
        ``INGRESS_DEPTH`` 8 and 20.
      - Bench runs ``test=pair_stream``, ``test=pair_timeout`` and
-       ``test=pair_bank``, which fail on the RTL before the mend.
+       ``test=pair_bank``, which fail on the RTL before the mend, and
+       ``test=rearm``, which fails when the clears of emptied windows' entries
+       are lost.
    * - 4
      - Scan enable was timed in no sign-off mode. Both functional SDCs held
        ``scan_en`` at 0 and both shift SDCs at 1, so the tree from the port to

@@ -14,7 +14,64 @@ The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
 by unit.
 
-## Status: release 1.0.1 signed off
+## Status: the design of record changed after release 1.0.1, and is not signed off
+
+Release 1.0.1 (below) is the last signed-off release, of the RTL at `d226007`.
+Two faults found since then change the design of record, and every level must
+be laid out and signed off again:
+
+- the timer wheel kept the entry of a window that had emptied, and handed it to
+  the window update as an expiry that cost an update cycle, so that rows drained
+  slowly, ticks were dropped and the wheel ran up to eight times slower than
+  TICK_PERIOD says (design review, implementation finding 3). The RTL is mended
+  at `dbe5866`: a row hands out only the entries of windows that are still
+  armed, and the entry of a window that empties is cleared (interface
+  specification, section 3.4). The bench's new runs `pair_stream`,
+  `pair_timeout` and `pair_bank` fail on the RTL before the mend and pass on
+  it at `INGRESS_DEPTH` 8 and 20 (`make bench-depth`): pairs at one packet a
+  cycle are accepted at 900.09 Mpps in every 4,000 cycles, against 879.8 Mpps
+  before, and a packet held beside them times out after 2,901 cycles, against
+  18,650. The trace match takes the same wheel change into its reference
+  (`tests/trace/wheel_mend.patch`) and still matches;
+- scan enable was timed in no sign-off mode (implementation finding 4). Both
+  shift SDCs now time `scan_en` as an input with the mode's budget, the
+  slice's views carry its arcs into the top's shift mode, and the integration
+  notes' port table says so. Sign-off of these constraints needs the new
+  layout.
+
+The rates over seeds and long workloads, measured again on the mended RTL
+(interface specification, section 3.5), stay a listed miss: 7 and 2 of 50
+windows of 4,000 cycles fall below 900 Mpps at `INGRESS_DEPTH` 8 and 20
+(lowest 890.18 and 897.38 Mpps), and 1 and 1 of 8 windows of 56,000 cycles
+(899.88 and 899.89), each after at least 21 cycles with a release beat in
+each. `make throughput-long` and `make throughput-seeds` fail a run below
+its row's lowest rate, or a miss whose first refusal follows fewer than 8
+busy release cycles (`tests/throughput/open.toml`).
+
+The bench's mutants on the mended RTL (`make ci`, at `4f373d1`) meet both
+bars at every level: slice 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20,
+slide slice 26 of 30 and 18 of 20. The slice's survivors were a place's
+window bit stuck at 0 and the place select inverted in the wheel's clears of
+emptied windows' entries, whose loss costs an update cycle only when a window
+has armed again for another bucket by the time its old row comes due; the
+write enable of bank 1 stuck at 1, which writes with an empty mask; `~known`
+stuck at 1, which changes nothing that the wheel can do, since a waiting clear
+never names a window whose request still counts; and release 1.0.1's proved
+`opens_below` term. The bench's `rearm` run, added after that draw, measures
+the cost of lost clears and fails with the first two and with the clears'
+enqueue, `known` or `clear_due[1]` stuck, each applied to a copy of the RTL.
+The two that change nothing have no proof yet, and the proofs of the earlier
+survivors (`make mutant-proofs`) have not been run on the mended RTL (open).
+
+Layout of the mended RTL: the slice's loop registers needed a placement
+region to stay within the plan's 30 um loop span, and a first form of the
+mend overflowed global routing (`runs/slice-07-wheel-mend.rst`). One `make
+signoff THREADS=8` from an empty build was started at `4f373d1`; LAYOUT_STAGE.
+No level of the mended RTL is routed or signed off, so the sign-off figures
+below are release 1.0.1's, and release 1.1's candidate top t21 (top run 09)
+was built on the RTL before the mend.
+
+## Release 1.0.1
 
 Release 1.0.1 keeps release 1.0's layout, RTL (frozen at `d226007`) and
 figures, and mends its verification and its claims: every mutant that
@@ -192,7 +249,7 @@ memory (`runs/release-01-clean-checkout.rst`).
 | Flat timing, slide revision | met | SS setup +0.7 ps, FF hold +1.6 ps (t16: -0.3 ps); every loaded driver annotated, every register clocked | e01, t17 |
 | Scan shift, every chain, routed netlists | flushed intact | base: 4 slice chains, 8 top chains; slide slice: 4 chains (1,586 to 1,594 flip-flops); all intact | s10e, e01, t17 |
 | Throughput, bench workload | 900 Mpps | 900.1 Mpps in both revisions | both |
-| Throughput over seeds and long workloads | 900 Mpps | 4,000-cycle window, 50 seeds: 10 below 900 at `INGRESS_DEPTH` 8 (lowest 890.41), 2 at 20; 56,000-cycle window, 8 seeds: 3 below at 8 (lowest 899.88), 1 at 20 (899.91); each after saturated release cycles (release bus bound, open) | `make throughput-seeds`, `make throughput-long` |
+| Throughput over seeds and long workloads | 900 Mpps | 4,000-cycle window, 50 seeds: 10 below 900 at `INGRESS_DEPTH` 8 (lowest 890.41), 2 at 20; 56,000-cycle window, 8 seeds: 3 below at 8 (lowest 899.88), 1 at 20 (899.91); each after saturated release cycles (release bus bound, open). On the mended RTL see the status above | `make throughput-seeds`, `make throughput-long` |
 | In-order latency, every slice | at most 20 cycles | 17 cycles | t17 |
 | Top bench at `INGRESS_DEPTH` 8 and 20 | passes | 24 of 24 runs (`make bench-depth`) | CI |
 | Bench mutants (all, control) | 26 of 30, 14 of 20 | base: 28 of 30 and 20 of 20 (slice, 26 and 18 in release 1.0), 28 and 19 (top); slide: 28 of 30 and 20 of 20 (slice), 28 and 19 (top); every survivor changes no output (`make mutant-proofs`, `runs/mutants-02-survivors.rst`) | m08 to m11 |
@@ -200,8 +257,9 @@ memory (`runs/release-01-clean-checkout.rst`).
 | Window-update trace match | equal to the first trial RTL | equal, 4 seeds x 20,000 cycles | `make trace-match` |
 | Hand-off, both levels and revisions | GDS, LEF, Liberty, netlist, SPEF, SDC, pin file | `make handoff`: 27 files a revision, MANIFEST checked | t17, s10e, e01 |
 
-The RTL is frozen at commit `d226007`, the last change to `rtl/`. The slide
-revision's RTL and bench are the patches in `eco/`.
+Release 1.0.1's RTL is commit `d226007`; the current RTL, with the wheel
+mended, is `dbe5866`. The slide revision's RTL and bench are the patches in
+`eco/`.
 
 ## Layout of the repository
 
@@ -234,7 +292,7 @@ also needs the Debian package `rumur`.
 | `bash .ci/run` | The test command: runs `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants at both levels; trace match and four-state checks with their self-tests; the top bench at both ingress depths and the long workload runs; the self-tests of the rate, SLVT and manifest checks; slice flow through global placement with its early sign-off; floorplan and scan targets; top synthesis with its early sign-off; in three lanes side by side |
 | `make signoff` | Both levels and both revisions to GDS, `signoff --release` on each (every check, nothing open, figures against `runs/signoff.csv`), the project's own checks (flat timing, scan shift, four-state reset, floorplan targets, the two levels' IR drop and latency, SLVT shares, the mutant proofs), the hand-off, the layout manifest and report excerpts. Independent steps run side by side in lanes (`scripts/signoff_all.sh`); every layout stage keeps `THREADS` threads (8), and sign-off runs beside the top's layout take the remaining cores. A call that stops resumes after the last finished layout stage |
-| `make throughput-long`, `make throughput-seeds` | The workload's rate over 8 seeds of 56,000 cycles, and over 50 seeds of the bench's 4,000 cycles, at `INGRESS_DEPTH` 8 and 20; a run below 900 Mpps fails unless its key is on `tests/throughput/open.toml` |
+| `make throughput-long`, `make throughput-seeds` | The workload's rate over 8 seeds of 56,000 cycles, and over 50 seeds of the bench's 4,000 cycles, at `INGRESS_DEPTH` 8 and 20; a run below 900 Mpps fails unless its key is on `tests/throughput/open.toml`, its rate is at least the key's lowest rate there, and its first refusal follows at least 8 busy release cycles |
 | `make vt-share` | Cells by threshold flavour and the SLVT share of the slice, the top and the engine, both revisions, from the routed netlists of record |
 | `make layout-manifest` | SHA-256 of the netlists, DEF, SPEF, GDS and views of record, dates left out (`MANIFEST_COMPARE=FILE` compares with an earlier one; release 1.0.1's is `runs/release-03-manifest.txt`) |
 | `make mutant-proofs` | Equivalence proofs of the bench's surviving mutants and their self-tests (SymbiYosys, about an hour on one thread) |
@@ -271,6 +329,7 @@ changes.
 
 The first trial RTL of the whole engine is commit `4f609bd`. The trace reference
 is commit `79575ea`, which holds the same window update with a fix to the timer
-wheel's tick handling found by the Murphi model. Every restructuring of the window
-update must give the same slice port traces, cycle for cycle, which
-`make trace-match` checks.
+wheel's tick handling found by the Murphi model, built with the wheel's later
+mend applied as a patch (`tests/trace/wheel_mend.patch`) and nothing else. Every
+restructuring of the window update must give the same slice port traces, cycle
+for cycle, which `make trace-match` checks.
