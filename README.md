@@ -48,9 +48,10 @@ each. `make throughput-long` and `make throughput-seeds` fail a run below
 its row's lowest rate, or a miss whose first refusal follows fewer than 8
 busy release cycles (`tests/throughput/open.toml`).
 
-The bench's mutants on the mended RTL (`make ci`, at `4f373d1`) meet both
-bars at every level: slice 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20,
-slide slice 26 of 30 and 18 of 20. The slice's survivors were a place's
+The bench's mutants on the mended RTL meet both bars at every level (`make
+ci` at `a2142e1`): slice 28 of 30 and 19 of 20, top 27 of 30 and 16 of 20,
+slide slice 26 of 30 and 18 of 20. At `4f373d1`, before the `rearm` run,
+the slice read 26 of 30, and its survivors were a place's
 window bit stuck at 0 and the place select inverted in the wheel's clears of
 emptied windows' entries, whose loss costs an update cycle only when a window
 has armed again for another bucket by the time its old row comes due; the
@@ -66,7 +67,10 @@ survivors (`make mutant-proofs`) have not been run on the mended RTL (open).
 Layout of the mended RTL: the slice's loop registers needed a placement
 region to stay within the plan's 30 um loop span, and a first form of the
 mend overflowed global routing (`runs/slice-07-wheel-mend.rst`). One `make
-signoff THREADS=8` from an empty build was started at `4f373d1`; LAYOUT_STAGE.
+signoff THREADS=8` from an empty build was started at `4f373d1`. Its base
+slice routed globally with no overflow and +27.8 ps of setup after the
+stage's repair, and was in detailed routing when this status was written; a
+later call resumes from the last finished stage.
 No level of the mended RTL is routed or signed off, so the sign-off figures
 below are release 1.0.1's, and release 1.1's candidate top t21 (top run 09)
 was built on the RTL before the mend.
