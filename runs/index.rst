@@ -126,6 +126,19 @@ m10        slide     cefee3b     mutants: all 28 of 30, control 20 of 20        
            slice
 m11        slide     cefee3b     mutants: all 28 of 30, control 19 of 20             mutants-02-survivors
            top
+m12        slice     0977e29     mutants: all 26 of 30, control 18 of 20             mutants-03-wheel-clears
+m13        top       0977e29     mutants: all 25 of 30, control 16 of 20             mutants-03-wheel-clears
+m14        slide     0977e29     mutants: all 27 of 30, control 18 of 20             mutants-03-wheel-clears
+           slice
+m15        slice     198bb63     mutants: all 28 of 30, control 19 of 20             mutants-03-wheel-clears
+m16        top       198bb63     mutants: all 27 of 30, control 15 of 20             mutants-03-wheel-clears
+m17        slide     198bb63     mutants: all 26 of 30, control 18 of 20             mutants-03-wheel-clears
+           slice
+m18        slice     db65c00     mutants: all 26 of 30, control 19 of 20             mutants-03-wheel-clears
+m19        top       db65c00     mutants: all 27 of 30, control 16 of 20             mutants-03-wheel-clears
+m20        slide     db65c00     mutants: all 26 of 30, control 18 of 20             mutants-03-wheel-clears
+           slice
+m21        slice     97486f7     mutants: all 28 of 30, control 19 of 20             mutants-03-wheel-clears
 =========  ========  ==========  ==================================================  ==================================
 
 Run m05 is the top's draw with the final bench. Three mutants that an earlier

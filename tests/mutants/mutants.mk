@@ -3,7 +3,7 @@
 # Equivalence proofs of the bench's surviving mutants
 # -----------------------------------------------------------------------------
 
-# The proofs run one after another on one thread and take about 75 minutes,
+# The proofs run one after another on one thread and take up to two hours,
 # so the target stays outside CI like the Murphi models.
 .PHONY: mutant-proofs
 

@@ -106,24 +106,48 @@ prove context_bank3_unread context_store_miter FAIL pdr zeros "" \
   $context "$src/context_bank3_unread.sv" tests/mutants/context_store_miter.sv
 
 # -----------------------------------------------------------------------------
-# Timer wheel: bank 1 clears the current row in every cycle without an arm
+# Timer wheel: write select and waiting clears
 # -----------------------------------------------------------------------------
 
-# Write enable of bank 1 stuck at 1 and clear_due[1] stuck at 1 in its clear
-# select both add a clear of the current row. The check shows that row empty
-# whenever the design itself would not clear it, outside the capture cycle
-# and the drain before its own clear.
+# A bank writes an arm first, else a clear of its current row, else the
+# oldest waiting clear of an emptied window's entry, and a cycle without a
+# write has an empty mask. wheel_row_empty shows the current row of bank 1
+# empty outside the capture cycle and the drain before its own clear, so a
+# row clear added there writes zeros over zeros. That is only half of
+# clear_due[1] stuck at 1, which also keeps every waiting clear of bank 1
+# from the port. wheel_bank1_write_held shows, with a second macro whose
+# write enable is held at 1, that the write enable of bank 1 stuck at 1
+# changes no word and no read. Its self-test gives the cycle without a write
+# the mask of the next waiting clear, as the select had it before, and fails
+# on the empty mask in the first such cycle; it leaves the second macro out,
+# since the search would then take too long to pass the wheel's clear.
+# wheel_request_new shows that a live request never finds its own window
+# among the waiting clears, so known never stops an enqueue, and ~known
+# stuck at 1 changes nothing.
 wheel="rtl/rob_pkg.sv rtl/macros/fakeregfile_64x64.sv rtl/sram_wheel.sv rtl/slice_regs.sv"
 
-mutate rtl/timer_wheel.sv "$src/timer_wheel.sv" timer_wheel "^\(        write      = clear_bank\[bank\]\);\$" \
-  "\1 \& (bank != 1);"
+mutate rtl/timer_wheel.sv "$src/timer_wheel_uncleared.sv" timer_wheel "^\(      end else if (clear_bank\[bank\]\)) begin\$" \
+  "\1 \&\& (bank != 1)) begin"
+mutate rtl/timer_wheel.sv "$src/timer_wheel_idle_mask.sv" timer_wheel \
+  "^        write_mask = unarm_bank\[bank\] ? ROW_BITS'(1) << unarm_bit\[bank\] : '0;\$" \
+  "        write_mask = ROW_BITS'(1) << unarm_bit[bank];"
+mutate rtl/timer_wheel.sv "$src/timer_wheel_arm_kept_clear.sv" timer_wheel \
+  "^\(      assign cancel\[slot\] = \)arm_bank\[bank\] \& " "\11'b0 \& "
 
 prove wheel_row_empty timer_wheel_check PASS induction zeros "" \
   $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
 prove wheel_free_arm timer_wheel_check FAIL pdr zeros "-G FREE_ARM_BUCKET=1" \
   $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
 prove wheel_bank1_uncleared timer_wheel_check FAIL bmc zeros "" \
-  $wheel "$src/timer_wheel.sv" tests/mutants/timer_wheel_check.sv
+  $wheel "$src/timer_wheel_uncleared.sv" tests/mutants/timer_wheel_check.sv
+prove wheel_bank1_write_held timer_wheel_check PASS induction zeros "-G WRITE_HELD=1" \
+  $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
+prove wheel_bank1_idle_mask timer_wheel_check FAIL bmc zeros "" \
+  $wheel "$src/timer_wheel_idle_mask.sv" tests/mutants/timer_wheel_check.sv
+prove wheel_request_new timer_wheel_check PASS induction zeros "-G REQUESTS=1" \
+  $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
+prove wheel_arm_kept_clear timer_wheel_check FAIL bmc zeros "-G REQUESTS=1" \
+  $wheel "$src/timer_wheel_arm_kept_clear.sv" tests/mutants/timer_wheel_check.sv
 
 # -----------------------------------------------------------------------------
 # Window update: every term of opens_below stuck at 1

@@ -1,12 +1,14 @@
 // -----------------------------------------------------------------------------
 // timer_wheel_check.sv
-// Current wheel row stays empty outside its drain
+// Wheel row clears, bank 1 write enable and waiting clears
 // -----------------------------------------------------------------------------
 
 module timer_wheel_check
   import rob_pkg::*;
 #(
-  parameter bit FREE_ARM_BUCKET = 1'b0
+  parameter bit FREE_ARM_BUCKET = 1'b0,
+  parameter bit WRITE_HELD      = 1'b0,
+  parameter bit REQUESTS        = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -14,6 +16,9 @@ module timer_wheel_check
   input  logic                   arm_valid,
   input  logic [LOCAL_BITS-1:0]  arm_window,
   input  logic [BUCKET_BITS-1:0] free_bucket,
+  input  logic                   disarm_valid,
+  input  logic [LOCAL_BITS-1:0]  disarm_window,
+  input  logic [BUCKET_BITS-1:0] disarm_bucket,
   input  logic                   take,
   input  logic                   reg_access,
   input  logic                   reg_write,
@@ -55,9 +60,14 @@ module timer_wheel_check
   end
 
   // No packet reaches the window update before the wheel is cleared, since
-  // the slice returns its ingress credits only then.
+  // the slice returns its ingress credits only then. From then on the slice
+  // writes one context a cycle, and the arm and the context write of a
+  // decision come out together, so an unarmed write can come in any cycle
+  // without an arm, for any window and bucket.
   always_comb begin
     assume (!arm_valid || cleared);
+    assume (!disarm_valid || cleared);
+    assume (!(arm_valid && disarm_valid));
   end
 
   timer_wheel u_timer_wheel (
@@ -67,6 +77,9 @@ module timer_wheel_check
     .arm_valid     (arm_valid),
     .arm_window    (arm_window),
     .arm_bucket    (arm_bucket),
+    .disarm_valid  (disarm_valid),
+    .disarm_window (disarm_window),
+    .disarm_bucket (disarm_bucket),
     .expiry_valid  (),
     .expiry_window (),
     .take          (take),
@@ -75,12 +88,10 @@ module timer_wheel_check
   );
 
   // ---------------------------------------------------------------------------
-  // Properties
+  // Wheel sequence
   // ---------------------------------------------------------------------------
 
-  // Wheel states: 0 clear, 1 idle, 2 capture, 3 drain. Outside the capture
-  // cycle and the drain before its clear, a clear of the current row in
-  // bank 1 writes zeros over zeros, since no arm names the current bucket.
+  // Wheel states: 0 clear, 1 idle, 2 capture, 3 drain
   logic [1:0] state;
   logic       started = 1'b0;
 
@@ -91,25 +102,103 @@ module timer_wheel_check
     started <= 1'b1;
   end
 
+  // Invariants of the row sequence
   always_comb begin
     assert (cleared == (state != 2'd0));
     assert (state != 2'd0 || bucket == '0);
+    assert (state == 2'd0 || started);
     assert (!started || timeout_span >= 6'd2);
     assert (state == 2'd0 || arm_bucket != bucket);
+    assert (!u_timer_wheel.advance || arm_bucket != bucket + 1'b1);
+    assert (state == 2'd3 || u_timer_wheel.clear_due == '0);
   end
 
-  for (genvar row = 0; row < 64; row++) begin : g_row
-    logic [63:0] bank_row;
+  // A bank that does not write has an empty mask
+  always_comb begin
+    assert (u_timer_wheel.g_bank[1].u_sram.write || u_timer_wheel.g_bank[1].u_sram.write_mask == '0);
+  end
 
-    assign bank_row = u_timer_wheel.g_bank[1].u_sram.u_macro.mem[row];
+  // ---------------------------------------------------------------------------
+  // Current row
+  // ---------------------------------------------------------------------------
 
-    always_comb begin
-      if (state == 2'd0) begin
-        if (row < u_timer_wheel.clear_row) begin
+  // Outside the capture cycle and the drain before its clear, a clear of the
+  // current row in bank 1 writes zeros over zeros.
+  if (!WRITE_HELD && !REQUESTS) begin : g_rows
+    for (genvar row = 0; row < 64; row++) begin : g_row
+      logic [63:0] bank_row;
+
+      assign bank_row = u_timer_wheel.g_bank[1].u_sram.u_macro.mem[row];
+
+      always_comb begin
+        if (state == 2'd0) begin
+          if (row < u_timer_wheel.clear_row) begin
+            assert (bank_row == '0);
+          end
+        end else if (row == bucket && (state == 2'd1 || (state == 2'd3 && !u_timer_wheel.clear_due[1]))) begin
           assert (bank_row == '0);
         end
-      end else if (row == bucket && (state == 2'd1 || (state == 2'd3 && !u_timer_wheel.clear_due[1]))) begin
-        assert (bank_row == '0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write enable of bank 1
+  // ---------------------------------------------------------------------------
+
+  // A second macro takes bank 1's pins with its write enable held at 1. Since
+  // the mask is empty in a cycle without a write, both macros keep the same
+  // words and read the same data.
+  if (WRITE_HELD) begin : g_write_held
+    logic [63:0] held_data;
+
+    fakeregfile_64x64 u_held (
+      .rclk      (clk),
+      .ren_in    (u_timer_wheel.g_bank[1].u_sram.read),
+      .raddr_in  (u_timer_wheel.g_bank[1].u_sram.read_addr),
+      .rdata_out (held_data),
+      .wclk      (clk),
+      .wen_in    (1'b1),
+      .waddr_in  (u_timer_wheel.g_bank[1].u_sram.write_addr),
+      .wdata_in  (u_timer_wheel.g_bank[1].u_sram.write_data),
+      .wmask_in  (u_timer_wheel.g_bank[1].u_sram.write_mask)
+    );
+
+    always_comb begin
+      assert (held_data == u_timer_wheel.g_bank[1].u_sram.read_data);
+    end
+
+    for (genvar row = 0; row < 64; row++) begin : g_row
+      always_comb begin
+        assert (u_held.mem[row] == u_timer_wheel.g_bank[1].u_sram.u_macro.mem[row]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Waiting clears
+  // ---------------------------------------------------------------------------
+
+  // A waiting clear names a window that has not armed since its request, so
+  // a live request never finds its own window waiting and a bank never holds
+  // one clear twice.
+  if (REQUESTS) begin : g_requests
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      logic [1:0]      slot_valid;
+      logic [1:0][5:0] slot_window;
+
+      assign slot_valid  = u_timer_wheel.g_bank[bank].slot_valid;
+      assign slot_window = u_timer_wheel.g_bank[bank].slot_window;
+
+      always_comb begin
+        for (int place = 0; place < 2; place++) begin
+          if (slot_valid[place]) begin
+            assert (!u_timer_wheel.armed[{1'(bank), slot_window[place]}]);
+          end
+        end
+        if (u_timer_wheel.request_live && u_timer_wheel.request_window[6] == 1'(bank)) begin
+          assert (!u_timer_wheel.g_bank[bank].known);
+        end
       end
     end
   end
