@@ -61,8 +61,10 @@ never names a window whose request still counts; and release 1.0.1's proved
 `opens_below` term. The bench's `rearm` run, added after that draw, measures
 the cost of lost clears and fails with the first two and with the clears'
 enqueue, `known` or `clear_due[1]` stuck, each applied to a copy of the RTL.
-The two that change nothing have no proof yet, and the proofs of the earlier
-survivors (`make mutant-proofs`) have not been run on the mended RTL (open).
+Those two are proved to change no output, and `make mutant-proofs` gives
+all twelve expected verdicts on the mended RTL (`runs/mutants-03-wheel-clears.rst`).
+The top's draw still holds survivors that only a run over every slice would
+catch (lost clears in one slice, a wheel bank's write clock), open.
 
 Layout of the mended RTL: the slice's loop registers needed a placement
 region to stay within the plan's 30 um loop span, and a first form of the
