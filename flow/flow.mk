@@ -184,11 +184,16 @@ $(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/e
 SLICE_ECO_NETS   ?=
 
 # Threshold swaps alone (vt) change no wire; empty runs the full repair and
-# routes the nets it touches.
+# routes the nets it touches. Clock sinks over 40 um from the rest of their
+# leaf net get a buffer of their own first, and only the nets of those
+# buffers are routed again (two release-sequencer flip-flops of the mended
+# RTL's slice saw 106 ps of clock slew at TT without it).
 SLICE_ECO_MOVES  ?= vt
+SLICE_ECO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
 
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/eco $(SLICE_RESULTS)/6_final.odb
 	$(call orfs,rob_slice,FLOW_VARIANT=eco ECO_MOVES=$(SLICE_ECO_MOVES) ECO_REROUTE_NETS='$(SLICE_ECO_NETS)' \
+	  ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
 
 $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb
@@ -283,7 +288,7 @@ TOP_LOGS          = $(TOP_WORK)/logs/asap7/rob_top/base
 TOP_KEYS          = $(TOP_WORK)/keys
 # The top is placed and routed on the routed slice's views; its GDS takes
 # the repaired slice's layout (variant eco), which differs only in the Vt of
-# swapped cells.
+# swapped cells and in the clock buffers of far leaf sinks.
 TOP_SLICE         = SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds
 
 $(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(SLICE_ABSTRACT) FORCE

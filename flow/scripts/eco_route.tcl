@@ -30,64 +30,8 @@ set hold_margin  [env_or ECO_HOLD_MARGIN 5.0]
 set slew_margin  [env_or ECO_SLEW_MARGIN 10]
 
 # -----------------------------------------------------------------------------
-# Extracted timing
+# Buffers made in odb
 # -----------------------------------------------------------------------------
-
-read_parasitics [file join $::env(RESULTS_DIR) .. $source_variant 6_final.spef]
-report_state 960 "routed"
-
-# -----------------------------------------------------------------------------
-# Threshold swaps alone
-# -----------------------------------------------------------------------------
-
-# With ECO_MOVES = vt the repair only swaps the cells of the worst paths to
-# their SLVT twins, which have the same pins and blockages, so no wire
-# changes and nothing is routed again. A repair that resized cells and
-# swapped pins let the router move the wires of neighbouring nets, and slice
-# s10 came out 27.9 ps short on a path that no repair had touched.
-# The loop's margin for the slide's compare (ECO_LOOP_MARGIN, 60 ps unless
-# set) is held back from the base slice only; the slide revision spends it.
-set loop_margin [env_or ECO_LOOP_MARGIN 60]
-
-if {[env_var_equals ECO_MOVES vt]} {
-  set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
-  if {[llength $loop_clock_pins]} {
-    set_clock_uncertainty -setup [expr {35 + $loop_margin}] $loop_clock_pins
-  }
-
-  set swaps [swap_worst_paths $setup_margin]
-  if {[llength $loop_clock_pins]} {
-    unset_clock_uncertainty -setup $loop_clock_pins
-  }
-  utl::info FLW 967 "$swaps cells swapped to SLVT, no cell moved, no net routed again"
-
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force [file join $::env(RESULTS_DIR) .. $source_variant 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
-  report_state 964 "after the swaps"
-  exit 0
-}
-
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-
-remove_fillers
-
-# Master of every cell, and place and nets, before the repair
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-record_layout
-
-# The window-update loop keeps 60 ps of setup for the slide ECO's second
-# compare (specification, section 9), as on the global route.
-set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
-if {[llength $loop_clock_pins]} {
-  set_clock_uncertainty -setup [expr {35 + $loop_margin}] $loop_clock_pins
-}
-
-global_route -start_incremental
 
 # insert_buffer crashes on a single load pin, so buffers are made in odb
 set changed_nets {}
@@ -114,38 +58,178 @@ proc buffer_loads {net loads master name x y} {
 # buffer at x = 110 um), and their clock pins saw up to 82.5 ps of slew at TT
 # against 60 ps. Each such group gets a buffer of its own beside it, driven
 # from the leaf net, so no other sink's clock moves.
-set far_distance [expr {40 * [$block getDbUnitsPerMicron]}]
-set far_buffers 0
-foreach net [$block getNets] {
-  if {![env_var_exists_and_non_empty ECO_CLOCK_BUFFER] || [$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getInst] isCore] && [[$iterm getMTerm] getSigType] eq "CLOCK"
-              && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend sinks $iterm
+proc far_clock_buffers {} {
+  set block [ord::get_db_block]
+  set far_distance [expr {40 * [$block getDbUnitsPerMicron]}]
+  set far_buffers 0
+  foreach net [$block getNets] {
+    if {![env_var_exists_and_non_empty ECO_CLOCK_BUFFER] || [$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getInst] isCore] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+                && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend sinks $iterm
+      }
     }
-  }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
-      lappend far $iterm
-      incr sum_x $x
-      incr sum_y $y
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
     }
+    if {![llength $far] || [llength $far] == [llength $sinks]} continue
+    buffer_loads $net $far $::env(ECO_CLOCK_BUFFER) "clkbuf_far_[incr far_buffers]" \
+      [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   }
-  if {![llength $far] || [llength $far] == [llength $sinks]} continue
-  buffer_loads $net $far $::env(ECO_CLOCK_BUFFER) "clkbuf_far_[incr far_buffers]" \
-    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  utl::info FLW 968 "$far_buffers clock buffers put beside far leaf sinks"
 }
-utl::info FLW 968 "$far_buffers clock buffers put beside far leaf sinks"
+
+# The nets that the buffers split or made are estimated, every other net keeps
+# its extracted parasitics. The estimator must have run over every net before
+# it estimates one, and edits made after that leave it inconsistent (EST-0104
+# in repair_design), hence the order. Without this the new nets had no
+# parasitics (EST-0027), and top run t15 routed block input buffers with
+# 580 ps edges and far clock buffers whose sinks missed hold, though the
+# session saw neither.
+proc estimate_changed_nets {source_variant} {
+  global changed_nets
+  if {![llength $changed_nets]} {
+    return
+  }
+  estimate_parasitics -placement
+  read_parasitics [file join $::env(RESULTS_DIR) .. $source_variant 6_final.spef]
+  foreach name $changed_nets {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      utl::error FLW 972 "no net $name to estimate"
+    }
+    est::estimate_parasitic_net $net
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+
+read_parasitics [file join $::env(RESULTS_DIR) .. $source_variant 6_final.spef]
+report_state 960 "routed"
+
+# -----------------------------------------------------------------------------
+# Threshold swaps alone
+# -----------------------------------------------------------------------------
+
+# With ECO_MOVES = vt the repair only swaps the cells of the worst paths to
+# their SLVT twins, which have the same pins and blockages, so no wire
+# changes and nothing is routed again. A repair that resized cells and
+# swapped pins let the router move the wires of neighbouring nets, and slice
+# s10 came out 27.9 ps short on a path that no repair had touched.
+# The loop's margin for the slide's compare (ECO_LOOP_MARGIN, 60 ps unless
+# set) is held back from the base slice only; the slide revision spends it.
+set loop_margin [env_or ECO_LOOP_MARGIN 60]
+
+# With ECO_CLOCK_BUFFER set as well, far sinks of clock leaf nets first get a
+# buffer of their own (far_clock_buffers), and only the nets that the buffers
+# split or made are routed again. The base slice of the mended RTL had two
+# flip-flops of the release sequencer 85 um from the other sinks of their
+# leaf net, at 106 ps of clock slew at TT against 60 ps.
+if {[env_var_equals ECO_MOVES vt]} {
+  set clock_buffers [env_var_exists_and_non_empty ECO_CLOCK_BUFFER]
+  if {$clock_buffers} {
+    remove_fillers
+    record_layout
+    global_route -start_incremental
+    far_clock_buffers
+    estimate_changed_nets $source_variant
+    report_state 975 "with the clock buffers"
+  }
+
+  set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
+  if {[llength $loop_clock_pins]} {
+    set_clock_uncertainty -setup [expr {35 + $loop_margin}] $loop_clock_pins
+  }
+
+  set swaps [swap_worst_paths $setup_margin]
+  if {[llength $loop_clock_pins]} {
+    unset_clock_uncertainty -setup $loop_clock_pins
+  }
+
+  if {!$clock_buffers} {
+    utl::info FLW 967 "$swaps cells swapped to SLVT, no cell moved, no net routed again"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force [file join $::env(RESULTS_DIR) .. $source_variant 6_final.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+    report_state 964 "after the swaps"
+    exit 0
+  }
+
+  # The new buffers are legalized around every other cell, which stays put.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [touched_nets]
+  destroy_wires $touched
+  utl::info FLW 976 "$swaps cells swapped to SLVT, [llength $changed_nets] nets split or made by\
+clock buffers, $moved_cells cells moved, [dict size $touched] nets to route"
+  if {$moved_cells} {
+    utl::error FLW 977 "$moved_cells cells of the routed layout moved"
+  }
+
+  finish_global_route
+  route_and_write eco_route "the clock buffers" $source_variant 962 963
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco_route.spef
+  read_parasitics $::env(OBJECTS_DIR)/eco_route.spef
+  report_state 964 "after the swaps and clock buffers"
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+remove_fillers
+
+# Master of every cell, and place and nets, before the repair
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+record_layout
+
+# The window-update loop keeps 60 ps of setup for the slide ECO's second
+# compare (specification, section 9), as on the global route.
+set loop_clock_pins [get_pins -quiet u_window_update/newest*/CLK]
+if {[llength $loop_clock_pins]} {
+  set_clock_uncertainty -setup [expr {35 + $loop_margin}] $loop_clock_pins
+}
+
+global_route -start_incremental
+
+far_clock_buffers
 
 # Slow edges at hardened blocks' inputs
 # A block's timing view gives each input one setup and hold value, taken with
@@ -172,24 +256,7 @@ if {[env_var_exists_and_non_empty ECO_BLOCK_INPUT_SLEW]} {
 }
 utl::info FLW 970 "$block_buffers buffers put beside slow block inputs"
 
-# The nets that the buffers split or made are estimated, every other net keeps
-# its extracted parasitics. The estimator must have run over every net before
-# it estimates one, and edits made after that leave it inconsistent (EST-0104
-# in repair_design), hence the order. Without this the new nets had no
-# parasitics (EST-0027), and top run t15 routed block input buffers with
-# 580 ps edges and far clock buffers whose sinks missed hold, though the
-# session saw neither.
-if {[llength $changed_nets]} {
-  estimate_parasitics -placement
-  read_parasitics [file join $::env(RESULTS_DIR) .. $source_variant 6_final.spef]
-  foreach name $changed_nets {
-    set net [get_nets -quiet $name]
-    if {[llength $net] != 1} {
-      utl::error FLW 972 "no net $name to estimate"
-    }
-    est::estimate_parasitic_net $net
-  }
-}
+estimate_changed_nets $source_variant
 
 # The wires to the new buffers keep their slow edges until repaired here.
 repair_design -slew_margin $slew_margin
