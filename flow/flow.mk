@@ -184,16 +184,19 @@ $(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/e
 SLICE_ECO_NETS   ?=
 
 # Threshold swaps alone (vt) change no wire; empty runs the full repair and
-# routes the nets it touches. Clock sinks over 40 um from the rest of their
-# leaf net get a buffer of their own first, and only the nets of those
-# buffers are routed again (two release-sequencer flip-flops of the mended
-# RTL's slice saw 106 ps of clock slew at TT without it).
+# routes the nets it touches. Clock sinks whose edge is slower than
+# SLICE_ECO_CLOCK_SLEW ps at SS get a buffer of their own first, and only
+# the nets of those buffers are routed again: 14 release-sequencer
+# flip-flops of the mended RTL's slice, on three leaf nets, saw up to
+# 106.2 ps of clock slew at TT against 60 ps, and 88 to 115 ps at SS; the
+# next slowest sinks had 65 ps at SS and met the limit at TT.
 SLICE_ECO_MOVES  ?= vt
 SLICE_ECO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
+SLICE_ECO_CLOCK_SLEW   ?= 70
 
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/eco $(SLICE_RESULTS)/6_final.odb
 	$(call orfs,rob_slice,FLOW_VARIANT=eco ECO_MOVES=$(SLICE_ECO_MOVES) ECO_REROUTE_NETS='$(SLICE_ECO_NETS)' \
-	  ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) \
+	  ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
 
 $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb

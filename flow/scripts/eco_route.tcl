@@ -58,6 +58,12 @@ proc buffer_loads {net loads master name x y} {
 # buffer at x = 110 um), and their clock pins saw up to 82.5 ps of slew at TT
 # against 60 ps. Each such group gets a buffer of its own beside it, driven
 # from the leaf net, so no other sink's clock moves.
+# With ECO_CLOCK_SLEW set (ps), the group is the sinks whose clock edge is
+# slower than that in this session, however far, and may be every sink of
+# the net. The base slice of the mended RTL had two such nets whose six
+# sinks all lay 49 to 65 um from their leaf buffer (88 and 104 ps at SS),
+# and the distance rule also took sinks whose edges were within the limit,
+# for up to 2.7 ps of hold lost at the input registers.
 proc far_clock_buffers {} {
   set block [ord::get_db_block]
   set far_distance [expr {40 * [$block getDbUnitsPerMicron]}]
@@ -79,15 +85,21 @@ proc far_clock_buffers {} {
     set far {}
     set sum_x 0
     set sum_y 0
+    set by_slew [env_var_exists_and_non_empty ECO_CLOCK_SLEW]
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      if {$by_slew} {
+        set slow [expr {[get_property [get_pins [$iterm getName]] slew_max] > $::env(ECO_CLOCK_SLEW)}]
+      } else {
+        set slow [expr {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance}]
+      }
+      if {$slow} {
         lappend far $iterm
         incr sum_x $x
         incr sum_y $y
       }
     }
-    if {![llength $far] || [llength $far] == [llength $sinks]} continue
+    if {![llength $far] || (!$by_slew && [llength $far] == [llength $sinks])} continue
     buffer_loads $net $far $::env(ECO_CLOCK_BUFFER) "clkbuf_far_[incr far_buffers]" \
       [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   }
@@ -139,9 +151,9 @@ set loop_margin [env_or ECO_LOOP_MARGIN 60]
 
 # With ECO_CLOCK_BUFFER set as well, far sinks of clock leaf nets first get a
 # buffer of their own (far_clock_buffers), and only the nets that the buffers
-# split or made are routed again. The base slice of the mended RTL had two
-# flip-flops of the release sequencer 85 um from the other sinks of their
-# leaf net, at 106 ps of clock slew at TT against 60 ps.
+# split or made are routed again. The base slice of the mended RTL had 14
+# flip-flops of the release sequencer on three leaf nets at up to 106 ps of
+# clock slew at TT against 60 ps.
 if {[env_var_equals ECO_MOVES vt]} {
   set clock_buffers [env_var_exists_and_non_empty ECO_CLOCK_BUFFER]
   if {$clock_buffers} {
