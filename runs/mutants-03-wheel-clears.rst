@@ -206,3 +206,123 @@ top's draw m19 met the control bar with two mutants to spare. The top and
 the slide revision were not drawn on ``97486f7``. The bench checks of section
 3.1 ran on copies of the RTL outside the project, with each mutant in every
 slice, and not through the mutants check.
+
+7. Tests added after the draws
+==============================
+
+The check allows a design file twelve runs, and the lists of the top and of
+the slide revision hold twelve, so the new checks were added to existing runs.
+Both changed runs are shared by the base and slide benches, and the slide
+bench patch still applies with ``make slide-source``, with offsets of 64 to
+228 lines in its last three hunks. No mutant draw has been run on this bench.
+
+7.1 Checks
+----------
+
+The new checks are listed below. The timeouts run is in the lists of the top,
+the slice and the slide revision, and the latency run is in the top's and the
+slide revision's lists.
+
+=========  ===================================================================
+Run        Check
+=========  ===================================================================
+timeouts   After the run's own parts, one span of 2,000 cycles of the rearm
+           pattern in each slice in turn. Each span ends with a window held
+           behind a gap in both wheel banks (local windows 63 and 127) under
+           the stream. The accepted packets (1,994 or more), both timeouts
+           (336 cycles) and the slice's EXPIRIES (two more) are checked as in
+           the rearm run.
+latency    The final core reset starts about 400 cycles before a bucket ends.
+           One window in each slice is held behind a gap once the credits
+           return, and TICK_PERIOD is set to 15 in the first bucket. No
+           timeout may leave before the first bucket (1,027 cycles) and 8
+           buckets of 16 cycles have ended, 1,155 cycles after the reset.
+rearm      The same checks, now the shared task with slice 0 and four spans.
+=========  ===================================================================
+
+7.2 Mutant copies
+-----------------
+
+Each mutant was applied to a copy of the RTL outside the project, at the
+draw's instance for the top and in every slice for the slide revision, and the
+changed runs were run on it from a start of all ones, as the mutants check
+starts its runs. Every changed run passes on the copy with no mutant on. The
+failing lines are listed below.
+
+====================================  ==========  ============================
+Mutant                                Run         Failing line
+====================================  ==========  ============================
+write clock, slice 1, bank 0          timeouts    rearm in slice 1 accepted
+                                                  1964 packets in 2000 cycles
+enqueue, slice 7, bank 1              timeouts    ... slice 7 accepted 1982
+``clear_due[1]``, slice 7             timeouts    ... slice 7 accepted 1982
+``known``, slice 4, bank 1            timeouts    ... slice 4 accepted 1988
+``slot_bucket``, slice 7, bank 0      timeouts    ... slice 7 accepted 1982
+slide ``slot_window[9]``, bank 1      timeouts    ... slice 0 accepted 1982
+slide place compare, bank 1           timeouts    ... slice 0 accepted 1982
+slide disarm stuck at 0               timeouts    ... slice 0 accepted 1964
+prescaler count not reset, from 0     latency     timed out 509 cycles after
+                                                  it, before 1155
+prescaler count not reset, from ones  latency     8 expected beats not
+                                                  released within 4160 cycles
+====================================  ==========  ============================
+
+The full line of the first row is::
+
+    rearm in slice 1 accepted 1964 packets in 2000 cycles, 883.89 Mpps, below 897.39
+
+The place compare fails the same way when inverted for either place.
+
+The write clock survived because the draws start from all ones. The stuck
+bank keeps ones in every row, so each row hands every armed window of the bank
+to the window update, which ignores all but those armed for that bucket.
+Timeouts then come on time, and only the lost update cycles show, under a
+one-slice stream. With the mutant in each of the sixteen banks in turn, the
+timeouts run fails in the new spans for slices 1 to 6 and bank 0 of slice 7,
+and in its earlier line-rate parts for slice 0 and bank 1 of slice 7. From a
+start of zeros the bank stays empty, and the timeouts run failed before this
+change::
+
+    2 expected beats not released within 6080 cycles, first missing window 9 kind timeout
+
+The drawn prescaler mutant is not the count's lost reset that section 4
+describes. The draw names the tick register::
+
+    rtl/tick_prescaler.sv:19: ... rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_tick.tick
+
+The count is still reset, so the tick differs only in the first cycle of a
+core reset, when it takes ``count == 0``. The slice feeders register the tick
+under the same ``core_reset_n``, which the reset pipeline holds low for at
+least two core cycles, so that pulse never reaches a wheel. On a copy with
+this mutant all twelve runs of the top's list pass. This is an argument over
+the cycles, not a tool proof. The latency check answers the count's lost
+reset. From all ones that count starts at 65,535, the first bucket after the
+final reset lasts about 63,000 cycles, and the timeouts are late instead.
+
+7.3 Run times
+-------------
+
+The run times before and after are listed below, in core cycles and in
+seconds (median of three runs of the Verilator build on a shared machine).
+
+==================  ==============  ==============  =========  =========
+Run                 Cycles before   Cycles after    s before   s after
+==================  ==============  ==============  =========  =========
+timeouts            5,621           27,215          0.32       1.94
+latency             2,421           3,795           0.15       0.27
+rearm               10,799          10,815          0.63       0.63
+timeouts, slide     5,749           27,343          0.32       1.65
+latency, slide      2,549           3,923           0.18       0.23
+==================  ==============  ==============  =========  =========
+
+``make bench-depth`` passed all seventeen runs at ``INGRESS_DEPTH`` 8 and 20
+(timeouts 28,047 cycles at 20). ``signoff run --only lock,design,bench``
+passed for the top (16 of 16 items, 68 s) and for the slice (11 of 11 items,
+67 s). The slide list's twelve runs were run directly on a patched copy at
+both depths. They pass at 8. At 20 the slide_counter run fails, with the bench
+before this change as well, and was not looked into::
+
+    slice 3 SLIDES reads 150 while counting, between 151 and 177, after 122
+
+The pair runs were not added to the slide list. The rearm pattern in its
+timeouts run catches the three survivors of that list.

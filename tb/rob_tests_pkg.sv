@@ -1693,6 +1693,8 @@ package rob_tests_pkg;
       logic [15:0] base;
       longint      stalls;
       longint      stream_end;
+      real         lowest;
+      longint      latest;
 
       // expiries of one slice while another window of it streams at line rate
       program_timers(15, 4);
@@ -1795,6 +1797,13 @@ package rob_tests_pkg;
       foreach (held_windows[i])
         if (last_release[held_windows[i]] == 0 || last_release[held_windows[i]] > stream_end)
           fail($sformatf("expiry of window %0d waited for the stream into its slice to end", held_windows[i]));
+
+      // rearm pattern in every slice, one span each
+      drain();
+      for (int s = 0; s < SLICES; s++) begin
+        rearm_slice(s, 1, lowest, latest);
+        $display("rearm slice %0d: %0.2f Mpps, timeouts within %0d cycles", s, lowest, latest);
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -2074,10 +2083,27 @@ package rob_tests_pkg;
     // Latency of the in-order path in every slice
     // -------------------------------------------------------------------------
 
+    // The first bucket after a core reset ends this many core cycles after
+    // the first axil_clk edge that samples core_rst_n high.
+    localparam int FIRST_BUCKET = 1027;
+
+    // core cycles to the next end of a bucket, while TICK_PERIOD keeps its value
+    function longint cycles_to_tick(longint first_end, int period);
+      longint since;
+      since = bus.cycle - first_end;
+      if (since < 0)
+        return -since;
+      return longint'(period + 1) - since % longint'(period + 1);
+    endfunction
+
     task test_latency();
       int          window;
       logic [15:0] base;
       longint      first_release;
+      int          prompt [$];
+      int          held [$];
+      longint      earliest;
+      longint      margin;
 
       latency_limit = 20;
       for (int s = 0; s < SLICES; s++) begin
@@ -2106,25 +2132,62 @@ package rob_tests_pkg;
       for (int s = 0; s < SLICES; s++)
         $display("slice %0d in-order latency %0d cycles", s, board.latency_max[s]);
 
+      // The core reset starts about 400 cycles before a bucket ends.
+      // TICK_PERIOD has kept its reset value since the power-on reset, so
+      // its buckets end FIRST_BUCKET cycles after that reset and then every
+      // 1,024 cycles. A prescaler that kept its count through the reset
+      // would end the first bucket after it early.
+      while (cycles_to_tick(reset_end_cycle + FIRST_BUCKET, tick_period) != 400)
+        @(posedge bus.core_clk);
+
       // packets waiting for the first credits after a core reset
       apply_reset(1'b1, 1'b0, 4);
       latency_limit = 0;
       for (int s = 0; s < SLICES; s++) begin
         window = fresh_window(s);
         void'(push_packet(window, 16'($urandom)));
+        prompt.push_back(window);
       end
+
+      // a window of each slice held behind a gap, with buckets of 16 cycles
+      // after the first
+      for (int s = 0; s < SLICES; s++) begin
+        window = fresh_window(s);
+        base   = 16'($urandom);
+        push_steps(window, '{step(base), step(base + 16'd2)}, 1'b0);
+        held.push_back(window);
+      end
+      reg_write(REG_TICK_PERIOD, 15);
+
       wait_sent();
       wait_released(300);
       first_release = 0;
-      for (int w = 0; w < WINDOWS; w++)
-        if (window_used[w]) begin
-          if (last_release[w] > reset_end_cycle + 100 + 20)
-            fail($sformatf("window %0d released %0d cycles after the core reset ended", w,
-                           last_release[w] - reset_end_cycle));
-          if (last_release[w] - reset_end_cycle > first_release)
-            first_release = last_release[w] - reset_end_cycle;
-        end
+      foreach (prompt[i]) begin
+        window = prompt[i];
+        if (last_release[window] > reset_end_cycle + 100 + 20)
+          fail($sformatf("window %0d released %0d cycles after the core reset ended", window,
+                         last_release[window] - reset_end_cycle));
+        if (last_release[window] - reset_end_cycle > first_release)
+          first_release = last_release[window] - reset_end_cycle;
+      end
       $display("packets offered at a core reset released within %0d cycles of its end", first_release);
+
+      // no timeout before the first bucket and TIMEOUT more have ended
+      foreach (held[i])
+        void'(expire_window(held[i]));
+      wait_released(drain_limit());
+      margin = NEVER;
+      foreach (held[i]) begin
+        window   = held[i];
+        earliest = reset_end_cycle + FIRST_BUCKET + longint'(effective_timeout(arm_timeout[window]))
+                   * ((arm_tick[window] < tick_period) ? arm_tick[window] + 1 : tick_period + 1);
+        if (last_release[window] < earliest)
+          fail($sformatf("window %0d armed in the first bucket after a core reset timed out %0d cycles after it, before %0d",
+                         window, last_release[window] - reset_end_cycle, earliest - reset_end_cycle));
+        if (last_release[window] - earliest < margin)
+          margin = last_release[window] - earliest;
+      end
+      $display("timeouts armed in the first bucket after a core reset: earliest %0d cycles after its bound", margin);
 
     endtask
 
@@ -2734,15 +2797,20 @@ package rob_tests_pkg;
     longint      pair_age_max;
     longint      pair_age_limit;
 
-    // every window of the range starts from one packet in sequence
+    // Every window of the range starts from one packet in sequence, or from
+    // its base when an earlier part of the run has left it empty.
     task pair_bases(int slice, int first_local = 0, int last_local = 127);
       int window;
       pair_windows.delete();
       for (int local_window = first_local; local_window <= last_local; local_window++) begin
         window              = slice + SLICES * local_window;
         window_used[window] = 1'b1;
-        pair_base[window]   = 16'($urandom);
-        void'(push_packet(window, pair_base[window]));
+        if (board.model.valid[window]) begin
+          pair_base[window] = board.model.base[window];
+        end else begin
+          pair_base[window] = 16'($urandom);
+          void'(push_packet(window, pair_base[window]));
+        end
         pair_windows.push_back(window);
       end
       wait_sent();
@@ -2983,28 +3051,28 @@ package rob_tests_pkg;
     // within TIMEOUT + 1 buckets, 65 + 4 cycles of drain for each window to
     // expire and one for each arm that meets a row clear, and the 20 cycles
     // of the path from ingress to release: 336 cycles.
-    task test_rearm();
+    task rearm_slice(int slice, int spans, output real lowest, output longint latest);
       longint      start;
       longint      counted;
       longint      packets;
       longint      bound;
       longint      arrival;
-      longint      latest;
       real         mpps;
-      real         lowest;
       real         limit;
       int          probes [2];
+      logic [31:0] expiries_before;
       logic [31:0] expiries;
 
+      reg_read(slice_address(slice, WORD_EXPIRIES), expiries_before);
       program_timers(REARM_TICK, REARM_TIMEOUT);
       wait_tick_settled();
-      pair_bases(PAIR_SLICE);
+      pair_bases(slice);
       for (int bank = 0; bank < 2; bank++) begin
         rearm_held[bank].delete();
         rearm_empty[bank].delete();
         for (int local_window = 0; local_window < REARM_HELD + REARM_EMPTY; local_window++)
-          rearm_empty[bank].push_back(PAIR_SLICE + SLICES * (64 * bank + local_window));
-        probes[bank] = PAIR_SLICE + SLICES * (64 * bank + 63);
+          rearm_empty[bank].push_back(slice + SLICES * (64 * bank + local_window));
+        probes[bank] = slice + SLICES * (64 * bank + 63);
       end
 
       counted = accepted_total;
@@ -3016,7 +3084,7 @@ package rob_tests_pkg;
       counted = accepted_total;
       lowest  = 1.0e9;
       limit   = real'(REARM_PERIOD - REARM_LOSS) / (real'(REARM_PERIOD) * period_ns / 1000.0);
-      for (int span = 0; span < REARM_SPANS; span++) begin
+      for (int span = 0; span < spans; span++) begin
         while (bus.cycle < start + REARM_PERIOD * (span + 1))
           rearm_cycle();
         packets = accepted_total - counted;
@@ -3024,13 +3092,12 @@ package rob_tests_pkg;
         mpps    = real'(packets) / (real'(REARM_PERIOD) * period_ns / 1000.0);
         if (mpps < lowest)
           lowest = mpps;
-        $display("rearm cycles %0d to %0d: %0d packets, %0.2f Mpps", span * REARM_PERIOD,
+        $display("rearm slice %0d cycles %0d to %0d: %0d packets, %0.2f Mpps", slice, span * REARM_PERIOD,
                  (span + 1) * REARM_PERIOD, packets, mpps);
         if (packets < REARM_PERIOD - REARM_LOSS)
-          fail($sformatf("rearm accepted %0d packets in %0d cycles, %0.2f Mpps, below %0.2f", packets,
-                         REARM_PERIOD, mpps, limit));
+          fail($sformatf("rearm in slice %0d accepted %0d packets in %0d cycles, %0.2f Mpps, below %0.2f", slice,
+                         packets, REARM_PERIOD, mpps, limit));
       end
-      $display("FIGURE rearm_lowest_mpps %0.2f", lowest);
 
       // timeouts behind the stream
       for (int bank = 0; bank < 2; bank++) begin
@@ -3053,7 +3120,6 @@ package rob_tests_pkg;
       foreach (probes[bank])
         if (last_release[probes[bank]] - board.arm_cycle[probes[bank]] > latest)
           latest = last_release[probes[bank]] - board.arm_cycle[probes[bank]];
-      $display("FIGURE rearm_timeout_cycles %0d", latest);
 
       // every held window filled, then only the two timeouts counted
       for (int bank = 0; bank < 2; bank++)
@@ -3061,9 +3127,18 @@ package rob_tests_pkg;
           void'(push_packet(rearm_held[bank][i], pair_base[rearm_held[bank][i]] + 16'd1));
       wait_sent();
       wait_released(1000);
-      reg_read(slice_address(PAIR_SLICE, WORD_EXPIRIES), expiries);
-      if (expiries != 2)
-        fail($sformatf("EXPIRIES of slice %0d reads %0d after rearm, not 2", PAIR_SLICE, expiries));
+      reg_read(slice_address(slice, WORD_EXPIRIES), expiries);
+      if (expiries != expiries_before + 32'd2)
+        fail($sformatf("EXPIRIES of slice %0d reads %0d after rearm, not %0d", slice, expiries,
+                       expiries_before + 32'd2));
+    endtask
+
+    task test_rearm();
+      real    lowest;
+      longint latest;
+      rearm_slice(PAIR_SLICE, REARM_SPANS, lowest, latest);
+      $display("FIGURE rearm_lowest_mpps %0.2f", lowest);
+      $display("FIGURE rearm_timeout_cycles %0d", latest);
     endtask
 
     // -------------------------------------------------------------------------
