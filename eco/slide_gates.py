@@ -15,6 +15,8 @@ import subprocess
 import sys
 import tempfile
 
+import slide_nets
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -35,16 +37,6 @@ NEWEST_BITMAP    = 59
 NEWEST_BASE_HIGH = 100
 NEWEST_FIELDS = {"from_seq": 99, "flush_down": 95, "low_back": 94, "base_up": 93, "expiry": 83,
                  "only_arrival": 54, "held_flush": 4}
-
-# Nets of the window update's own logic that the patch reads: below_arrival
-# by residue, base_wrapped, any_low and a buffered copy of is_flush. They
-# were found by simulating the routed netlist against the RTL terms, and the
-# equivalence check of the patched slice proves them.
-BELOW_NETS = {1: "_11963_", 2: "_11971_", 3: "_11954_", 4: "_11942_", 5: "_11962_", 6: "_11934_",
-              7: "_11938_", 9: "_11967_", 11: "_11953_", 12: "_11957_", 13: "_11970_", 14: "_11958_"}
-BASE_WRAPPED_NET = "_05987_"
-ANY_LOW_NET      = "_06282_"
-IS_FLUSH_NET     = "net4719"
 
 # More new pins than this on an existing net go behind a buffer
 SHARED_PINS = 4
@@ -181,9 +173,23 @@ def isolate(groups, routed):
 # Patch
 # -----------------------------------------------------------------------------
 
-def expect(routed, inst, master, pin, net):
-    if routed.insts[inst][0] != master or routed.pin(inst, pin) != net:
-        sys.exit(f"slide_gates: {inst} is no longer a {master} with {pin} on {net}")
+def expect(routed, inst, kind, pins):
+    """The cell is a kind at any threshold, each listed pin on one of its
+    nets"""
+    master = routed.insts[inst][0]
+    if not re.fullmatch(rf"{kind}_ASAP7_75t_(L|SL)", master):
+        sys.exit(f"slide_gates: {inst} is a {master}, not a {kind}")
+    for pin, (term, nets) in pins.items():
+        if routed.pin(inst, pin) not in nets:
+            sys.exit(f"slide_gates: {inst} ({master}) pin {pin} is on {routed.pin(inst, pin)}, "
+                     f"which is not {term}")
+
+
+def buffer_root(routed, net):
+    """The net that a chain of buffers copies onto this one"""
+    while net in routed.by_output and routed.insts[routed.driver(net)][0].startswith("BUF"):
+        net = routed.pin(routed.driver(net), "A")
+    return net
 
 
 def odb_name(name):
@@ -202,6 +208,12 @@ def main(work):
     args = parser.parse_args()
 
     routed = Routed(args.netlist)
+    terms = slide_nets.find(args.netlist)
+    for term in ("base_wrapped", "any_low", "is_flush", "frag_first", "~frag_first"):
+        if not terms[term]:
+            sys.exit(f"slide_gates: no net of the routed netlist equals {term}")
+    below_nets = {residue: terms[f"below_arrival[{residue}]"][0] for residue in range(16)
+                  if terms[f"below_arrival[{residue}]"]}
     newest = lambda bit: routed.pin(f"{WINDOW}newest[{bit}]$_DFF_P_", "D")
     rdata = [next(f"{REGS}rdata[{bit}]{kind}" for kind in ("$_SDFF_PN0_", "$_SDFF_PP0_")
                   if f"{REGS}rdata[{bit}]{kind}" in routed.insts) for bit in range(8)]
@@ -218,18 +230,32 @@ def main(work):
     for bit in range(16):
         ports[("bitmap", bit)] = newest(NEWEST_BITMAP + bit)
         ports[("seq_n", bit)] = routed.pin(f"{WINDOW}rec_seq[{bit}]$_DFFE_PN_", "QN")
-        if bit in BELOW_NETS:
-            ports[("below_net", bit)] = routed.net(WINDOW + BELOW_NETS[bit])
-    ports[("base_wrapped", 0)] = routed.net(WINDOW + BASE_WRAPPED_NET)
-    ports[("any_low", 0)] = routed.net(WINDOW + ANY_LOW_NET)
+        if bit in below_nets:
+            ports[("below_net", bit)] = routed.net(below_nets[bit])
+    ports[("base_wrapped", 0)] = routed.net(terms["base_wrapped"][0])
+    ports[("any_low", 0)] = routed.net(terms["any_low"][0])
     for name in ("near", "near_n", "back_pre", "held_pre", "held_pre_n", "low_pre", "arm_pre"):
         ports[(name, 0)] = f"{WINDOW}slide_{name}"
-    kept = sum(1 << bit for bit in BELOW_NETS)
+    kept = sum(1 << bit for bit in below_nets)
     groups["Decision terms"] = module_cells(map_module("slide_decision", {"BELOW_KEPT": kept}, work), ports, WINDOW)
 
+    # The record's tail and slot write take the slide at a pin whose partner
+    # is is_flush, which keeps their timing-critical paths as they are:
+    # rec_tail = (~frag_first & is_flush) | other kinds, and
+    # rec_write = insert terms | (frag_first & is_flush).
+    tail_gate = routed.driver(routed.net("rec_tail"))
+    write_gate = routed.driver(routed.net("rec_write"))
+    expect(routed, tail_gate, "AO21x1", {"A1": ("~frag_first", terms["~frag_first"]),
+                                         "A2": ("is_flush", terms["is_flush"])})
+    expect(routed, write_gate, "AO32x1", {"B1": ("frag_first", terms["frag_first"]),
+                                          "B2": ("is_flush", terms["is_flush"])})
+
     # Final gates in front of the D nets, one level each. The flush decision
-    # arrives late, so it enters here and not in the terms above.
-    is_flush = routed.net(WINDOW + IS_FLUSH_NET)
+    # arrives late, so it enters here and not in the terms above. It is read
+    # from the write gate's copy.
+    is_flush = routed.pin(write_gate, "B2")
+    read = [(f"below_arrival[{residue}]", net) for residue, net in sorted(below_nets.items())]
+    read += [("base_wrapped", terms["base_wrapped"][0]), ("any_low", terms["any_low"][0]), ("is_flush", is_flush)]
     held = f"{WINDOW}slide_held"
     held_n = f"{WINDOW}slide_held_n"
     back_n = f"{WINDOW}slide_back_n"
@@ -255,14 +281,7 @@ def main(work):
         final.append((f"{WINDOW}slide_{field}_gate", master, pins))
         splices.append((flop, "D", new))
 
-    # The record's tail and slot write take the slide at a pin whose partner
-    # is is_flush, which keeps their timing-critical paths as they are:
-    # rec_tail = (~frag_first & is_flush) | other kinds, and
-    # rec_write = insert terms | (frag_first & is_flush).
-    tail_gate = routed.driver(routed.net("rec_tail"))
-    write_gate = routed.driver(routed.net("rec_write"))
-    expect(routed, tail_gate, "AO21x1_ASAP7_75t_L", "A2", "rec_kind[1]")
-    expect(routed, write_gate, "AO32x1_ASAP7_75t_SL", "B2", WINDOW + IS_FLUSH_NET)
+    # Record's tail and slot write
     final.append((f"{WINDOW}slide_rec_tail_gate", "AND2x2_ASAP7_75t_L",
                   {"A": routed.pin(tail_gate, "A1"), "B": f"{WINDOW}slide_held_pre_n", "Y": f"{WINDOW}slide_tail_open"}))
     splices.append((tail_gate, "A1", f"{WINDOW}slide_tail_open"))
@@ -275,13 +294,35 @@ def main(work):
     final.append((f"{WINDOW}slide_count_slide_gate", "AND2x2_ASAP7_75t_L",
                   {"A": routed.pin(count_flush, "D"), "B": f"{WINDOW}slide_near", "Y": f"{WINDOW}slide_count_slide"}))
 
-    # arming keeps its net, which a new gate then drives, so that both of its
-    # loads (newest and arm_valid) see the slide
+    # arming keeps its net, which a new gate then drives, so that its loads
+    # see the slide. Every other net equal to arming must be a buffered copy
+    # of it, or some load would keep the old decision.
     driver_splices = []
     arming = routed.net(WINDOW + "arming")
+    if arming not in terms["arming"]:
+        sys.exit(f"slide_gates: {arming} is not arming")
+    for net in terms["arming"]:
+        if buffer_root(routed, net) != arming:
+            sys.exit(f"slide_gates: {net} equals arming but is no buffered copy of {arming}")
     final.append((f"{WINDOW}slide_arming_gate", "AO21x1_ASAP7_75t_L",
                   {"A1": is_flush, "A2": f"{WINDOW}slide_arm_pre", "B": f"{WINDOW}slide_arming_base", "Y": arming}))
     driver_splices.append((routed.driver(arming), "Y", f"{WINDOW}slide_arming_base"))
+
+    # Synthesis can merge arming into the gate in front of arm_valid, whose
+    # D is rst_n & fire & arming. The slide term then joins that D.
+    arm_valid = f"{WINDOW}arm_valid$_SDFF_PN0_"
+    if buffer_root(routed, routed.pin(arm_valid, "D")) != arming:
+        for term in ("fire", "rst_n"):
+            if not terms[term]:
+                sys.exit(f"slide_gates: no net of the routed netlist equals {term}")
+        final.append((f"{WINDOW}slide_arm_valid_term_gate", "AND4x1_ASAP7_75t_L",
+                      {"A": is_flush, "B": f"{WINDOW}slide_arm_pre", "C": terms["fire"][0], "D": terms["rst_n"][0],
+                       "Y": f"{WINDOW}slide_arm_valid_term"}))
+        final.append((f"{WINDOW}slide_arm_valid_gate", "OR2x2_ASAP7_75t_L",
+                      {"A": routed.pin(arm_valid, "D"), "B": f"{WINDOW}slide_arm_valid_term",
+                       "Y": f"{WINDOW}slide_arm_valid"}))
+        splices.append((arm_valid, "D", f"{WINDOW}slide_arm_valid"))
+        read += [("fire", terms["fire"][0]), ("rst_n", terms["rst_n"][0])]
     groups["Final gates"] = final
 
     # Slide counter and its read, with the new flip-flops on the clock leaves
@@ -324,7 +365,10 @@ def main(work):
            f"# {total} cells and {moved} pins moved.",
            "# " + ", ".join(f"{title.lower()}: {len(cells)}" for title, cells in groups.items()) + ".",
            "# New flip-flops are DFFHQNx1 on the clock leaf of a neighbouring register.",
-           "# The physical script swaps them to SDFHx1 and stitches their scan pins."]
+           "# The physical script swaps them to SDFHx1 and stitches their scan pins.",
+           "#",
+           "# Window-update nets read, as eco/slide_nets.py proved them:"]
+    out.extend(f"#   {term:<18} {net}" for term, net in read)
     for title, cells in groups.items():
         out.append("")
         out.append(f"# {title}")

@@ -180,8 +180,9 @@ $(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/e
 
 # The router can stop with DRT-1231 on a pin of a net that the repair did not
 # touch; such nets are routed again too (s08: a scan-enable net of the
-# fragment map).
-SLICE_ECO_NETS   ?=
+# fragment map; s11d: net7196, the scan enable of the window update's loop
+# register newest[112], 35 minutes into the first pass).
+SLICE_ECO_NETS   ?= net7196
 
 # Threshold swaps alone (vt) change no wire; empty runs the full repair and
 # routes the nets it touches. Clock sinks whose edge is slower than
