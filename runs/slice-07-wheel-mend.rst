@@ -67,10 +67,71 @@ The loop's estimated slack at placement is below the 60 ps that the slide
 ECO keeps at the routed slice (``make loop-slack``); release 1.0.1's routed
 slice kept 69.8 ps. It is judged on the routed layout.
 
-3. Not run
-==========
+3. Routed slice (s11d)
+======================
 
-The layout of ``4f373d1`` (mended wheel, shift-mode scan enable, loop region)
-was started from an empty build and had not reached the routed slice when
-this record was written; no figure of a routed or signed-off slice or top of
-the mended RTL exists yet.
+``make signoff THREADS=8`` at ``4f373d1`` built the base slice from an empty
+build. Global routing had no overflow, and setup after its repair was
++27.8 ps. Detailed routing took 3 h 23 min on 8 threads (19.4 GB at its
+peak) and ended with no violation. Extracted, the routed slice missed setup
+at SS by 25.9 ps on 18 endpoints, all on ``u_window_update/stored_frags``,
+with hold at +1.4 ps. The routed repair (variant eco, threshold swaps only)
+swapped 72 cells to SLVT and reached +4.3 ps, with hold unchanged.
+
+Sign-off of that repaired slice with the release bars passed 27 checks,
+among them DRC (no violation), LVS, equivalence, the bench, mutants (26 of 30
+and 19 of 20) and both modes' timing (shift-mode hold +1.4 ps at FF, with
+``scan_en`` timed as an input), and failed two::
+
+    FAIL  clocks       8 of 10 items passed, 575 s
+            fail slew/func/TT: 106.2 ps (at most 60), u_release_sequencer/beat_seq[3]$_DFFE_PP_/CLK; 14 of 6540 pins over
+    FAIL  record       12 of 18 items passed, 0 s
+
+``record`` failed because the figures of the slice of record moved with the
+RTL (cells 30,738 against 28,635, cell area 5,026.1 against 4,728.6 um2) and
+the pair runs' figures were not yet in ``runs/signoff.csv``. The loop keeps
+61.4 ps at SS (``make loop-slack``), against the 60 ps that the slide ECO
+needs.
+
+The 14 slow clock pins are release-sequencer flip-flops on three leaf nets:
+``beat_seq[2]`` and ``beat_seq[3]`` 70 to 77 um from their leaf buffer, whose
+other five sinks lie beside it (115 ps at SS), and all six sinks of two
+``rls_data`` leaves 49 to 65 um from theirs (104 and 89 ps at SS). A stronger
+leaf buffer does not serve: on the extracted layout, BUFx16f in SLVT left
+101, 94 and 79 ps at SS, since the wire dominates. The routed repair
+therefore gives each group of sinks whose edge is over 70 ps at SS a BUFx8
+of its own at their centroid, driven from the leaf net, and routes only the
+nets that the buffers split or made (``ECO_CLOCK_SLEW``). The top's rule, by
+distance alone (over 40 um), found five groups on this slice, missed the two
+``rls_data`` leaves, whose sinks are all far, and took input registers whose
+edges met the limit, for -2.7 ps of estimated hold; by edge rate, hold
+stays at +1.4 ps on the estimate.
+
+The first routing of that repair stopped 35 minutes into the router's first
+pass with DRT-1231 on ``u_window_update/newest[112]``'s SE pin, whose net
+``net7196`` the repair had not touched; the net is now routed again with the
+buffers' (``SLICE_ECO_NETS``). The router's first pass then took 38 minutes
+and left 1,870 violations (M1 and M2 spacing), which its later passes
+repair.
+
+4. Slide patch on the new netlist
+=================================
+
+The slide ECO's gate-level patch stopped at its first connection on the new
+slice::
+
+    [ERROR FLW-0730] u_window_update/_20764_ (OR4x1_ASAP7_75t_L) has no pin A1
+
+Synthesis had renamed the window update's nets that the patch reads.
+``eco/slide_nets.py`` now finds them on each routed netlist: both sides are
+cut at registers, macro outputs and ports, random values leave candidate
+nets, and z3 proves each one equal to its RTL term (three nets that matched
+in simulation were refuted). Four residues of ``below_arrival`` keep a net
+here, against twelve before, so the patch makes the other twelve itself.
+``arm_valid`` now has a D gate of its own, not the ``arming`` net, and gets
+an AND4 and an OR2. The patch adds 244 cells and moves 20 pins (limits 300
+cells and 2% moved). Applied without placement to the repaired slice of
+``4f373d1``, the patched netlist equalled the slide RTL at 7,745 of 7,749
+compare points in a scratch check, the four scan outputs excepted (the flow
+stitches chains after synthesis); sign-off's ``equiv`` of the slide revision
+is the proof, and has not been run.

@@ -48,34 +48,44 @@ each. `make throughput-long` and `make throughput-seeds` fail a run below
 its row's lowest rate, or a miss whose first refusal follows fewer than 8
 busy release cycles (`tests/throughput/open.toml`).
 
-The bench's mutants on the mended RTL meet both bars at every level (`make
-ci` at `a2142e1`): slice 28 of 30 and 19 of 20, top 27 of 30 and 16 of 20,
-slide slice 26 of 30 and 18 of 20. At `4f373d1`, before the `rearm` run,
-the slice read 26 of 30, and its survivors were a place's
-window bit stuck at 0 and the place select inverted in the wheel's clears of
-emptied windows' entries, whose loss costs an update cycle only when a window
-has armed again for another bucket by the time its old row comes due; the
-write enable of bank 1 stuck at 1, which writes with an empty mask; `~known`
-stuck at 1, which changes nothing that the wheel can do, since a waiting clear
-never names a window whose request still counts; and release 1.0.1's proved
-`opens_below` term. The bench's `rearm` run, added after that draw, measures
-the cost of lost clears and fails with the first two and with the clears'
-enqueue, `known` or `clear_due[1]` stuck, each applied to a copy of the RTL.
-Those two are proved to change no output, and `make mutant-proofs` gives
-all twelve expected verdicts on the mended RTL (`runs/mutants-03-wheel-clears.rst`).
-The top's draw still holds survivors that only a run over every slice would
-catch (lost clears in one slice, a wheel bank's write clock), open.
+The bench's mutants on the mended RTL meet both bars at every level, and
+every survivor left is one that mutant runs 02 and 03 show to change no
+output (by proof, `make mutant-proofs`, and for `credits_returned` at the
+top's ports by cycle count): in a CI dry run on a
+fresh clone of `d19eec8`, the slice and the slide slice caught 28 of 30 and
+19 of 20, the top 28 of 30 and 20 of 20. The survivors are the write enable
+of wheel bank 1 stuck at 1, `~known` stuck at 1 in bank 1, release 1.0.1's
+`opens_below` term, and at the top the context bank 3 read select and
+`credits_returned` of slice 4. The bench's `timeouts` run now also runs the
+rearm pattern, with a window held behind a gap in both wheel banks, in every
+slice, and the `latency` run checks the first bucket after a core reset; on
+copies of the RTL with the survivors of the earlier top and slide draws
+(lost clears in one slice, a wheel bank's write clock, the prescaler's
+count) they fail (mutant run 03, section 7). The drawn prescaler mutant, on
+the tick register's reset, is argued over the cycles, not proved, to change
+no output. Open: at `INGRESS_DEPTH` 20 the slide revision's `slide_counter`
+run fails (`slice 3 SLIDES reads 150 while counting, between 151 and 177`),
+on the bench before this change too; its cause has not been looked into.
 
-Layout of the mended RTL: the slice's loop registers needed a placement
-region to stay within the plan's 30 um loop span, and a first form of the
-mend overflowed global routing (`runs/slice-07-wheel-mend.rst`). One `make
-signoff THREADS=8` from an empty build was started at `4f373d1`. Its base
-slice routed globally with no overflow and +27.8 ps of setup after the
-stage's repair, and was in detailed routing when this status was written; a
-later call resumes from the last finished stage.
-No level of the mended RTL is routed or signed off, so the sign-off figures
-below are release 1.0.1's, and release 1.1's candidate top t21 (top run 09)
-was built on the RTL before the mend.
+Layout of the mended RTL (`runs/slice-07-wheel-mend.rst`): the slice's loop
+registers needed a placement region to stay within the plan's 30 um loop
+span, and a first form of the mend overflowed global routing. `make signoff
+THREADS=8` at `4f373d1` built the base slice from an empty build (run s11d):
+no overflow, detailed routing clean after 3 h 23 min, setup -25.9 ps at SS
+extracted and +4.3 ps after 72 threshold swaps, hold +1.4 ps, loop slack
+61.4 ps against the 60 ps that the slide ECO keeps. Its sign-off with the
+release bars passed 27 checks, DRC, LVS, equivalence, both modes' timing
+with `scan_en` timed in shift mode among them, and failed `clocks` (14
+release-sequencer flip-flops at up to 106.2 ps of clock slew at TT, limit
+60) and `record` (the figures moved with the RTL). The slice's routed repair
+now buffers clock sinks by their edge rate (`flow/flow.mk`,
+`SLICE_ECO_CLOCK_SLEW`); its routing was under way when this status was
+written. The slide patch is regenerated for the new netlist
+(`eco/slide_nets.py`). The top was routed on the slice's views with no
+router violation; its routed repair, ports stage and sign-off, the slide
+revision and flat timing are still to run. No level of the mended RTL is
+signed off, so the sign-off figures below are release 1.0.1's, and release
+1.1's candidate top t21 (top run 09) was built on the RTL before the mend.
 
 ## Release 1.0.1
 
