@@ -1,20 +1,25 @@
 name,figure,value
 rob_slice,bench_cycles,18725
 rob_slice,bench_mpps,900.1
+rob_slice,bench_pair_bank_lowest_mpps,900.09
+rob_slice,bench_pair_stream_lowest_mpps,900.09
+rob_slice,bench_pair_timeout_cycles,2901
+rob_slice,bench_rearm_lowest_mpps,900.09
+rob_slice,bench_rearm_timeout_cycles,324
 rob_slice,bench_workload_end_ns,5021
 rob_slice,bench_workload_start_ns,577
-rob_slice,cell_area_um2,4728.6
+rob_slice,cell_area_um2,5026.63
 rob_slice,core_area_um2,14407.4
 rob_slice,die_area_um2,14708.3
 rob_slice,excepted_endpoints,0
-rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.004245
+rob_slice,exceptions,1
+rob_slice,hold_slack_ns,0.002092
 rob_slice,period_ns,1.111
-rob_slice,power_mw,70.0519
-rob_slice,setup_slack_ns,0.000235
-rob_slice,synth_cells,28635
-rob_slice,timed_endpoints,27548
-rob_slice,wire_length_um,251925
+rob_slice,power_mw,70.3871
+rob_slice,setup_slack_ns,0.004524
+rob_slice,synth_cells,30738
+rob_slice,timed_endpoints,35034
+rob_slice,wire_length_um,285119
 rob_slice_slide,bench_cycles,18853
 rob_slice_slide,bench_latency_max,17
 rob_slice_slide,bench_mpps,900.1

@@ -22,9 +22,9 @@ FIGURES = {
 
 # Figures that only some runs of a level give: the slide revision's bench
 # also reports the slice's latency, and the base slice's bench the rates and
-# timeout of its pair runs (pair_stream, pair_bank, pair_timeout).
+# timeouts of its pair and rearm runs.
 OPTIONAL = ["bench_latency_max", "bench_pair_bank_lowest_mpps", "bench_pair_stream_lowest_mpps",
-            "bench_pair_timeout_cycles"]
+            "bench_pair_timeout_cycles", "bench_rearm_lowest_mpps", "bench_rearm_timeout_cycles"]
 
 
 def main():

@@ -299,7 +299,8 @@ The flow needs the tools of the `chip` machine: OpenROAD-flow-scripts with the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator,
 Icarus Verilog, and the sign-off command `signoff`, which is the project's
 sign-off. Only a `SIGNOFF PASS` from `signoff` counts as signed off. `make model`
-also needs the Debian package `rumur`.
+also needs the Debian package `rumur`, and the slide patch's generator
+(`eco/slide_gates.py`, through `eco/slide_nets.py`) the `z3` solver.
 
 ## Commands
 
