@@ -68,6 +68,7 @@ s11a     slice  c35b44b, wheel ride-along  global route    n/a       n/a        
 s11b     slice  dbe5866, armed flags       place           +0.7      0.0        +0.2       n/a       n/a     30,662  n/a         n/a           slice-07-wheel-mend
 s11c     slice  s11b, loop region          place           +10.9     0.0        +4.9       n/a       n/a     30,654  n/a         n/a           slice-07-wheel-mend
 s11d     slice  4f373d1, 72 SLVT swaps     sign-off        +4.3      0.0        +1.4       0         0       33,275  5,026.1     n/a           slice-07-wheel-mend
+s11e     slice  s11d, 3 clock buffers      sign-off, pass  +4.5      0.0        +2.1       0         0       33,278  5,026.6     n/a           slice-07-wheel-mend
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or

@@ -110,9 +110,21 @@ stays at +1.4 ps on the estimate.
 The first routing of that repair stopped 35 minutes into the router's first
 pass with DRT-1231 on ``u_window_update/newest[112]``'s SE pin, whose net
 ``net7196`` the repair had not touched; the net is now routed again with the
-buffers' (``SLICE_ECO_NETS``). The router's first pass then took 38 minutes
-and left 1,870 violations (M1 and M2 spacing), which its later passes
-repair.
+buffers' (``SLICE_ECO_NETS``). The router then visited the whole slice five
+times, with 1,870, 848, 824, 12 and 0 violations (M1 and M2 spacing at
+first), in 2 h 15 min on 8 threads beside the top's routing.
+
+The result, s11e, is the slice of record: 3 clock buffers, 72 SLVT swaps, no
+cell of the routed slice moved, 7 nets routed again. Extracted, setup is
++4.5 ps and hold +2.1 ps. ``signoff run signoff/rob_slice.toml --record``
+gave ``SIGNOFF PASS rob_slice`` (28 checks, ``clocks`` among them) and wrote
+the slice's rows of ``runs/signoff.csv``. The run with the release bars at
+``ef0714f`` then gave ``SIGNOFF PASS rob_slice``, 29 checks: clock slew
+58.97 ps at TT against 60 ps, mutants 28 of 30 and 19 of 20, DRC with no
+violation. Its timing and IR excerpts are in ``runs/reports/mended``
+(``make report-excerpts``), and the routed slice s11d, as
+``flow/scripts/report_routed.tcl`` draws it, is
+``doc/images/slice_routed_s11d.png``.
 
 4. Slide patch on the new netlist
 =================================

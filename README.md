@@ -14,7 +14,7 @@ The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
 by unit.
 
-## Status: the design of record changed after release 1.0.1, and is not signed off
+## Status: the design of record changed after release 1.0.1; its slice is signed off again, its top and slide revision are not
 
 Release 1.0.1 (below) is the last signed-off release, of the RTL at `d226007`.
 Two faults found since then change the design of record, and every level must
@@ -36,8 +36,8 @@ be laid out and signed off again:
 - scan enable was timed in no sign-off mode (implementation finding 4). Both
   shift SDCs now time `scan_en` as an input with the mode's budget, the
   slice's views carry its arcs into the top's shift mode, and the integration
-  notes' port table says so. Sign-off of these constraints needs the new
-  layout.
+  notes' port table says so. The slice's sign-off under these constraints
+  passes (run s11e); the top's has not run.
 
 The rates over seeds and long workloads, measured again on the mended RTL
 (interface specification, section 3.5), stay a listed miss: 7 and 2 of 50
@@ -67,25 +67,41 @@ no output. Open: at `INGRESS_DEPTH` 20 the slide revision's `slide_counter`
 run fails (`slice 3 SLIDES reads 150 while counting, between 151 and 177`),
 on the bench before this change too; its cause has not been looked into.
 
-Layout of the mended RTL (`runs/slice-07-wheel-mend.rst`): the slice's loop
-registers needed a placement region to stay within the plan's 30 um loop
-span, and a first form of the mend overflowed global routing. `make signoff
-THREADS=8` at `4f373d1` built the base slice from an empty build (run s11d):
-no overflow, detailed routing clean after 3 h 23 min, setup -25.9 ps at SS
-extracted and +4.3 ps after 72 threshold swaps, hold +1.4 ps, loop slack
-61.4 ps against the 60 ps that the slide ECO keeps. Its sign-off with the
-release bars passed 27 checks, DRC, LVS, equivalence, both modes' timing
-with `scan_en` timed in shift mode among them, and failed `clocks` (14
-release-sequencer flip-flops at up to 106.2 ps of clock slew at TT, limit
-60) and `record` (the figures moved with the RTL). The slice's routed repair
-now buffers clock sinks by their edge rate (`flow/flow.mk`,
-`SLICE_ECO_CLOCK_SLEW`); its routing was under way when this status was
-written. The slide patch is regenerated for the new netlist
-(`eco/slide_nets.py`). The top was routed on the slice's views with no
-router violation; its routed repair, ports stage and sign-off, the slide
-revision and flat timing are still to run. No level of the mended RTL is
-signed off, so the sign-off figures below are release 1.0.1's, and release
-1.1's candidate top t21 (top run 09) was built on the RTL before the mend.
+Layout of the mended RTL (`runs/slice-07-wheel-mend.rst`). The figures come
+from one build folder: `make signoff THREADS=8` at `4f373d1` built the base
+slice, its first repair and the top's placement and tree; the later stages
+were run by the flow's own targets (`make slice-eco slice-eco-abstract`,
+the top's routed stages, `make slice-slide`) at `1139ad0` and sign-off by
+`signoff run` at `ef0714f`, each stage kept by its key. A CI dry run on a
+fresh clone of `ef0714f` passed 20 of 20 steps in 2,301 s.
+
+- slice, base revision: **signed off**. Run s11e, the routed slice s11d
+  with 72 threshold swaps and 3 clock buffers, gives `SIGNOFF PASS
+  rob_slice` with the release bars at `ef0714f` (setup +4.5 ps, hold
+  +2.1 ps, routed and extracted; clock slew 58.97 ps at TT against 60, a thin
+  margin; DRC, LVS,
+  equivalence, bench, mutants; both modes, with `scan_en` timed as an input
+  in shift mode). The window-update loop kept 61.4 ps at SS on s11d,
+  against the 60 ps the slide ECO keeps; it was not measured again on s11e,
+  whose changes lie outside the loop. The slice's loop registers needed a
+  placement region to stay within the plan's 30 um loop span, and a first
+  form of the mend overflowed global routing. The first sign-off, of s11d,
+  failed `clocks`: 14 release-sequencer flip-flops at up to 106.2 ps of
+  clock slew at TT, which the routed repair now mends by buffering clock
+  sinks by their edge rate (`SLICE_ECO_CLOCK_SLEW` in `flow/flow.mk`);
+- slice, slide revision: the patch is regenerated for the new netlist
+  (`eco/slide_nets.py`, 244 cells, 20 pins moved); its layout was in
+  detailed routing when this status was written, and it is not signed off;
+- top: routed on the slice's views with no router violation (setup -7.8 ps,
+  hold -6.3 ps, 30 slew misses before its routed repair); the routed repair
+  was in detailed routing when this status was written. Its ports stage
+  (which needs `flow/rob_top/flat_hold_pins.txt` regenerated from flat
+  timing of the new top), sign-off in both revisions and flat timing are
+  still to run.
+
+So the top levels of the mended RTL are not signed off, the sign-off
+figures below are release 1.0.1's, and release 1.1's candidate top t21 (top
+run 09) was built on the RTL before the mend.
 
 ## Release 1.0.1
 
