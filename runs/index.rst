@@ -58,7 +58,7 @@ t18de    top    t18d routed repair         timing, trial   -25.2     n/a        
 t18dp    top    t18de, port repeaters      timing, trial   -0.7      n/a        +3.9       0         n/a     44,369  n/a         6,034         top-07-hold-causes
 t19a     top    t14 place, clock plan      global route    +14.2     0          +7.7       0         n/a     41,701  8,116.8     3,287         top-08-clock-plan
 t19b     top    t19a, gates and taps       global route    +34.4     0          +8.0       0         n/a     41,635  8,110.1     3,190         top-08-clock-plan
-t20      top    plan of record, gate order routed          -21.1     n/a        -2.8       0         n/a     39,818  7,938.3     1,304         top-08-clock-plan
+t20      top    clock plan, gate order     routed          -21.1     n/a        -2.8       0         n/a     39,818  7,938.3     1,304         top-08-clock-plan
 t20e     top    t20 routed repair          timing          -18.6     n/a        -3.4       0         0       40,095  n/a         1,417         top-09-routed-plan
 t21a     top    t20e, repeater stage       sign-off        +19.1     0.0        +5.8       0         0       40,485  8,004.6     1,793         top-09-routed-plan
 t21      top    t21a, slow block inputs    sign-off        +14.3     0.0        +7.0       0         0       40,494  8,005.7     1,793         top-09-routed-plan
