@@ -147,3 +147,11 @@ cells and 2% moved). Applied without placement to the repaired slice of
 compare points in a scratch check, the four scan outputs excepted (the flow
 stitches chains after synthesis); sign-off's ``equiv`` of the slide revision
 is the proof, and has not been run.
+
+On s11e the patch applied as generated (244 cells added, none moved, 348
+nets to route); its new nets, estimated after placement, left setup at
+-213.0 ps on 14 endpoints, and 51 threshold swaps brought the estimate to
++4.5 ps. The router's first pass was ended 80 minutes in by the kernel's
+out-of-memory killer, while the top's routed repair, the slice's sign-off
+and a CI run shared the machine's 47 GB, so the slide revision has no
+routed layout yet.

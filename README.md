@@ -90,8 +90,11 @@ fresh clone of `ef0714f` passed 20 of 20 steps in 2,301 s.
   clock slew at TT, which the routed repair now mends by buffering clock
   sinks by their edge rate (`SLICE_ECO_CLOCK_SLEW` in `flow/flow.mk`);
 - slice, slide revision: the patch is regenerated for the new netlist
-  (`eco/slide_nets.py`, 244 cells, 20 pins moved); its layout was in
-  detailed routing when this status was written, and it is not signed off;
+  (`eco/slide_nets.py`, 244 cells, 20 pins moved) and applied to s11e
+  (after 51 threshold swaps on estimates, setup +4.5 ps); its detailed
+  routing was ended by the kernel's out-of-memory killer 80 minutes in,
+  beside the top's routing, the slice's sign-off and a CI run (47 GB), so
+  the slide revision is not routed or signed off;
 - top: routed on the slice's views with no router violation (setup -7.8 ps,
   hold -6.3 ps, 30 slew misses before its routed repair); the routed repair
   was in detailed routing when this status was written. Its ports stage
