@@ -19,6 +19,7 @@ module event_select
   input  logic                   expiry_valid,
   input  logic [LOCAL_BITS-1:0]  expiry_window,
   input  logic [BUCKET_BITS-1:0] wheel_bucket,
+  input  logic                   withdraw,
   output logic                   take,
 
   // Selected event
@@ -37,12 +38,14 @@ module event_select
   logic                overdue;
   logic                pick_expiry;
 
-  // Expiry age
+  // Expiry age: each expiry counts its own wait from the cycle the wheel
+  // offers it, so the count restarts when an expiry is taken and when the
+  // wheel withdraws one without a take
   assign overdue     = age[AGE_BITS-1];
   assign pick_expiry = expiry_valid & (~head_valid | overdue);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || take) begin
+    if (!rst_n || take || withdraw) begin
       age <= '0;
     end else if (expiry_valid && !overdue) begin
       age <= age + 1'b1;

@@ -98,6 +98,7 @@ module rob_slice
 
   logic                   expiry_valid;
   logic [LOCAL_BITS-1:0]  expiry_window;
+  logic                   expiry_retract;
   logic                   take;
   logic [BUCKET_BITS-1:0] wheel_bucket;
 
@@ -134,6 +135,7 @@ module rob_slice
     .expiry_valid  (expiry_valid),
     .expiry_window (expiry_window),
     .wheel_bucket  (wheel_bucket),
+    .withdraw      (expiry_retract),
     .take          (take),
     .sel_valid     (sel_valid),
     .sel_packet    (sel_packet),
@@ -259,6 +261,7 @@ module rob_slice
     .expiry_valid  (expiry_valid),
     .expiry_window (expiry_window),
     .take          (take),
+    .retract       (expiry_retract),
     .bucket        (wheel_bucket),
     .cleared       (wheel_cleared)
   );

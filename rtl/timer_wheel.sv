@@ -25,6 +25,7 @@ module timer_wheel
   output logic                   expiry_valid,
   output logic [LOCAL_BITS-1:0]  expiry_window,
   input  logic                   take,
+  output logic                   retract,
   output logic [BUCKET_BITS-1:0] bucket,
   output logic                   cleared
 );
@@ -74,8 +75,9 @@ module timer_wheel
   // update once the window has armed again for another bucket: each bank
   // keeps up to SLOTS such clears and writes the oldest in a cycle without
   // an arm, a row clear or a row read. A clear that finds both places taken
-  // is dropped. An arm of a window cancels its waiting clear, so that a
-  // clear never follows a newer arm.
+  // is dropped. An arm of a window for the row of its clear drops or cancels
+  // that clear, so that a clear never follows a newer arm of its row; an arm
+  // for another row leaves the clear of the old row to be written.
   logic                   request_valid;
   logic [LOCAL_BITS-1:0]  request_window;
   logic [BUCKET_BITS-1:0] request_bucket;
@@ -96,7 +98,8 @@ module timer_wheel
   end
 
   assign request_live = request_valid & armed[request_window] &
-                        ~(arm_valid & (arm_window == request_window));
+                        ~(arm_valid & (arm_window == request_window) &
+                          (arm_bucket == request_bucket));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,14 +144,18 @@ module timer_wheel
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       assign cancel[slot] = arm_bank[bank] & slot_valid[slot] &
-                            (slot_window[slot] == arm_window[SLOT_BITS-1:0]);
+                            (slot_window[slot] == arm_window[SLOT_BITS-1:0]) &
+                            (slot_bucket[slot] == arm_bucket);
       assign served[slot] = unarm_bank[bank] & (pick == 1'(slot));
       assign remain[slot] = slot_valid[slot] & ~served[slot] & ~cancel[slot];
     end
 
-    // A request takes a place freed in its own cycle
-    assign known        = (slot_valid[0] & (slot_window[0] == request_window[SLOT_BITS-1:0])) |
-                          (slot_valid[1] & (slot_window[1] == request_window[SLOT_BITS-1:0]));
+    // A request takes a place freed in its own cycle; a clear of the same
+    // window and row that already waits stands for it
+    assign known        = (slot_valid[0] & (slot_window[0] == request_window[SLOT_BITS-1:0]) &
+                           (slot_bucket[0] == request_bucket)) |
+                          (slot_valid[1] & (slot_window[1] == request_window[SLOT_BITS-1:0]) &
+                           (slot_bucket[1] == request_bucket));
     assign enqueue      = request_live & (request_window[LOCAL_BITS-1] == 1'(bank)) & ~known &
                           ~(&remain);
     assign enqueue_slot = remain[0];
@@ -270,13 +277,12 @@ module timer_wheel
   logic [WINDOWS-1:0]    live_pending;
   logic [WINDOWS-1:0]    lowest;
   logic [LOCAL_BITS-1:0] lowest_index;
-  logic                  retract;
 
   assign live_pending = pending & armed;
   assign lowest       = live_pending & (~live_pending + 1'b1);
 
   // A waiting expiry of a window that is no longer armed is withdrawn, and
-  // the next one takes its place
+  // the next one takes its place; the expiry select restarts its wait count
   assign retract = expiry_valid & ~take & ~armed[expiry_window];
 
   always_comb begin
