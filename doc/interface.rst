@@ -312,7 +312,12 @@ and 64 to 127) keeps up to two such clears and writes the older in a cycle in
 which it takes no arm, no row clear and no row read. A clear that finds both
 places taken is dropped. Its entry then stays until its row drains and costs
 one update cycle there only if the window has armed again, for another
-bucket, by then. The window ignores that expiry.
+bucket, by then. The window ignores that expiry. A clear and an arm, or two
+clears, are matched by window and bucket: an arm of the window for the bucket
+of its clear, in the cycle the clear is asked for or while it waits, makes
+the clear unneeded, and a second clear of the same window and bucket stands
+for the first. An arm for another bucket, even in the next cycle, leaves the
+clear of the old row to be written, so that entry is cleared as well.
 
 A flush or a slide whose arrival is held leaves the timer of a window that held
 packets before it armed for the bucket it had. That arrival can therefore expire
@@ -331,7 +336,9 @@ makes timeouts later, never earlier.
 
 Each slice decides one packet or one timer expiry per core cycle. An expiry uses a
 cycle in which no packet is waiting, and one that has waited 64 cycles takes the
-next cycle ahead of the waiting packet. The release sequencer handles one beat or
+next cycle ahead of the waiting packet. Each expiry counts its wait from the cycle
+in which the wheel offers it. An expiry that the wheel withdraws because its
+window has emptied (section 3.4) leaves no wait to the next one. The release sequencer handles one beat or
 one slot write per cycle. When its queue is nearly full, the window update stops
 and packets wait in the ingress queue. A stream of back-to-back packets into one
 window, or into one slice, is accepted at one per cycle while it is in sequence and
@@ -394,7 +401,8 @@ An expiry that waits behind a stream of packets takes at most 65 cycles. The
 windows to expire of a row are those that still hold packets and were armed in its
 bucket, and those that have armed again for another bucket while an entry in the
 row stayed because its clear was dropped (section 3.4). A window that has emptied
-costs the drain nothing. A wheel row with *n* windows to
+costs the drain nothing, and neither does one that has emptied and armed again
+for another bucket unless its clear was dropped so. A wheel row with *n* windows to
 expire keeps the wheel busy for at most 65 *n* + 4 cycles after its tick while the
 ingress queue of the slice is never empty, and *n* + 4 cycles when it is empty.
 An arm of a bank in the cycle of that bank's row clear puts the clear back by one
