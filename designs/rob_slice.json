@@ -65,7 +65,10 @@
       "+test=pair_timeout",
       "+test=pair_bank",
       "+test=pair_bank +bank=1",
-      "+test=rearm"
+      "+test=rearm",
+      "+test=expiry_wait",
+      "+test=expiry_wait +windows=2",
+      "+test=rearm_clear"
     ]
   },
   "spec": "doc/interface.rst",

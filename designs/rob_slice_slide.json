@@ -65,7 +65,7 @@
       "+test=windows +revision=slide",
       "+test=fragments +revision=slide",
       "+test=slots +revision=slide",
-      "+test=timeouts +revision=slide",
+      "+test=timeouts +revision=slide +wheel_cases",
       "+test=registers +revision=slide",
       "+test=latency +revision=slide",
       "+test=stalls +seed=3 +revision=slide",

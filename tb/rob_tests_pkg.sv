@@ -1804,6 +1804,13 @@ package rob_tests_pkg;
         rearm_slice(s, 1, lowest, latest);
         $display("rearm slice %0d: %0.2f Mpps, timeouts within %0d cycles", s, lowest, latest);
       end
+
+      // the expiry_wait and rearm_clear runs, for a list without room for them
+      if ($test$plusargs("wheel_cases")) begin
+        expiry_wait_trials(1);
+        expiry_wait_trials(2);
+        rearm_clear_forms();
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -3142,6 +3149,279 @@ package rob_tests_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Withdrawn expiries and re-armed windows under a one-slice stream
+    // -------------------------------------------------------------------------
+
+    int          stream_window;
+    logic [15:0] stream_next;
+    bit          stream_on;
+
+    // both cases count cycles from the buckets of the first core reset
+    task first_bucket_timers(int tick, int timeout);
+      if (bus.cycle + 300 > reset_end_cycle + FIRST_BUCKET) begin
+        drain();
+        apply_reset(1'b1, 1'b0, 4);
+        wait_engine_ready();
+      end
+      program_timers(tick, timeout);
+      if (bus.cycle >= reset_end_cycle + FIRST_BUCKET)
+        fail("timer settings not written in the first bucket after a core reset");
+      wait_tick_settled();
+    endtask
+
+    function longint to_tick();
+      return cycles_to_tick(reset_end_cycle + FIRST_BUCKET, tick_period);
+    endfunction
+
+    // an unused window of one wheel bank of a slice
+    function int fresh_bank_window(int slice, int bank);
+      int window;
+      for (int tries = 0; tries < 400; tries++) begin
+        window = slice + SLICES * (64 * bank + $urandom_range(63, 0));
+        if (!window_used[window] && !board.model.valid[window] && board.expected[window].size() == 0) begin
+          window_used[window] = 1'b1;
+          return window;
+        end
+      end
+      fail($sformatf("no unused window left in bank %0d of slice %0d", bank, slice));
+      return 0;
+    endfunction
+
+    task stream_start(int slice);
+      stream_window = fresh_window(slice);
+      stream_next   = 16'($urandom);
+      void'(push_packet(stream_window, stream_next));
+      stream_next++;
+      stream_on = 1'b1;
+    endtask
+
+    // Two packets stay queued, so the stream misses no cycle whichever of
+    // the bench's processes runs first on an edge.
+    task stream_cycle();
+      while (stream_on && send_queue.size() < 2) begin
+        void'(push_packet(stream_window, stream_next));
+        stream_next++;
+      end
+      @(posedge bus.core_clk);
+    endtask
+
+    task stream_stop();
+      stream_on = 1'b0;
+      wait_sent();
+    endtask
+
+    // the next packet offered, ahead of the queued stream
+    function void push_ahead(int window, logic [15:0] seq);
+      send_queue.push_front(sequenced_packet(window, seq, FRAG_NONE));
+    endfunction
+
+    // Slice 0 streams in sequence for the whole case, so a packet waits in
+    // its ingress queue in every cycle. In each trial two windows of slice 4
+    // and one or two of slice 0 hold a packet behind a gap, armed in one
+    // bucket. Slice 4 takes its expiries at once, and their beats (cycle T)
+    // mark the row. The gap packet of the first window of slice 0 is offered
+    // at T + 10, and that of the second at T + 49, 4 cycles later in each
+    // trial. Each comes 30 to 45 cycles into the wait of the expiry that the
+    // wheel offers for its window, so each packet must go first, and its
+    // window leaves in one beat in sequence. Two windows share a bank, and
+    // the wheel hands a row over in window order, so the lower one is
+    // offered first and the second when the first is withdrawn.
+    localparam int EXPIRY_SLICE  = 0;
+    localparam int EXPIRY_IDLE   = 4;
+    localparam int EXPIRY_TICK   = 199;
+    localparam int EXPIRY_TRIALS = 4;
+
+    task expiry_wait_trials(int windows);
+      int          offsets [2] = '{10, 49};
+      int          marks [2];
+      int          held [$];
+      int          bank;
+      int          swap;
+      logic [15:0] base [WINDOWS];
+      longint      due;
+      longint      apart;
+
+      first_bucket_timers(EXPIRY_TICK, 1);
+      stream_start(EXPIRY_SLICE);
+      for (int trial = 0; trial < EXPIRY_TRIALS; trial++) begin
+
+        // windows, armed in the middle of one bucket
+        marks[0] = fresh_window(EXPIRY_IDLE);
+        marks[1] = fresh_window(EXPIRY_IDLE);
+        held.delete();
+        bank = $urandom_range(1, 0);
+        for (int i = 0; i < windows; i++)
+          held.push_back(fresh_bank_window(EXPIRY_SLICE, bank));
+        if (windows == 2 && held[0] > held[1]) begin
+          swap    = held[0];
+          held[0] = held[1];
+          held[1] = swap;
+        end
+        foreach (marks[i])
+          base[marks[i]] = 16'($urandom);
+        foreach (held[i])
+          base[held[i]] = 16'($urandom);
+        while (to_tick() != (EXPIRY_TICK + 1) / 2)
+          stream_cycle();
+        push_steps(marks[0], '{step(base[marks[0]]), step(base[marks[0]] + 16'd2)});
+        foreach (held[i])
+          push_steps(held[i], '{step(base[held[i]]), step(base[held[i]] + 16'd2)}, 1'b0);
+        push_steps(marks[1], '{step(base[marks[1]]), step(base[marks[1]] + 16'd2)});
+
+        // timeouts of slice 4
+        while (!board.waiting_expiry(marks[0]) || !board.waiting_expiry(marks[1]))
+          stream_cycle();
+        while (board.waiting_expiry(marks[0]) || board.waiting_expiry(marks[1]))
+          stream_cycle();
+        due   = (last_release[marks[0]] > last_release[marks[1]]) ? last_release[marks[0]] : last_release[marks[1]];
+        apart = last_release[marks[0]] - last_release[marks[1]];
+        if (apart > 8 || apart < -8)
+          fail($sformatf("timeouts of windows %0d and %0d left %0d cycles apart, not from one row", marks[0],
+                         marks[1], apart));
+
+        // gap packets of slice 0
+        foreach (held[i]) begin
+          while (bus.cycle < due + offsets[i] + 4 * trial - 1)
+            stream_cycle();
+          push_ahead(held[i], base[held[i]] + 16'd1);
+        end
+        foreach (held[i])
+          while (board.model.held_count[held[i]] > 0 || board.expected[held[i]].size() > 0)
+            stream_cycle();
+        foreach (held[i])
+          $display("expiry_wait trial %0d: timeouts out at cycle %0d, window %0d offered its gap at +%0d, out in sequence at +%0d",
+                   trial, due, held[i], offsets[i] + 4 * trial, last_release[held[i]] - due);
+
+        repeat ($urandom_range(400, 300))
+          stream_cycle();
+      end
+      stream_stop();
+      wait_released(1000);
+    endtask
+
+    task test_expiry_wait();
+      int windows;
+      windows = 1;
+      void'($value$plusargs("windows=%d", windows));
+      if (windows < 1 || windows > 2)
+        fail($sformatf("expiry_wait takes one or two windows, not %0d", windows));
+      expiry_wait_trials(windows);
+    endtask
+
+    // In bucket c1, INGRESS_DEPTH - 5 windows of the slice and four more
+    // hold a packet behind a gap. In bucket c2 each of the four is filled,
+    // which empties it, and holds again, which arms it for c2: 30 cycles
+    // later (form A), in the next cycle (B), or after one packet that arms
+    // another window of its bank (C). Each group of the four has 20 idle
+    // cycles ahead of it, so every clear finds a free place. A stream into
+    // the slice runs from 600 cycles before the row of c1 comes due until
+    // it has drained. Only the INGRESS_DEPTH - 5 expiries may cost the
+    // stream an update cycle, which it absorbs with in_tready high.
+    localparam int CLEAR_TICK  = 2047;
+    localparam int CLEAR_LEAD  = 600;
+    localparam int CLEAR_AFTER = 400;
+
+    task rearm_clear_form(int form, int slice, output longint refused);
+      int          held [$];
+      int          refilled [4];
+      int          others [4];
+      logic [15:0] base [WINDOWS];
+      longint      stalls;
+      longint      start;
+      longint      last_expiry;
+      longint      accepted;
+      longint      bucket_end;
+      string       name;
+
+      name = (form == 0) ? "A" : (form == 1) ? "B" : "C";
+
+      // bucket c1, the current one while half of it is left
+      if (to_tick() < CLEAR_TICK / 2)
+        while (to_tick() != CLEAR_TICK + 1 - 64)
+          @(posedge bus.core_clk);
+      bucket_end = bus.cycle + to_tick();
+      for (int i = 0; i < ingress_depth - 5; i++) begin
+        held.push_back(fresh_window(slice));
+        base[held[i]] = 16'($urandom);
+        push_steps(held[i], '{step(base[held[i]]), step(base[held[i]] + 16'd2)});
+      end
+      for (int i = 0; i < 4; i++) begin
+        refilled[i]       = fresh_bank_window(slice, i % 2);
+        base[refilled[i]] = 16'($urandom);
+        push_steps(refilled[i], '{step(base[refilled[i]]), step(base[refilled[i]] + 16'd2)}, 1'b0);
+        if (form == 2) begin
+          others[i]       = fresh_bank_window(slice, i % 2);
+          base[others[i]] = 16'($urandom);
+          void'(push_packet(others[i], base[others[i]]));
+        end
+      end
+      wait_sent();
+      if (bus.cycle >= bucket_end)
+        fail($sformatf("rearm_clear form %s: arms of bucket c1 not sent within it", name));
+
+      // bucket c2
+      while (bus.cycle < bucket_end + 64)
+        @(posedge bus.core_clk);
+      for (int i = 0; i < 4; i++) begin
+        void'(push_packet(refilled[i], base[refilled[i]] + 16'd1, FRAG_NONE, 20));
+        if (form == 2)
+          void'(push_packet(others[i], base[others[i]] + 16'd2));
+        void'(push_packet(refilled[i], base[refilled[i]] + 16'd4, FRAG_NONE, (form == 0) ? 29 : 0));
+      end
+      wait_sent();
+
+      // stream across the row of c1
+      while (to_tick() != CLEAR_LEAD)
+        @(posedge bus.core_clk);
+      stream_start(slice);
+      wait_sent();
+      stalls   = ingress_stalls;
+      start    = bus.cycle;
+      accepted = accepted_total;
+      foreach (held[i])
+        while (board.waiting_expiry(held[i]))
+          stream_cycle();
+      last_expiry = 0;
+      foreach (held[i])
+        if (last_release[held[i]] > last_expiry)
+          last_expiry = last_release[held[i]];
+      repeat (CLEAR_AFTER)
+        stream_cycle();
+      stream_stop();
+      refused = ingress_stalls - stalls;
+      $display("rearm_clear form %s in slice %0d: %0d packets in %0d cycles, %0d expiries out by +%0d, in_tready low in %0d offered cycles",
+               name, slice, accepted_total - accepted, bus.cycle - start, held.size(), last_expiry - start, refused);
+
+      // gaps filled
+      for (int i = 0; i < 4; i++) begin
+        void'(push_packet(refilled[i], base[refilled[i]] + 16'd3));
+        if (form == 2)
+          void'(push_packet(others[i], base[others[i]] + 16'd1));
+      end
+      wait_sent();
+      wait_released(1000);
+    endtask
+
+    task rearm_clear_forms();
+      longint refused;
+      string  misses;
+
+      first_bucket_timers(CLEAR_TICK, 1);
+      misses = "";
+      for (int form = 0; form < 3; form++) begin
+        rearm_clear_form(form, 5 + form, refused);
+        if (refused > 0)
+          misses = {misses, $sformatf(" form %s %0d", (form == 0) ? "A" : (form == 1) ? "B" : "C", refused)};
+      end
+      if (misses != "")
+        fail($sformatf("rearm_clear: in_tready low during the stream, offered cycles refused by form:%s", misses));
+    endtask
+
+    task test_rearm_clear();
+      rearm_clear_forms();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
@@ -3167,6 +3447,8 @@ package rob_tests_pkg;
         "stalls":    test_stalls();
         "sweep":     test_sweep();
         "rearm":     test_rearm();
+        "expiry_wait": test_expiry_wait();
+        "rearm_clear": test_rearm_clear();
         "pair_stream":  test_pair_stream();
         "pair_timeout": test_pair_timeout();
         "pair_bank":    test_pair_bank();
