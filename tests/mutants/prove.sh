@@ -36,9 +36,11 @@ wanted() {
 
 # prove NAME TOP EXPECT ENGINE START READ_OPTIONS FILE...: runs SymbiYosys
 # and compares its verdict with EXPECT (PASS for a proof, FAIL for a
-# self-test). ENGINE is pdr (abc pdr), induction (smtbmc yices, two steps)
+# self-test). ENGINE is pdr (abc pdr), induction (smtbmc z3, two steps)
 # or bmc (abc bmc3 to 120 cycles, for a self-test that fails past the
-# wheel's 64-cycle clear).
+# wheel's 64-cycle clear). Induction runs on z3, not Yices, because the
+# wheel's expiry pick holds a 128-bit sum, on which the installed Yices can
+# pass a false property.
 # START is zeros, the start that the mutants check takes, or free, where the
 # harness applies the reset to an unknown state.
 prove() {
@@ -52,7 +54,7 @@ prove() {
   {
     case $engine in
       pdr)       printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n' ;;
-      induction) printf '[options]\nmode prove\ndepth 2\n\n[engines]\nsmtbmc yices\n\n' ;;
+      induction) printf '[options]\nmode prove\ndepth 2\n\n[engines]\nsmtbmc z3\n\n' ;;
       bmc)       printf '[options]\nmode bmc\ndepth 120\n\n[engines]\nabc bmc3\n\n' ;;
     esac
     printf '[script]\n'
@@ -121,9 +123,16 @@ prove context_bank3_unread context_store_miter FAIL pdr zeros "" \
 # the mask of the next waiting clear, as the select had it before, and fails
 # on the empty mask in the first such cycle; it leaves the second macro out,
 # since the search would then take too long to pass the wheel's clear.
-# wheel_request_new shows that a live request never finds its own window
-# among the waiting clears, so known never stops an enqueue, and ~known
-# stuck at 1 changes nothing.
+# wheel_request_new shows that a waiting clear never names the row of its
+# window's current arm, so a live request never finds its own window and
+# row among the waiting clears, known never stops an enqueue, and ~known
+# stuck at 1 changes nothing. It also shows that a clear asked for by an
+# armed window takes a free place and that a waiting clear leaves only when
+# written or cancelled by an arm of its own row. Its self-tests are an arm
+# that cancels nothing (wheel_arm_kept_clear) and the window-only matches of
+# the earlier wheel, one term at a time: an arm for another row that makes
+# the request not live, a waiting clear of another row that stands for the
+# request in place 0, and an arm for another row that cancels a clear.
 wheel="rtl/rob_pkg.sv rtl/macros/fakeregfile_64x64.sv rtl/sram_wheel.sv rtl/slice_regs.sv"
 
 mutate rtl/timer_wheel.sv "$src/timer_wheel_uncleared.sv" timer_wheel "^\(      end else if (clear_bank\[bank\]\)) begin\$" \
@@ -133,6 +142,12 @@ mutate rtl/timer_wheel.sv "$src/timer_wheel_idle_mask.sv" timer_wheel \
   "        write_mask = ROW_BITS'(1) << unarm_bit[bank];"
 mutate rtl/timer_wheel.sv "$src/timer_wheel_arm_kept_clear.sv" timer_wheel \
   "^\(      assign cancel\[slot\] = \)arm_bank\[bank\] \& " "\11'b0 \& "
+mutate rtl/timer_wheel.sv "$src/timer_wheel_live_window_only.sv" timer_wheel \
+  "^\(                          \)(arm_bucket == request_bucket));\$" "\11'b1);"
+mutate rtl/timer_wheel.sv "$src/timer_wheel_known_window_only.sv" timer_wheel \
+  "^\(                           \)(slot_bucket\[0\] == request_bucket)) |\$" "\11'b1) |"
+mutate rtl/timer_wheel.sv "$src/timer_wheel_cancel_window_only.sv" timer_wheel \
+  "^\(                            \)(slot_bucket\[slot\] == arm_bucket);\$" "\11'b1;"
 
 prove wheel_row_empty timer_wheel_check PASS induction zeros "" \
   $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
@@ -148,6 +163,12 @@ prove wheel_request_new timer_wheel_check PASS induction zeros "-G REQUESTS=1" \
   $wheel rtl/timer_wheel.sv tests/mutants/timer_wheel_check.sv
 prove wheel_arm_kept_clear timer_wheel_check FAIL bmc zeros "-G REQUESTS=1" \
   $wheel "$src/timer_wheel_arm_kept_clear.sv" tests/mutants/timer_wheel_check.sv
+prove wheel_live_window_only timer_wheel_check FAIL bmc zeros "-G REQUESTS=1" \
+  $wheel "$src/timer_wheel_live_window_only.sv" tests/mutants/timer_wheel_check.sv
+prove wheel_known_window_only timer_wheel_check FAIL bmc zeros "-G REQUESTS=1" \
+  $wheel "$src/timer_wheel_known_window_only.sv" tests/mutants/timer_wheel_check.sv
+prove wheel_cancel_window_only timer_wheel_check FAIL bmc zeros "-G REQUESTS=1" \
+  $wheel "$src/timer_wheel_cancel_window_only.sv" tests/mutants/timer_wheel_check.sv
 
 # -----------------------------------------------------------------------------
 # Window update: every term of opens_below stuck at 1

@@ -179,25 +179,135 @@ module timer_wheel_check
   // Waiting clears
   // ---------------------------------------------------------------------------
 
-  // A waiting clear names a window that has not armed since its request, so
-  // a live request never finds its own window waiting and a bank never holds
-  // one clear twice.
+  // A clear and an arm, or two clears, are matched by window and bucket
+  // (interface specification, section 3.4). A waiting clear never names the
+  // row of its window's current arm, so a live request never finds its own
+  // window and row waiting, and known never stops an enqueue. A clear that
+  // an armed window asks for takes a free place, and a waiting clear leaves
+  // only when it is written or its window arms again for its row.
   if (REQUESTS) begin : g_requests
+    logic [WINDOWS-1:0]                  has_armed;
+    logic [WINDOWS-1:0][BUCKET_BITS-1:0] last_bucket;
+    logic                                asked_valid;
+    logic [LOCAL_BITS-1:0]               asked_window;
+    logic [BUCKET_BITS-1:0]              asked_bucket;
+    logic                                needed;
+
+    // Last arm of each window
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        has_armed <= '0;
+      end else if (arm_valid) begin
+        has_armed[arm_window] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arm_valid) begin
+        last_bucket[arm_window] <= arm_bucket;
+      end
+    end
+
+    // An armed context write stores the bucket that goes to the wheel with
+    // its arm, and every other context write keeps the bucket it read. So
+    // once a window has armed after the reset, its disarm names the bucket
+    // of its last arm.
+    always_comb begin
+      if (disarm_valid && has_armed[disarm_window]) begin
+        assume (disarm_bucket == last_bucket[disarm_window]);
+      end
+    end
+
+    // Clear asked for
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        asked_valid <= 1'b0;
+      end else begin
+        asked_valid <= disarm_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      asked_window <= disarm_window;
+      asked_bucket <= disarm_bucket;
+    end
+
+    assign needed = asked_valid & u_timer_wheel.armed[asked_window] &
+                    ~(arm_valid & (arm_window == asked_window) & (arm_bucket == asked_bucket));
+
+    // Invariants of the request stage
+    always_comb begin
+      assert ((u_timer_wheel.armed & ~has_armed) == '0);
+      assert (u_timer_wheel.request_valid == asked_valid);
+      if (asked_valid) begin
+        assert (u_timer_wheel.request_window == asked_window);
+        assert (u_timer_wheel.request_bucket == asked_bucket);
+      end
+      if (asked_valid && u_timer_wheel.armed[asked_window]) begin
+        assert (asked_bucket == last_bucket[asked_window]);
+      end
+    end
+
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      logic [1:0]      slot_valid;
-      logic [1:0][5:0] slot_window;
+      logic [1:0]                  slot_valid;
+      logic [1:0][5:0]             slot_window;
+      logic [1:0][BUCKET_BITS-1:0] slot_bucket;
+      logic                        write;
+      logic [BUCKET_BITS-1:0]      write_row;
+      logic [63:0]                 write_data;
+      logic [63:0]                 write_mask;
+      logic                        taken_due;
+      logic [5:0]                  taken_window;
+      logic [BUCKET_BITS-1:0]      taken_bucket;
+      logic [1:0]                  kept_due;
+      logic [1:0][5:0]             kept_window;
+      logic [1:0][BUCKET_BITS-1:0] kept_bucket;
 
       assign slot_valid  = u_timer_wheel.g_bank[bank].slot_valid;
       assign slot_window = u_timer_wheel.g_bank[bank].slot_window;
+      assign slot_bucket = u_timer_wheel.g_bank[bank].slot_bucket;
+      assign write       = u_timer_wheel.g_bank[bank].u_sram.write;
+      assign write_row   = u_timer_wheel.g_bank[bank].u_sram.write_addr;
+      assign write_data  = u_timer_wheel.g_bank[bank].u_sram.write_data;
+      assign write_mask  = u_timer_wheel.g_bank[bank].u_sram.write_mask;
 
+      // Clears due in a place one cycle later
+      always_ff @(posedge clk) begin
+        taken_due    <= rst_n & needed & (asked_window[6] == 1'(bank)) & ~(&slot_valid);
+        taken_window <= asked_window[5:0];
+        taken_bucket <= asked_bucket;
+        for (int place = 0; place < 2; place++) begin
+          kept_due[place]    <= rst_n & slot_valid[place] &
+                                ~(write & (write_row == slot_bucket[place]) & (write_data == '0) &
+                                  (write_mask == 64'(1) << slot_window[place])) &
+                                ~(arm_valid & (arm_window == {1'(bank), slot_window[place]}) &
+                                  (arm_bucket == slot_bucket[place]));
+          kept_window[place] <= slot_window[place];
+          kept_bucket[place] <= slot_bucket[place];
+        end
+      end
+
+      // Waiting clears and the places they take
       always_comb begin
         for (int place = 0; place < 2; place++) begin
           if (slot_valid[place]) begin
-            assert (!u_timer_wheel.armed[{1'(bank), slot_window[place]}]);
+            assert (!(u_timer_wheel.armed[{1'(bank), slot_window[place]}] &&
+                      last_bucket[{1'(bank), slot_window[place]}] == slot_bucket[place]));
           end
         end
+        assert (!(&slot_valid && slot_window[0] == slot_window[1] && slot_bucket[0] == slot_bucket[1]));
         if (u_timer_wheel.request_live && u_timer_wheel.request_window[6] == 1'(bank)) begin
           assert (!u_timer_wheel.g_bank[bank].known);
+        end
+        if (taken_due) begin
+          assert ((slot_valid[0] && slot_window[0] == taken_window && slot_bucket[0] == taken_bucket) ||
+                  (slot_valid[1] && slot_window[1] == taken_window && slot_bucket[1] == taken_bucket));
+        end
+        for (int place = 0; place < 2; place++) begin
+          if (kept_due[place]) begin
+            assert ((slot_valid[0] && slot_window[0] == kept_window[place] && slot_bucket[0] == kept_bucket[place]) ||
+                    (slot_valid[1] && slot_window[1] == kept_window[place] && slot_bucket[1] == kept_bucket[place]));
+          end
         end
       end
     end
