@@ -234,6 +234,36 @@ stays open with the figure of the run named.
        notes' port table says so.
      - ``signoff`` shift mode at both levels, on the layout built from these
        constraints (open until that layout is signed off).
+   * - 5
+     - With the mend of case 3, the expiry select still restarted its wait
+       count only when it took an expiry. An expiry that the wheel withdrew
+       because its window had emptied left its count to the next expiry,
+       which then went ahead of a waiting packet after about 31 cycles of its
+       own rather than 64 (interface specification, sections 3.5 and 3.6):
+       with TICK_PERIOD 199 and TIMEOUT 1 beside a one-slice stream, a window
+       whose gap packet came about 30 cycles after the row was due left as
+       timeout and late instead of in sequence.
+     - Mended in the RTL (commit ``1ca42ed``): the wheel gives its withdrawal
+       to the expiry select, which restarts the count on it, so each expiry
+       waits its own 64 cycles from its offer.
+     - Bench runs ``test=expiry_wait`` and ``test=expiry_wait +windows=2``,
+       which fail on the RTL before the mend (bench run 02).
+   * - 6
+     - With the mend of case 3, the wheel matched a clear of a window's entry
+       against an arm of the window, or a waiting clear, by window alone. A
+       window that emptied and armed again for another bucket in the next
+       decision, or with one other arm between, kept its old entry, which cost
+       its row an update cycle although no clear had been dropped
+       (interface specification, section 3.4): ``in_tready`` fell for 6
+       cycles under a one-slice stream with ``INGRESS_DEPTH`` minus 5 windows
+       to expire.
+     - Mended in the RTL (commit ``1ca42ed``): the drop of a clear asked for
+       in the cycle of an arm, the cancel of a waiting clear by an arm, and
+       the skip of a request that a waiting clear stands for compare the
+       bucket as well.
+     - Bench run ``test=rearm_clear`` (forms B and C fail on the RTL before
+       the mend, bench run 02); ``wheel_request_new`` and three self-tests of
+       the bucket terms in ``make mutant-proofs`` (mutant run 04).
 
 4. Findings of the top clock plan review
 ========================================
