@@ -318,7 +318,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        steps.push_back(step(base));
      endfunction
  
-@@ -2718,6 +2745,719 @@
+@@ -2788,6 +2815,729 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -924,12 +924,22 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
 +        reg_expect(slice_address(s, WORD_SLIDES), 32'(board.model.slides[s]));
 +    endtask
 +
-+    // SLIDES read while a slice slides, between the count 40 cycles before
-+    // the read and the count at its response, and never lower than before
++    // Packets of one slice accepted and not yet decided, at most: the ingress
++    // register, three parser stages, the skid buffer's eight entries, one for
++    // each ingress credit and the window update's event (specification,
++    // sections 2.1, 4.1 and 4.2)
++    function int packets_in_flight();
++      return 1 + 3 + 8 + ingress_depth + 1;
++    endfunction
++
++    // SLIDES read while a slice slides, never lower than before and at most
++    // the count at the response. Slides of packets that wait between the
++    // ingress and the window update are not counted yet, so the count when
++    // the read is sent, less the packets in flight, bounds it from below.
 +    task slides_while_counting(int slice, int count);
 +      logic [31:0] data;
 +      logic [31:0] previous;
-+      logic [7:0]  low;
++      int          low;
 +      bit          sending;
 +
 +      previous = 0;
@@ -941,10 +951,10 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
 +          sending = 1'b0;
 +        end
 +        while (sending) begin
-+          low = board.model.slides[slice];
 +          wait_cycles(40);
++          low = int'(board.model.slides[slice]) - packets_in_flight();
 +          reg_read(slice_address(slice, WORD_SLIDES), data);
-+          if (data < 32'(low) || data > 32'(board.model.slides[slice]) || data < previous)
++          if (longint'(data) < longint'(low) || data > 32'(board.model.slides[slice]) || data < previous)
 +            fail($sformatf("slice %0d SLIDES reads %0d while counting, between %0d and %0d, after %0d", slice,
 +                           data, low, board.model.slides[slice], previous));
 +          previous = data;
@@ -1038,7 +1048,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
      // Pair streams: one slice at line rate, every window arming and emptying
      // -------------------------------------------------------------------------
  
-@@ -2921,6 +3661,10 @@
+@@ -3427,6 +4177,10 @@
  
      task run();
  
@@ -1049,7 +1059,7 @@ diff -ruN a/tb/rob_tests_pkg.sv b/tb/rob_tests_pkg.sv
        // power-on reset, judged by nothing before it ends
        repeat (2) @(posedge bus.axil_clk);
        apply_reset(1'b1, 1'b1, 8);
-@@ -2943,6 +3687,9 @@
+@@ -3452,6 +4206,9 @@
          "pair_stream":  test_pair_stream();
          "pair_timeout": test_pair_timeout();
          "pair_bank":    test_pair_bank();
