@@ -181,8 +181,9 @@ $(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/e
 # The router can stop with DRT-1231 on a pin of a net that the repair did not
 # touch; such nets are routed again too (s08: a scan-enable net of the
 # fragment map; s11d: net7196, the scan enable of the window update's loop
-# register newest[112], 35 minutes into the first pass).
-SLICE_ECO_NETS   ?= net7196
+# register newest[112], 35 minutes into the first pass). The names belong to
+# one netlist: s12's has no net7196, so none is named until its router asks.
+SLICE_ECO_NETS   ?=
 
 # Threshold swaps alone (vt) change no wire; empty runs the full repair and
 # routes the nets it touches. Clock sinks whose edge is slower than
