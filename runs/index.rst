@@ -141,6 +141,8 @@ m19        top       db65c00     mutants: all 27 of 30, control 16 of 20        
 m20        slide     db65c00     mutants: all 26 of 30, control 18 of 20             mutants-03-wheel-clears
            slice
 m21        slice     97486f7     mutants: all 28 of 30, control 19 of 20             mutants-03-wheel-clears
+b03        slide     2c7022a     bench 15 of 15 items pass, 900.1 Mpps;              bench-03-slide-reads
+           slice                 slide_counter passes at depths 8 and 20
 =========  ========  ==========  ==================================================  ==================================
 
 Run m05 is the top's draw with the final bench. Three mutants that an earlier
