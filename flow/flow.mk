@@ -181,18 +181,23 @@ $(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/e
 # The router can stop with DRT-1231 on a pin of a net that the repair did not
 # touch; such nets are routed again too (s08: a scan-enable net of the
 # fragment map; s11d: net7196, the scan enable of the window update's loop
-# register newest[112], 35 minutes into the first pass). The names belong to
-# one netlist: s12's has no net7196, so none is named until its router asks.
-SLICE_ECO_NETS   ?=
+# register newest[112], 35 minutes into the first pass; s12:
+# u_release_sequencer/_0196_, the scan input of entry[285], five minutes
+# into the first pass of the threshold-swap repair). The names belong to one
+# netlist.
+SLICE_ECO_NETS   ?= u_release_sequencer/_0196_
 
 # Threshold swaps alone (vt) change no wire; empty runs the full repair and
-# routes the nets it touches. Clock sinks whose edge is slower than
+# routes the nets it touches. The routed slice s12 missed setup by 73.2 ps,
+# on nets of 65 and 69 loads with up to 250 ps of slew, and the slew limit
+# on 13 pins of one broadcast net, which no swap mends, so its repair is the
+# full one. Clock sinks whose edge is slower than
 # SLICE_ECO_CLOCK_SLEW ps at SS get a buffer of their own first, and only
 # the nets of those buffers are routed again: 14 release-sequencer
 # flip-flops of the mended RTL's slice, on three leaf nets, saw up to
 # 106.2 ps of clock slew at TT against 60 ps, and 88 to 115 ps at SS; the
 # next slowest sinks had 65 ps at SS and met the limit at TT.
-SLICE_ECO_MOVES  ?= vt
+SLICE_ECO_MOVES  ?=
 SLICE_ECO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
 SLICE_ECO_CLOCK_SLEW   ?= 70
 
