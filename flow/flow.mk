@@ -183,9 +183,10 @@ $(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/e
 # fragment map; s11d: net7196, the scan enable of the window update's loop
 # register newest[112], 35 minutes into the first pass; s12:
 # u_release_sequencer/_0196_, the scan input of entry[285], five minutes
-# into the first pass of the threshold-swap repair). The names belong to one
-# netlist.
-SLICE_ECO_NETS   ?= u_release_sequencer/_0196_
+# into the first pass of the threshold-swap repair, and _0672_, the scan
+# input of g_late[3].late_data[24], in the third pass of the full repair).
+# The names belong to one netlist.
+SLICE_ECO_NETS   ?= u_release_sequencer/_0196_ u_release_sequencer/_0672_
 
 # Threshold swaps alone (vt) change no wire; empty runs the full repair and
 # routes the nets it touches. The routed slice s12 missed setup by 73.2 ps,
