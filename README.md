@@ -14,97 +14,114 @@ The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
 by unit.
 
-## Status: the design of record changed after release 1.0.1; its slice is signed off again, its top and slide revision are not
+## Status: the design of record changed after release 1.0.1; no level of it is signed off yet
 
 Release 1.0.1 (below) is the last signed-off release, of the RTL at `d226007`.
-Two faults found since then change the design of record, and every level must
-be laid out and signed off again:
+Four faults found since then change the design of record, and every level must
+be laid out and signed off again. The RTL of record is that of `1ca42ed`:
 
 - the timer wheel kept the entry of a window that had emptied, and handed it to
   the window update as an expiry that cost an update cycle, so that rows drained
   slowly, ticks were dropped and the wheel ran up to eight times slower than
-  TICK_PERIOD says (design review, implementation finding 3). The RTL is mended
-  at `dbe5866`: a row hands out only the entries of windows that are still
+  TICK_PERIOD says (design review, implementation finding 3). Mended at
+  `dbe5866`: a row hands out only the entries of windows that are still
   armed, and the entry of a window that empties is cleared (interface
-  specification, section 3.4). The bench's new runs `pair_stream`,
-  `pair_timeout` and `pair_bank` fail on the RTL before the mend and pass on
+  specification, section 3.4). The bench's runs `pair_stream`,
+  `pair_timeout` and `pair_bank` fail on the RTL before that mend and pass on
   it at `INGRESS_DEPTH` 8 and 20 (`make bench-depth`): pairs at one packet a
   cycle are accepted at 900.09 Mpps in every 4,000 cycles, against 879.8 Mpps
   before, and a packet held beside them times out after 2,901 cycles, against
-  18,650. The trace match takes the same wheel change into its reference
-  (`tests/trace/wheel_mend.patch`) and still matches;
+  18,650;
+- with that mend, an expiry that the wheel withdrew left its wait count to the
+  next expiry, which then went ahead of a waiting packet after about 31
+  cycles of its own rather than 64 (implementation finding 5); and a window
+  that emptied and armed again for another bucket at once kept its old entry,
+  because a clear was matched to an arm or a waiting clear by window alone
+  (implementation finding 6). Mended at `1ca42ed`: the expiry select restarts
+  its count when the wheel withdraws an expiry, and clears are matched by
+  window and bucket (interface specification, sections 3.4 and 3.5). The
+  bench's runs `expiry_wait`, `expiry_wait +windows=2` and `rearm_clear`
+  fail on `a001ec3`, the RTL before this mend, and pass on it at both depths
+  (bench run 02); the slide revision's `timeouts` run carries the same cases.
+  `wheel_request_new` in `make mutant-proofs` is restated for row-matched
+  clears and passes by induction, and three self-tests, each putting back the
+  window-only match of one term, fail as they should (mutant run 04);
 - scan enable was timed in no sign-off mode (implementation finding 4). Both
   shift SDCs now time `scan_en` as an input with the mode's budget, the
   slice's views carry its arcs into the top's shift mode, and the integration
   notes' port table says so. The slice's sign-off under these constraints
-  passes (run s11e); the top's has not run.
+  passed on the layout of `dbe5866` (run s11e), which is no longer the RTL
+  of record; the top's has not run.
 
-The rates over seeds and long workloads, measured again on the mended RTL
-(interface specification, section 3.5), stay a listed miss: 7 and 2 of 50
-windows of 4,000 cycles fall below 900 Mpps at `INGRESS_DEPTH` 8 and 20
-(lowest 890.18 and 897.38 Mpps), and 1 and 1 of 8 windows of 56,000 cycles
-(899.88 and 899.89), each after at least 21 cycles with a release beat in
-each. `make throughput-long` and `make throughput-seeds` fail a run below
-its row's lowest rate, or a miss whose first refusal follows fewer than 8
-busy release cycles (`tests/throughput/open.toml`).
+The trace match takes both wheel mends into its reference
+(`tests/trace/wheel_mend.patch`, the timer wheel, the expiry select and
+their connection, nothing in the window update) and still matches.
 
-The bench's mutants on the mended RTL meet both bars at every level, and
-every survivor left is one that mutant runs 02 and 03 show to change no
-output (by proof, `make mutant-proofs`, and for `credits_returned` at the
-top's ports by cycle count): in a CI dry run on a
-fresh clone of `d19eec8`, the slice and the slide slice caught 28 of 30 and
-19 of 20, the top 28 of 30 and 20 of 20. The survivors are the write enable
-of wheel bank 1 stuck at 1, `~known` stuck at 1 in bank 1, release 1.0.1's
-`opens_below` term, and at the top the context bank 3 read select and
-`credits_returned` of slice 4. The bench's `timeouts` run now also runs the
-rearm pattern, with a window held behind a gap in both wheel banks, in every
-slice, and the `latency` run checks the first bucket after a core reset; on
-copies of the RTL with the survivors of the earlier top and slide draws
-(lost clears in one slice, a wheel bank's write clock, the prescaler's
-count) they fail (mutant run 03, section 7). The drawn prescaler mutant, on
-the tick register's reset, is argued over the cycles, not proved, to change
-no output. Open: at `INGRESS_DEPTH` 20 the slide revision's `slide_counter`
-run fails (`slice 3 SLIDES reads 150 while counting, between 151 and 177`),
-on the bench before this change too; its cause has not been looked into.
+The rates over seeds and long workloads, measured again at `1ca42ed`
+(`make throughput-seeds`, `make throughput-long`), equal those before the
+second mend and stay a listed miss (interface specification, section 3.5): 7
+and 2 of 50 windows of 4,000 cycles fall below 900 Mpps at `INGRESS_DEPTH` 8
+and 20 (lowest 890.18 and 897.38 Mpps), and 1 and 1 of 8 windows of 56,000
+cycles (899.88 and 899.89), each after at least 21 cycles with a release
+beat in each. Both targets fail a run below its row's lowest rate, or a miss
+whose first refusal follows fewer than 8 busy release cycles
+(`tests/throughput/open.toml`).
 
-Layout of the mended RTL (`runs/slice-07-wheel-mend.rst`). The figures come
-from one build folder: `make signoff THREADS=8` at `4f373d1` built the base
-slice, its first repair and the top's placement and tree; the later stages
-were run by the flow's own targets (`make slice-eco slice-eco-abstract`,
-the top's routed stages, `make slice-slide`) at `1139ad0` and sign-off by
-`signoff run` at `ef0714f`, each stage kept by its key. A CI dry run on a
-fresh clone of `ef0714f` passed 20 of 20 steps in 2,301 s.
+The bench's mutants at `1ca42ed` meet both bars at every level: in
+`signoff run --only lock,design,bench,coverage,mutants` at `128c486`, the
+slice and the slide slice caught 28 of 30 and 19 of 20, the top 28 of 30 and
+20 of 20. The slice and the slide slice left the survivors of earlier draws (the write enable of wheel
+bank 1 stuck at 1, `~known` stuck at 1 in bank 1, release 1.0.1's
+`opens_below` term) and the top its two (the context bank 3 read select and
+`credits_returned` of slice 4), each shown by mutant runs 02 to 04 to change
+no output (by proof, `make mutant-proofs`, and for `credits_returned` at the
+top's ports by cycle count). The drawn prescaler mutant of an earlier draw,
+on the tick register's reset, is argued over the cycles, not proved. The
+slide revision's `slide_counter` run, which failed at `INGRESS_DEPTH` 20,
+held SLIDES to a bound that assumed every accepted packet decided within 50
+cycles; the counter counts decided slides, and the bound now allows for the
+packets in flight (bench run 03). It passes at both depths.
 
-- slice, base revision: **signed off**. Run s11e, the routed slice s11d
-  with 72 threshold swaps and 3 clock buffers, gives `SIGNOFF PASS
-  rob_slice` with the release bars at `ef0714f` (setup +4.5 ps, hold
-  +2.1 ps, routed and extracted; clock slew 58.97 ps at TT against 60, a thin
-  margin; DRC, LVS,
-  equivalence, bench, mutants; both modes, with `scan_en` timed as an input
-  in shift mode). The window-update loop kept 61.4 ps at SS on s11d,
-  against the 60 ps the slide ECO keeps; it was not measured again on s11e,
-  whose changes lie outside the loop. The slice's loop registers needed a
-  placement region to stay within the plan's 30 um loop span, and a first
-  form of the mend overflowed global routing. The first sign-off, of s11d,
-  failed `clocks`: 14 release-sequencer flip-flops at up to 106.2 ps of
-  clock slew at TT, which the routed repair now mends by buffering clock
-  sinks by their edge rate (`SLICE_ECO_CLOCK_SLEW` in `flow/flow.mk`);
-- slice, slide revision: the patch is regenerated for the new netlist
-  (`eco/slide_nets.py`, 244 cells, 20 pins moved) and applied to s11e
-  (after 51 threshold swaps on estimates, setup +4.5 ps); its detailed
-  routing was ended by the kernel's out-of-memory killer 80 minutes in,
-  beside the top's routing, the slice's sign-off and a CI run (47 GB), so
-  the slide revision is not routed or signed off;
-- top: routed on the slice's views with no router violation (setup -7.8 ps,
-  hold -6.3 ps, 30 slew misses before its routed repair); the routed repair
-  was in detailed routing when this status was written. Its ports stage
-  (which needs `flow/rob_top/flat_hold_pins.txt` regenerated from flat
-  timing of the new top), sign-off in both revisions and flat timing are
-  still to run.
+Layout of the RTL of record (`runs/slice-08-row-matched-clears.rst`). The
+figures come from one build folder on a fresh clone: `make slice-gds
+slice-abstract FLOW_CORES=8` at `1ca42ed` built the base slice, and the
+top's stages (`make top-final`) and the slice's routed repair (`make
+slice-eco slice-eco-abstract`) ran beside each other, each stage kept by its
+key; the top's stages ran at `1ca42ed` and its repair at `6da6953`,
+with the same flow inputs. A CI dry run on a fresh clone of `c762dfe`
+passed 20 of 20 steps in 1,261 s.
 
-So the top levels of the mended RTL are not signed off, the sign-off
-figures below are release 1.0.1's, and release 1.1's candidate top t21 (top
-run 09) was built on the RTL before the mend.
+- slice, base revision, run s12: routed with no router violation in 1 h 47
+  min, and extracted it misses setup by 73.2 ps at SS on implementation
+  finding 2's path (ingress queue count, head window, the fragment map's
+  128-row select), with 13 D pins of one broadcast net of the fragment map
+  up to 6.5 ps over the 320 ps slew limit and hold -0.4 ps at FF. The flow's
+  threshold-swap repair cannot mend a slew miss, and its first run stopped
+  at DRT-1231 on an untouched scan net; the routed repair of record is
+  therefore the full repair (`SLICE_ECO_MOVES` empty in `flow/flow.mk`),
+  which buffers the slow nets, resizes and swaps on the worst paths and
+  routes only the nets it touched. Its first run stopped at DRT-1231 on a
+  second untouched scan net, in its third routing pass; with both nets
+  named (`SLICE_ECO_NETS`), the repair was in detailed routing when this
+  status was written, so the repaired slice (s12e), its views and its
+  sign-off are not in these figures. The window-update loop's estimate at
+  placement fell to 15.9 ps (36.7 ps in run 07); the routed loop slack,
+  which the slide ECO needs at 60 ps, has not been measured;
+- slice, slide revision: the slide patch (`eco/slide_gates.tcl`) is written
+  from the repaired slice's netlist (`eco/slide_nets.py`, `slide_gates.py`)
+  and must be made again from the new one; not run;
+- top, run t23: placed, given its clock tree and routed on s12's views with
+  no router violation (detailed routing 53 min); before its routed repair,
+  setup -18.6 ps (one endpoint), hold -23.0 ps (16 endpoints) and one slew
+  miss. Its routed repair (every signal net routed again, no router
+  violation) reads setup -2.6 ps on three endpoints, hold +5.2 ps and no
+  slew miss, extracted; its GDS waits for the repaired slice. Its ports stage (which needs
+  `flow/rob_top/flat_hold_pins.txt` made again from flat timing of the new
+  top), sign-off in both revisions and flat timing are still to run.
+
+So no level of the RTL of record is signed off, the sign-off figures below
+are release 1.0.1's, and release 1.1's candidate top t21 (top run 09) was
+built on the RTL before both wheel mends.
 
 ## Release 1.0.1
 
