@@ -82,9 +82,17 @@ routing) and stopped in the third pass at DRT-1231 on the scan input of
 ``u_release_sequencer/g_late[3].late_data[24]``, net
 ``u_release_sequencer/_0672_``, which the repair had not touched either.
 Both failing pins are SI pins of release-sequencer flip-flops.
-``SLICE_ECO_NETS`` in ``flow/flow.mk`` now names both nets, and that run
-(26 nets) was in its second routing pass when this record was written; its
-result, extracted timing and sign-off are not in this record.
+``SLICE_ECO_NETS`` in ``flow/flow.mk`` now names both nets. That run, s12e
+(the same repair, 26 nets), routed with no violation after eight passes
+(1,714, 875, 836, 6, 3, 3, 0 and 0 violations) in about 70 minutes, beside
+the top's repair for its first half, and wrote the repaired slice's GDS and
+views. Extracted::
+
+    [INFO FLW-0964] after the repair: setup -25.4 ps (10 endpoints under 0), hold 5.5 ps, 0 pins over the slew limit
+
+The slew misses are mended, and the setup gap from the repair's estimate
+(+11.2 ps) to the extraction is 36.6 ps; its paths were not read, and
+s12e's sign-off has not been run.
 
 3. Top on s12's views (t23)
 ===========================
@@ -109,14 +117,13 @@ repair. Extracted::
 
     [INFO FLW-0964] after the repair: setup -2.6 ps (3 endpoints under 0), hold 5.2 ps, 0 pins over the slew limit
 
-Its GDS waits for the repaired slice's layout, and its three setup misses
-for the ports stage and a reading on the repaired slice's views; they were
-not looked at.
+Its GDS and the ports stage are still to run, and its three setup misses,
+read on s12's views, were not looked at.
 
 4. Still to run
 ===============
 
-The slice's repair through routing, extraction and its views; the slide
+Setup of the repaired slice (s12e, -25.4 ps extracted); the slide
 patch made again from the repaired slice's netlist and carried to it; the
 top's repair on the repaired slice's layout, its ports stage with
 ``flow/rob_top/flat_hold_pins.txt`` made again from flat timing of the new

@@ -102,9 +102,11 @@ passed 20 of 20 steps in 1,261 s.
   which buffers the slow nets, resizes and swaps on the worst paths and
   routes only the nets it touched. Its first run stopped at DRT-1231 on a
   second untouched scan net, in its third routing pass; with both nets
-  named (`SLICE_ECO_NETS`), the repair was in detailed routing when this
-  status was written, so the repaired slice (s12e), its views and its
-  sign-off are not in these figures. The window-update loop's estimate at
+  named (`SLICE_ECO_NETS`), the repair s12e routed with no violation and
+  wrote its views. Extracted, s12e still misses setup by 25.4 ps at SS on
+  10 endpoints (its estimate before routing read +11.2 ps), with hold
+  +5.5 ps and no slew miss, so it is not signed off and its sign-off has
+  not been run. The window-update loop's estimate at
   placement fell to 15.9 ps (36.7 ps in run 07); the routed loop slack,
   which the slide ECO needs at 60 ps, has not been measured;
 - slice, slide revision: the slide patch (`eco/slide_gates.tcl`) is written
@@ -115,7 +117,7 @@ passed 20 of 20 steps in 1,261 s.
   setup -18.6 ps (one endpoint), hold -23.0 ps (16 endpoints) and one slew
   miss. Its routed repair (every signal net routed again, no router
   violation) reads setup -2.6 ps on three endpoints, hold +5.2 ps and no
-  slew miss, extracted; its GDS waits for the repaired slice. Its ports stage (which needs
+  slew miss, extracted; its GDS is still to run. Its ports stage (which needs
   `flow/rob_top/flat_hold_pins.txt` made again from flat timing of the new
   top), sign-off in both revisions and flat timing are still to run.
 
