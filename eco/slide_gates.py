@@ -52,6 +52,7 @@ class Routed:
         body = re.search(r"module\s+rob_slice\b(.*?)endmodule", text, re.S).group(1)
         self.insts = {}
         self.by_output = collections.defaultdict(list)
+        self.loads = collections.defaultdict(list)
         for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.S | re.M):
             cell, name, conns = match.groups()
             if cell in ("wire", "input", "output", "inout", "assign"):
@@ -65,6 +66,9 @@ class Routed:
             for out in ("Y", "QN"):
                 if out in pins:
                     self.by_output[pins[out]].append(name)
+            for pin, net in pins.items():
+                if pin not in ("Y", "QN"):
+                    self.loads[net].append((name, pin))
 
     def pin(self, inst, pin):
         if inst not in self.insts:
@@ -173,16 +177,40 @@ def isolate(groups, routed):
 # Patch
 # -----------------------------------------------------------------------------
 
-def expect(routed, inst, kind, pins):
-    """The cell is a kind at any threshold, each listed pin on one of its
-    nets"""
-    master = routed.insts[inst][0]
-    if not re.fullmatch(rf"{kind}_ASAP7_75t_(L|SL)", master):
-        sys.exit(f"slide_gates: {inst} is a {master}, not a {kind}")
-    for pin, (term, nets) in pins.items():
-        if routed.pin(inst, pin) not in nets:
-            sys.exit(f"slide_gates: {inst} ({master}) pin {pin} is on {routed.pin(inst, pin)}, "
-                     f"which is not {term}")
+def term_gate(routed, net, terms, shared=()):
+    """The gate that forms the product A & B of a sum of products whose
+    output is NET, as (gate, pin of A, pin of B). TERMS gives the nets equal
+    to A and to B. The sum is an AO21 (A1 & A2 | B), an AO32 (A1 & A2 & A3 |
+    B1 & B2) or OR gates over AND2 gates; an OR gate's input is followed
+    only when its net feeds that OR gate alone or pins of SHARED besides, so
+    that a change of the product reaches no other load."""
+    (a_name, a_nets), (b_name, b_nets) = terms
+    gate = routed.driver(net)
+    master = routed.insts[gate][0]
+    kind = re.fullmatch(r"(\w+?)x\w+_ASAP7_75t_(?:L|SL)", master)
+    kind = kind.group(1) if kind else master
+    pairs = {"AO21": [("A1", "A2")], "AO32": [("B1", "B2")], "AND2": [("A", "B"), ("B", "A")]}
+    found = []
+    for a_pin, b_pin in pairs.get(kind, []):
+        if routed.pin(gate, a_pin) in a_nets and routed.pin(gate, b_pin) in b_nets:
+            found.append((gate, a_pin, b_pin))
+    if re.fullmatch(r"OR[2-5]", kind):
+        for pin, input_net in sorted(routed.insts[gate][1].items()):
+            if pin == "Y" or input_net not in routed.by_output:
+                continue
+            loads = [load for load in routed.loads[input_net] if load != (gate, pin)]
+            if all(load in shared for load in loads):
+                found += term_gate(routed, input_net, terms, shared)
+    return found
+
+
+def find_term(routed, net, terms, shared=()):
+    """The one product of term_gate, or an exit naming what was found"""
+    found = term_gate(routed, net, terms, shared)
+    if len(found) != 1:
+        names = " & ".join(name for name, _ in terms)
+        sys.exit(f"slide_gates: {len(found)} gates form {names} in front of {net}: {found}")
+    return found[0]
 
 
 def buffer_root(routed, net):
@@ -243,17 +271,20 @@ def main(work):
     # is is_flush, which keeps their timing-critical paths as they are:
     # rec_tail = (~frag_first & is_flush) | other kinds, and
     # rec_write = insert terms | (frag_first & is_flush).
-    tail_gate = routed.driver(routed.net("rec_tail"))
-    write_gate = routed.driver(routed.net("rec_write"))
-    expect(routed, tail_gate, "AO21x1", {"A1": ("~frag_first", terms["~frag_first"]),
-                                         "A2": ("is_flush", terms["is_flush"])})
-    expect(routed, write_gate, "AO32x1", {"B1": ("frag_first", terms["frag_first"]),
-                                          "B2": ("is_flush", terms["is_flush"])})
+    # Synthesis gives the products as a pin pair of a compound gate or as an
+    # AND2 behind OR gates; the write's product may also feed the newest
+    # register's held_flush bit, which takes the slide as well.
+    held_flush_d = (f"{WINDOW}newest[{NEWEST_FIELDS['held_flush']}]$_DFF_P_", "D")
+    tail_gate, tail_pin, _ = find_term(routed, routed.net("rec_tail"),
+                                       [("~frag_first", terms["~frag_first"]), ("is_flush", terms["is_flush"])])
+    write_gate, write_pin, flush_pin = find_term(routed, routed.net("rec_write"),
+                                                 [("frag_first", terms["frag_first"]), ("is_flush", terms["is_flush"])],
+                                                 shared=[held_flush_d])
 
     # Final gates in front of the D nets, one level each. The flush decision
     # arrives late, so it enters here and not in the terms above. It is read
     # from the write gate's copy.
-    is_flush = routed.pin(write_gate, "B2")
+    is_flush = routed.pin(write_gate, flush_pin)
     read = [(f"below_arrival[{residue}]", net) for residue, net in sorted(below_nets.items())]
     read += [("base_wrapped", terms["base_wrapped"][0]), ("any_low", terms["any_low"][0]), ("is_flush", is_flush)]
     held = f"{WINDOW}slide_held"
@@ -273,6 +304,9 @@ def main(work):
         "only_arrival": ("OR2x2_ASAP7_75t_L",  {"A": None, "B": held}),
         "held_flush":   ("OR2x2_ASAP7_75t_L",  {"A": None, "B": held}),
     }
+    # A write product that feeds held_flush already takes the slide there.
+    if held_flush_d in routed.loads[routed.insts[write_gate][1]["Y"]]:
+        del merges["held_flush"]
     for field, (master, pins) in merges.items():
         flop = f"{WINDOW}newest[{NEWEST_FIELDS[field]}]$_DFF_P_"
         new = f"{WINDOW}slide_{field}"
@@ -283,11 +317,11 @@ def main(work):
 
     # Record's tail and slot write
     final.append((f"{WINDOW}slide_rec_tail_gate", "AND2x2_ASAP7_75t_L",
-                  {"A": routed.pin(tail_gate, "A1"), "B": f"{WINDOW}slide_held_pre_n", "Y": f"{WINDOW}slide_tail_open"}))
-    splices.append((tail_gate, "A1", f"{WINDOW}slide_tail_open"))
+                  {"A": routed.pin(tail_gate, tail_pin), "B": f"{WINDOW}slide_held_pre_n", "Y": f"{WINDOW}slide_tail_open"}))
+    splices.append((tail_gate, tail_pin, f"{WINDOW}slide_tail_open"))
     final.append((f"{WINDOW}slide_rec_write_gate", "OR2x2_ASAP7_75t_L",
-                  {"A": routed.pin(write_gate, "B1"), "B": f"{WINDOW}slide_held_pre", "Y": f"{WINDOW}slide_write_held"}))
-    splices.append((write_gate, "B1", f"{WINDOW}slide_write_held"))
+                  {"A": routed.pin(write_gate, write_pin), "B": f"{WINDOW}slide_held_pre", "Y": f"{WINDOW}slide_write_held"}))
+    splices.append((write_gate, write_pin, f"{WINDOW}slide_write_held"))
     final.append((f"{WINDOW}slide_count_flush_gate", "AND2x2_ASAP7_75t_L",
                   {"A": routed.pin(count_flush, "D"), "B": f"{WINDOW}slide_near_n", "Y": f"{WINDOW}slide_count_flush"}))
     splices.append((count_flush, "D", f"{WINDOW}slide_count_flush"))

@@ -169,13 +169,26 @@ slice-gds: $(SLICE_RESULTS)/6_final.gds
 # Repair of the routed slice
 # -----------------------------------------------------------------------------
 
-# A session of its own on the routed slice (eco_route.tcl), written as the
-# variant eco, then the stock final report and GDS, and the views of the
-# repaired slice, which sign-off and the top's sign-off read.
+# Two sessions on the routed slice (eco_route.tcl). The first, written as the
+# variant repair, buffers, resizes and swaps on the worst paths and routes
+# the nets it touched, then gets the stock final report and its extraction.
+# The second, written as the variant eco, swaps cells of the paths that the
+# extracted repair still misses to their SLVT twins, which moves no wire,
+# then gets the stock final report and GDS, and the views of the repaired
+# slice, which sign-off and the top's sign-off read. The routed repair of
+# s12 (s12e) read setup -25.4 ps at SS once extracted on ten fragment-map
+# endpoints, against +11.2 ps estimated before its routing, with the 65- and
+# 69-load broadcast nets of the head window and a 45 ps wire into each
+# stored_frags D pin on the path; swapping 45 cells of those paths took the
+# extracted estimate to +12.8 ps with no wire moved (slice run 08).
+SLICE_REPAIR_RESULTS = $(SLICE_WORK)/results/asap7/rob_slice/repair
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rob_slice/eco
 SLICE_ECO_ABSTRACT = $(SLICE_ECO_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_ECO_RESULTS)/rob_slice_$(corner).lib)
 
-$(SLICE_KEYS)/eco: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl FORCE
+$(SLICE_KEYS)/repair: $(SLICE_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl FORCE
+	$(update_key)
+
+$(SLICE_KEYS)/eco: $(SLICE_KEYS)/repair flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl FORCE
 	$(update_key)
 
 # The router can stop with DRT-1231 on a pin of a net that the repair did not
@@ -202,9 +215,18 @@ SLICE_ECO_MOVES  ?=
 SLICE_ECO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
 SLICE_ECO_CLOCK_SLEW   ?= 70
 
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/eco $(SLICE_RESULTS)/6_final.odb
-	$(call orfs,rob_slice,FLOW_VARIANT=eco ECO_MOVES=$(SLICE_ECO_MOVES) ECO_REROUTE_NETS='$(SLICE_ECO_NETS)' \
+$(SLICE_REPAIR_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/repair $(SLICE_RESULTS)/6_final.odb
+	$(call orfs,rob_slice,FLOW_VARIANT=repair ECO_MOVES=$(SLICE_ECO_MOVES) ECO_REROUTE_NETS='$(SLICE_ECO_NETS)' \
 	  ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
+
+# The threshold-swap session reads the repair's final database, SDC and SPEF.
+$(SLICE_REPAIR_RESULTS)/6_final.odb: $(SLICE_REPAIR_RESULTS)/6_1_fill.odb
+	$(call orfs,rob_slice,FLOW_VARIANT=repair do-6_report)
+	cp $(SLICE_REPAIR_RESULTS)/6_1_fill.sdc $(SLICE_REPAIR_RESULTS)/6_final.sdc
+
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_KEYS)/eco $(SLICE_REPAIR_RESULTS)/6_final.odb
+	$(call orfs,rob_slice,FLOW_VARIANT=eco ECO_SOURCE_VARIANT=repair ECO_MOVES=vt \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
 
 $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb
@@ -219,7 +241,8 @@ $(SLICE_ECO_ABSTRACT) &: $(SLICE_KEYS)/abstract $(SLICE_ECO_RESULTS)/6_final.gds
 	$(call eco_abstract,typ)
 	$(call eco_abstract,fast)
 
-.PHONY: slice-eco slice-eco-abstract
+.PHONY: slice-repair slice-eco slice-eco-abstract
+slice-repair: $(SLICE_REPAIR_RESULTS)/6_final.odb
 slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
 slice-eco-abstract: $(SLICE_ECO_ABSTRACT)
 
@@ -298,8 +321,8 @@ TOP_RESULTS       = $(TOP_WORK)/results/asap7/rob_top/base
 TOP_LOGS          = $(TOP_WORK)/logs/asap7/rob_top/base
 TOP_KEYS          = $(TOP_WORK)/keys
 # The top is placed and routed on the routed slice's views; its GDS takes
-# the repaired slice's layout (variant eco), which differs only in the Vt of
-# swapped cells and in the clock buffers of far leaf sinks.
+# the repaired slice's layout (variant eco), whose outline and pins are the
+# same, and its repeater stage the repaired slice's views.
 TOP_SLICE         = SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds
 
 $(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(SLICE_ABSTRACT) FORCE
@@ -410,8 +433,12 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # scripts/flat_hold_pins.py writes the list). Before routing, cells of the
 # worst setup paths become SLVT until setup reaches 10 ps on the estimate
 # (t20e: landing buffer 7 to merge_data[7] at +1.4 ps).
+# The stage reads the views of the repaired slice of record (variant eco),
+# which sign-off reads too. The stages before it read the routed slice's
+# views (variant base), whose output arcs at FF were up to 25.6 ps slower
+# than the repaired slice's of s12e, on rls_data[58].
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
-TOP_PORTS         = $(TOP_LATER) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
+TOP_PORTS         = $(TOP_LATER) SLICE_RESULTS=$(SLICE_ECO_RESULTS) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
                     ECO_CHAIN_SLACK=30 ECO_CHAIN_LENGTH=150 ECO_HOLD_FLOOR=10 ECO_SLEW_MARGIN=5 \
                     ECO_REROUTE_ALL=1 \
@@ -420,7 +447,7 @@ TOP_PORTS         = $(TOP_LATER) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt
 
 $(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_common.tcl flow/scripts/eco_patch.tcl \
-                   flow/rob_top/flat_hold_pins.txt FORCE
+                   flow/rob_top/flat_hold_pins.txt $(SLICE_ECO_ABSTRACT) FORCE
 	$(update_key)
 
 $(TOP_PORTS_RESULTS)/6_1_fill.odb: $(TOP_KEYS)/ports $(TOP_ECO_RESULTS)/6_final.gds
