@@ -444,7 +444,9 @@ TOP_PORTS         = $(TOP_LATER) SLICE_RESULTS=$(SLICE_ECO_RESULTS) FLOW_VARIANT
                     ECO_REROUTE_ALL=1 \
                     ECO_EARLY_CLOCK='u_reset/core_retime_n*' ECO_EARLY_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
                     ECO_HOLD_BUFFER=HB3xp67_ASAP7_75t_L ECO_SWAP_MARGIN=10 ECO_BLOCK_INPUT_SLEW=75 \
-                    ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt
+                    ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt \
+                    ECO_SCAN_ENABLE=scan_en ECO_SCAN_ENABLE_LEAF=60 ECO_SCAN_ENABLE_PITCH=80 \
+                    ECO_SCAN_ENABLE_LEAF_BUFFER=BUFx6f_ASAP7_75t_L ECO_SCAN_ENABLE_BUFFER=BUFx8_ASAP7_75t_L
 
 $(TOP_KEYS)/ports: $(TOP_KEYS)/eco flow/scripts/eco_ports.tcl flow/scripts/eco_common.tcl flow/scripts/eco_patch.tcl \
                    flow/rob_top/flat_hold_pins.txt $(SLICE_ECO_ABSTRACT) FORCE

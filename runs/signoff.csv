@@ -8,18 +8,18 @@ rob_slice,bench_rearm_lowest_mpps,900.09
 rob_slice,bench_rearm_timeout_cycles,324
 rob_slice,bench_workload_end_ns,5021
 rob_slice,bench_workload_start_ns,577
-rob_slice,cell_area_um2,5026.63
+rob_slice,cell_area_um2,5029.58
 rob_slice,core_area_um2,14407.4
 rob_slice,die_area_um2,14708.3
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,1
-rob_slice,hold_slack_ns,0.002092
+rob_slice,hold_slack_ns,0.005487
 rob_slice,period_ns,1.111
-rob_slice,power_mw,70.3871
-rob_slice,setup_slack_ns,0.004524
-rob_slice,synth_cells,30738
+rob_slice,power_mw,70.377
+rob_slice,setup_slack_ns,0.012817
+rob_slice,synth_cells,30480
 rob_slice,timed_endpoints,35034
-rob_slice,wire_length_um,285119
+rob_slice,wire_length_um,298362
 rob_slice_slide,bench_cycles,18853
 rob_slice_slide,bench_latency_max,17
 rob_slice_slide,bench_mpps,900.1

@@ -183,6 +183,147 @@ proc chain_of {load_net} {
   list $net $driver $buffers
 }
 
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# The flow leaves scan enable free with its setup false (the functional SDC's
+# FLOW_SCAN_ENABLE_FREE), so the placer's repair spread its 4,000 loads over
+# a chain of buffers, one after another, 55 loads each: sign-off in shift mode
+# read 10.4 ns from the port to slice 7's pin on t23e at SS, 6.6 ns past
+# the shift clock with the port's 3 ns input delay. ECO_SCAN_ENABLE names the
+# port; every buffer between it and its loads comes out, and a tree of
+# buffers takes its place: the loads are halved along the longer side of
+# their box until at most ECO_SCAN_ENABLE_LEAF are left, each group gets a
+# buffer of ECO_SCAN_ENABLE_LEAF_BUFFER at its centre, and each pair of
+# groups one of ECO_SCAN_ENABLE_BUFFER at the centre of theirs, up to a root
+# that a buffer beside the port drives.
+set scan_tree_buffers {}
+set scan_tree_names 0
+proc scan_tree_centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+# Builds the tree over SINKS, a list of {x y term}; returns {buffer x y}
+proc scan_tree_build {sinks} {
+  global scan_tree_buffers scan_tree_names block
+  set name "scan_enable_tree_[incr scan_tree_names]"
+  if {[llength $sinks] <= $::env(ECO_SCAN_ENABLE_LEAF)} {
+    set buffer [eco_add $name $::env(ECO_SCAN_ENABLE_LEAF_BUFFER) [list Y ${name}_net]]
+    lappend scan_tree_buffers $buffer
+    set net [$block findNet ${name}_net]
+    foreach sink $sinks {
+      set term [lindex $sink 2]
+      $term disconnect
+      $term connect $net
+    }
+    lassign [scan_tree_centre $sinks] x y
+  } else {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set children [list [scan_tree_build [lrange $sorted 0 [expr {$half - 1}]]] \
+                       [scan_tree_build [lrange $sorted $half end]]]
+    set buffer [eco_add $name $::env(ECO_SCAN_ENABLE_BUFFER) [list Y ${name}_net]]
+    lappend scan_tree_buffers $buffer
+    set net [$block findNet ${name}_net]
+    foreach child $children {
+      [[lindex $child 0] findITerm A] connect $net
+    }
+    lassign [scan_tree_centre [lmap child $children {lrange $child 1 2}]] x y
+  }
+  place_in_fill $buffer $x $y
+  return [list $buffer $x $y]
+}
+
+if {[env_var_exists_and_non_empty ECO_SCAN_ENABLE]} {
+  set port [$block findBTerm $::env(ECO_SCAN_ENABLE)]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 780 "no connected port $::env(ECO_SCAN_ENABLE)"
+  }
+  set port_net [$port getNet]
+  # The buffers and delay cells behind the port, and the loads past them
+  set old_buffers {}
+  set sinks {}
+  set nets [list $port_net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A]} {
+        lappend old_buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks [list {*}[point_of $iterm] $iterm]
+      }
+    }
+  }
+  # A hardened block's view takes a sharp edge at its pin, so each block pin
+  # gets a leaf buffer of its own beside it, which joins the tree as a load.
+  set tree_sinks {}
+  foreach sink $sinks {
+    lassign $sink x y iterm
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend tree_sinks $sink
+      continue
+    }
+    set name "scan_enable_block_[incr scan_tree_names]"
+    set buffer [eco_add $name $::env(ECO_SCAN_ENABLE_LEAF_BUFFER) [list Y ${name}_net]]
+    $iterm disconnect
+    $iterm connect [$block findNet ${name}_net]
+    place_in_fill $buffer $x $y
+    lappend scan_tree_buffers $buffer
+    lappend tree_sinks [list {*}[point_of [$buffer findITerm A]] [$buffer findITerm A]]
+  }
+  set sinks $tree_sinks
+  foreach inst $old_buffers {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {![llength [$out getITerms]] && ![llength [$out getBTerms]]} {
+      odb::dbNet_destroy $out
+    }
+  }
+  set root [scan_tree_build $sinks]
+  # From the port to the root, a buffer beside the port and one at least
+  # every ECO_SCAN_ENABLE_PITCH um along the way, as the repeaters below
+  # stand: along the port's row first, then to the root.
+  lassign [point_of $port] port_x port_y
+  lassign $root root_buffer root_x root_y
+  set run_x [expr {$root_x - $port_x}]
+  set run_y [expr {$root_y - $port_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set count [expr {max(1, int(ceil(double($length) / ([env_or ECO_SCAN_ENABLE_PITCH 80] * $micron))))}]
+  set input [$port_net getName]
+  for {set k 0} {$k < $count} {incr k} {
+    set name "scan_enable_port_buffer_[expr {$k + 1}]"
+    set buffer [eco_add $name $::env(ECO_SCAN_ENABLE_BUFFER) [list A $input Y ${name}_net]]
+    set along [expr {$length * $k / $count}]
+    if {$along <= abs($run_x)} {
+      set x [expr {$port_x + ($run_x < 0 ? -$along : $along)}]
+      set y $port_y
+    } else {
+      set x $root_x
+      set y [expr {$port_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
+    }
+    place_in_fill $buffer $x $y
+    lappend scan_tree_buffers $buffer
+    set input ${name}_net
+  }
+  [$root_buffer findITerm A] connect [$block findNet $input]
+  utl::info FLW 781 "scan enable: [llength $old_buffers] buffers out, [llength $scan_tree_buffers]\
+    in a tree over [llength $sinks] loads"
+}
+
 set loads {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -465,6 +606,16 @@ proc estimate_touched {} {
 }
 estimate_touched
 report_state 751 "repeaters placed, [dict size $touched] nets estimated"
+
+# The tree's latest and earliest paths on the estimate; the functional SDC
+# of the flow holds its setup false, so the latest is reported unconstrained.
+if {[llength $scan_tree_buffers]} {
+  set scan_port [get_ports $::env(ECO_SCAN_ENABLE)]
+  unset_path_exceptions -setup -from $scan_port
+  report_checks -path_delay max -from $scan_port -format end -group_path_count 5
+  report_checks -path_delay min -from $scan_port -format end -group_path_count 5
+  set_false_path -setup -from $scan_port
+}
 
 # -----------------------------------------------------------------------------
 # Slew
