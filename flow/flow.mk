@@ -433,6 +433,10 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # scripts/flat_hold_pins.py writes the list). Before routing, cells of the
 # worst setup paths become SLVT until setup reaches 10 ps on the estimate
 # (t20e: landing buffer 7 to merge_data[7] at +1.4 ps).
+# The stage also rebuilds the scan enable net as a tree of buffers
+# (ECO_SCAN_ENABLE, flow/scripts/eco_ports.tcl): the flow holds its setup
+# false, and the placer's repair had strung its 14,412 loads on a chain of
+# 309 buffers, 10.4 ns from the port to slice 7 at SS in shift mode (t23e).
 # The stage reads the views of the repaired slice of record (variant eco),
 # which sign-off reads too. The stages before it read the routed slice's
 # views (variant base), whose output arcs at FF were up to 25.6 ps slower

@@ -161,6 +161,17 @@ proc point_of {term} {
   list $x $y
 }
 
+# The point ALONG database units from the first point on the way to the
+# second, along the first point's row and then across to the second
+proc point_along {from_x from_y to_x to_y along} {
+  set run_x [expr {$to_x - $from_x}]
+  set run_y [expr {$to_y - $from_y}]
+  if {$along <= abs($run_x)} {
+    return [list [expr {$from_x + ($run_x < 0 ? -$along : $along)}] $from_y]
+  }
+  list $to_x [expr {$from_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
+}
+
 proc load_count {net} {
   expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
 }
@@ -299,23 +310,13 @@ if {[env_var_exists_and_non_empty ECO_SCAN_ENABLE]} {
   # stand: along the port's row first, then to the root.
   lassign [point_of $port] port_x port_y
   lassign $root root_buffer root_x root_y
-  set run_x [expr {$root_x - $port_x}]
-  set run_y [expr {$root_y - $port_y}]
-  set length [expr {abs($run_x) + abs($run_y)}]
+  set length [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
   set count [expr {max(1, int(ceil(double($length) / ([env_or ECO_SCAN_ENABLE_PITCH 80] * $micron))))}]
   set input [$port_net getName]
   for {set k 0} {$k < $count} {incr k} {
     set name "scan_enable_port_buffer_[expr {$k + 1}]"
     set buffer [eco_add $name $::env(ECO_SCAN_ENABLE_BUFFER) [list A $input Y ${name}_net]]
-    set along [expr {$length * $k / $count}]
-    if {$along <= abs($run_x)} {
-      set x [expr {$port_x + ($run_x < 0 ? -$along : $along)}]
-      set y $port_y
-    } else {
-      set x $root_x
-      set y [expr {$port_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
-    }
-    place_in_fill $buffer $x $y
+    place_in_fill $buffer {*}[point_along $port_x $port_y $root_x $root_y [expr {$length * $k / $count}]]
     lappend scan_tree_buffers $buffer
     set input ${name}_net
   }
@@ -428,15 +429,7 @@ foreach chain $chains {
     set name "port_repeater_$index"
     set output [expr {$k == $count - 1 ? [$load_net getName] : "${name}_net"}]
     set inst [eco_add $name $repeater [list A [$input getName] Y $output]]
-    set along [expr {$length * $k / $count}]
-    if {$along <= abs($run_x)} {
-      set x [expr {$source_x + ($run_x < 0 ? -$along : $along)}]
-      set y $source_y
-    } else {
-      set x $load_x
-      set y [expr {$source_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
-    }
-    set offset [place_in_fill $inst $x $y]
+    set offset [place_in_fill $inst {*}[point_along $source_x $source_y $load_x $load_y [expr {$length * $k / $count}]]]
     set worst_offset [expr {max($worst_offset, $offset)}]
     lappend repeaters $inst
     set input [$block findNet $output]

@@ -200,14 +200,26 @@ for {set pass 0} {$pass < 8 && [llength $waiting]} {incr pass} {
   set targets {}
   foreach inst $waiting {
     set points {}
+    set broad {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {$inst in $flops && [[$iterm getMTerm] getName] in {CLK SE SI}} continue
       set point [net_point $net $iterm]
-      if {[llength $point]} {
+      if {![llength $point]} continue
+      # The driver of a net read by more than ECO_PLACE_FANOUT pins says
+      # little of where the cell belongs. On s12s the copy of rst_n that the
+      # slide's arm_valid term reads has its loads at the slice's south
+      # edge; the mean placed the term 85 um from its other pins, and the
+      # routed patch missed setup by 221.6 ps through it.
+      if {![$iterm isOutputSignal] && [llength [$net getITerms]] > [env_or ECO_PLACE_FANOUT 16]} {
+        lappend broad $point
+      } else {
         lappend points $point
       }
+    }
+    if {![llength $points]} {
+      set points $broad
     }
     if {![llength $points]} {
       lappend later $inst
