@@ -71,6 +71,7 @@ s11d     slice  4f373d1, 72 SLVT swaps     sign-off        +4.3      0.0        
 s11e     slice  s11d, 3 clock buffers      sign-off, pass  +4.5      0.0        +2.1       0         0       33,278  5,026.6     n/a           slice-07-wheel-mend
 s12      slice  1ca42ed, row-matched       routed          -73.2     -794.3     -0.4       0         0       33,170  5,027.8     n/a           slice-08-row-matched-clears
 s12e     slice  s12, full repair           timing          -25.4     n/a        +5.5       0         0       n/a     n/a         n/a           slice-08-row-matched-clears
+s12s     slice  s12e, 45 SLVT swaps        sign-off, pass  +12.8     0.0        +5.5       0         0       33,179  5,029.6     n/a           slice-08-row-matched-clears
 t23      top    1ca42ed, slice s12 views   routed          -18.6     -18.6      -23.0      0         0       40,036  7,964.0     n/a           slice-08-row-matched-clears
 t23e     top    t23 routed repair          timing          -2.6      n/a        +5.2       0         0       n/a     n/a         n/a           slice-08-row-matched-clears
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================

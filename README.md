@@ -14,7 +14,7 @@ The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
 by unit.
 
-## Status: the design of record changed after release 1.0.1; no level of it is signed off yet
+## Status: the design of record changed after release 1.0.1; its base slice is signed off, the rest is not
 
 Release 1.0.1 (below) is the last signed-off release, of the RTL at `d226007`.
 Four faults found since then change the design of record, and every level must
@@ -50,8 +50,8 @@ be laid out and signed off again. The RTL of record is that of `1ca42ed`:
   shift SDCs now time `scan_en` as an input with the mode's budget, the
   slice's views carry its arcs into the top's shift mode, and the integration
   notes' port table says so. The slice's sign-off under these constraints
-  passed on the layout of `dbe5866` (run s11e), which is no longer the RTL
-  of record; the top's has not run.
+  passes on s12s (shift-mode setup +3.85 ns at SS); the top's timing under
+  them misses shift-mode setup by 6.65 ns on t23e (see below).
 
 The trace match takes both wheel mends into its reference
 (`tests/trace/wheel_mend.patch`, the timer wheel, the expiry select and
@@ -84,46 +84,45 @@ packets in flight (bench run 03). It passes at both depths.
 
 Layout of the RTL of record (`runs/slice-08-row-matched-clears.rst`). The
 figures come from one build folder on a fresh clone: `make slice-gds
-slice-abstract FLOW_CORES=8` at `1ca42ed` built the base slice, and the
-top's stages (`make top-final`) and the slice's routed repair (`make
-slice-eco slice-eco-abstract`) ran beside each other, each stage kept by its
-key; the top's stages ran at `1ca42ed` and its repair at `6da6953`,
-with the same flow inputs. A CI dry run on a fresh clone of `c762dfe`
-passed 20 of 20 steps in 1,261 s.
+slice-abstract FLOW_CORES=8` at `1ca42ed` built the base slice, the top's
+stages (`make top-final`) ran beside the slice's repair, and the stages
+after them ran at `5d910e2` and later commits, each stage kept by its key.
 
-- slice, base revision, run s12: routed with no router violation in 1 h 47
-  min, and extracted it misses setup by 73.2 ps at SS on implementation
+| Level | Run | State | Figures (sign-off unless said) |
+|---|---|---|---|
+| slice, base revision | s12s | **signed off**, `signoff run signoff/rob_slice.toml --release`: SIGNOFF PASS, 29 checks | setup +12.8 ps, hold +5.5 ps, shift setup +3.85 ns, 33,179 placed cells, 5,029.6 um2 of cells, 70.38 mW, IR drop 0.46%, window-update loop slack 74.3 ps (60 needed) |
+| slice, slide revision | s12s slide | open: routed, sign-off not run | flow's extraction after threshold swaps: setup -9.0 ps on one endpoint (`arm_valid`), hold +3.2 ps; 236 cells added, none moved |
+| top, base revision | t23e | open: routed repair on GDS, repeater stage not run | sign-off's timing alone: setup -19.6 ps (`scan_in[3]`), shift setup -6.65 ns (`scan_en`), port skew 75.6 ps (limit 55.6), clock slew 167.5 ps at `core_retime_n` (limit 60) |
+| top, slide revision | — | open: not built | — |
+
+- slice: the routed slice s12 missed setup by 73.2 ps on implementation
   finding 2's path (ingress queue count, head window, the fragment map's
-  128-row select), with 13 D pins of one broadcast net of the fragment map
-  up to 6.5 ps over the 320 ps slew limit and hold -0.4 ps at FF. The flow's
-  threshold-swap repair cannot mend a slew miss, and its first run stopped
-  at DRT-1231 on an untouched scan net; the routed repair of record is
-  therefore the full repair (`SLICE_ECO_MOVES` empty in `flow/flow.mk`),
-  which buffers the slow nets, resizes and swaps on the worst paths and
-  routes only the nets it touched. Its first run stopped at DRT-1231 on a
-  second untouched scan net, in its third routing pass; with both nets
-  named (`SLICE_ECO_NETS`), the repair s12e routed with no violation and
-  wrote its views. Extracted, s12e still misses setup by 25.4 ps at SS on
-  10 endpoints (its estimate before routing read +11.2 ps), with hold
-  +5.5 ps and no slew miss, so it is not signed off and its sign-off has
-  not been run. The window-update loop's estimate at
-  placement fell to 15.9 ps (36.7 ps in run 07); the routed loop slack,
-  which the slide ECO needs at 60 ps, has not been measured;
-- slice, slide revision: the slide patch (`eco/slide_gates.tcl`) is written
-  from the repaired slice's netlist (`eco/slide_nets.py`, `slide_gates.py`)
-  and must be made again from the new one; not run;
-- top, run t23: placed, given its clock tree and routed on s12's views with
-  no router violation (detailed routing 53 min); before its routed repair,
-  setup -18.6 ps (one endpoint), hold -23.0 ps (16 endpoints) and one slew
-  miss. Its routed repair (every signal net routed again, no router
-  violation) reads setup -2.6 ps on three endpoints, hold +5.2 ps and no
-  slew miss, extracted; its GDS is still to run. Its ports stage (which needs
-  `flow/rob_top/flat_hold_pins.txt` made again from flat timing of the new
-  top), sign-off in both revisions and flat timing are still to run.
+  128-row select) with 13 slew misses. Its repair is now two sessions: the
+  full repair (variant `repair`, s12e: buffers, resizing and swaps, only the
+  touched nets routed again, -25.4 ps extracted) and threshold swaps on its
+  extraction (variant `eco`, s12s: 45 cells to SLVT, no wire moved). s12s
+  is the slice of record.
+- slide revision: `eco/slide_gates.py` now finds the record's tail and
+  write products as the new netlist maps them (AND2 gates behind OR
+  gates), and the slide ECO's placement no longer lets the driver of a
+  broad net pull a new gate away from its other pins (its first routed
+  patch missed setup by 221.6 ps through a gate placed 85 um off). The
+  second build misses by 9.0 ps on the same path, through two x1 gates of
+  the patch on long wires.
+- top: with scan enable timed in shift mode (implementation finding 4),
+  the top's scan enable, which the placer's repair had strung on a chain of
+  309 buffers, reaches slice 7 10.4 ns after its port at SS. The repeater
+  stage now rebuilds it as a tree of 524 buffers (`ECO_SCAN_ENABLE`), about
+  0.8 ns to the slices on its dry run's estimate; the stage has not run on
+  the new top. The ingress registers run up to 75.6 ps ahead of the port
+  registers' mean, over the 55.6 ps limit, with no remedy yet.
+  `flow/rob_top/flat_hold_pins.txt` is still t20e's list and must be made
+  again from flat timing of both revisions of the new top.
 
-So no level of the RTL of record is signed off, the sign-off figures below
-are release 1.0.1's, and release 1.1's candidate top t21 (top run 09) was
-built on the RTL before both wheel mends.
+So the base slice of the RTL of record is signed off, its slide revision
+and the top are not, the
+sign-off figures below are release 1.0.1's, and release 1.1's candidate top
+t21 (top run 09) was built on the RTL before both wheel mends.
 
 ## Release 1.0.1
 
