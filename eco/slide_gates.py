@@ -151,6 +151,28 @@ def module_cells(module, ports, prefix):
     return cells
 
 
+def lib_cells():
+    """Cell names of the kit's Liberty files that the patch maps to"""
+    names = set()
+    for lib in LIBERTY:
+        with gzip.open(os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM", lib), "rt") as text:
+            names.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", text.read(), re.M))
+    return names
+
+
+def strengthen(cells, nets, names):
+    """Cells that drive one of NETS become their x2 twins where the kit has
+    one: the decision terms' outputs run to gates spread over the window
+    update, and on s12s a NOR2x1 on arm_pre drove 16 fF with a 171 ps edge"""
+    stronger = []
+    for name, master, pins in cells:
+        twin = master.replace("x1_ASAP7", "x2_ASAP7")
+        if pins.get("Y") in nets and twin != master and twin in names:
+            master = twin
+        stronger.append((name, master, pins))
+    return stronger
+
+
 def isolate(groups, routed):
     """Buffer every existing net that the new cells read more than
     SHARED_PINS times"""
@@ -265,7 +287,10 @@ def main(work):
     for name in ("near", "near_n", "back_pre", "held_pre", "held_pre_n", "low_pre", "arm_pre"):
         ports[(name, 0)] = f"{WINDOW}slide_{name}"
     kept = sum(1 << bit for bit in below_nets)
-    groups["Decision terms"] = module_cells(map_module("slide_decision", {"BELOW_KEPT": kept}, work), ports, WINDOW)
+    decision_outputs = {ports[(name, 0)] for name in ("near", "near_n", "back_pre", "held_pre", "held_pre_n",
+                                                      "low_pre", "arm_pre")}
+    groups["Decision terms"] = strengthen(module_cells(map_module("slide_decision", {"BELOW_KEPT": kept}, work),
+                                                       ports, WINDOW), decision_outputs, lib_cells())
 
     # The record's tail and slot write take the slide at a pin whose partner
     # is is_flush, which keeps their timing-critical paths as they are:
@@ -349,7 +374,7 @@ def main(work):
         for term in ("fire", "rst_n"):
             if not terms[term]:
                 sys.exit(f"slide_gates: no net of the routed netlist equals {term}")
-        final.append((f"{WINDOW}slide_arm_valid_term_gate", "AND4x1_ASAP7_75t_L",
+        final.append((f"{WINDOW}slide_arm_valid_term_gate", "AND4x2_ASAP7_75t_L",
                       {"A": is_flush, "B": f"{WINDOW}slide_arm_pre", "C": terms["fire"][0], "D": terms["rst_n"][0],
                        "Y": f"{WINDOW}slide_arm_valid_term"}))
         final.append((f"{WINDOW}slide_arm_valid_gate", "OR2x2_ASAP7_75t_L",
