@@ -74,6 +74,7 @@ s12e     slice  s12, full repair           timing          -25.4     n/a        
 s12s     slice  s12e, 45 SLVT swaps        sign-off, pass  +12.8     0.0        +5.5       0         0       33,179  5,029.6     n/a           slice-08-row-matched-clears
 t23      top    1ca42ed, slice s12 views   routed          -18.6     -18.6      -23.0      0         0       40,036  7,964.0     n/a           slice-08-row-matched-clears
 t23e     top    t23 routed repair          timing          -2.6      n/a        +5.2       0         0       n/a     n/a         n/a           slice-08-row-matched-clears
+t24      top    t23e, scan enable tree     timing          +11.5     0.0        +7.0       0         0       n/a     n/a         n/a           slice-08-row-matched-clears
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or

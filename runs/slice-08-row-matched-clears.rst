@@ -269,7 +269,39 @@ On its estimate the edge reaches the slices' pins 0.75 to 0.80 ns after the
 port at SS (2,103 to 2,156 ps with the functional SDC's 450 ps input delay
 and the reference clock's 905 ps); with shift mode's 3.0 ns that leaves
 about 3 ns before the slices' 2.74 ns of setup. The tree's hold in the
-estimate is at least 440 ps. Neither was read routed or by sign-off.
+estimate is at least 440 ps.
+
+A trial of the stage on t23e, t24 (variant ``ports_t24``, the flow's command
+for ``make top-ports`` at ``2d9436d`` run directly with the 91 pins of the
+base revision's flat timing below in place of
+``flow/rob_top/flat_hold_pins.txt``), put in 48 repeaters, 91 hold buffers,
+the tree and one moved clock buffer, took 30 buffers out and routed every
+net again to no violation::
+
+    [INFO FLW-0781] scan enable: 309 buffers out, 524 in a tree over 14412 loads
+    [INFO FLW-0756] 48 repeaters, 91 hold buffers and 1 moved clock buffers in, 30 buffers out, 0 swapped, 1088 nets to route
+    [INFO FLW-0759] after the repeater ECO, 1088 nets estimated: setup 28.6 ps (0 endpoints under 0), hold 5.4 ps, 0 pins over the slew limit
+
+Its final report and sign-off's timing alone (``make top-trial-timing
+TRIAL_TIMING_VARIANT=ports_t24``) passed every slack, electrical and
+constraint check, and failed one::
+
+    fail port_skew/func/SS/core_clk: 0.076443 ns (at most 0.05555), ingress_data[453]$_DFF_P_/CLK at 0.7966, mean 0.873; 104 of 534 port registers over
+
+======================================  ==========
+Figure (sign-off timing of t24)         Value
+======================================  ==========
+Setup, func, SS / TT / FF               +11.5 / +137.6 / +208.4 ps
+Hold, func, SS / TT / FF                +10.4 / +10.3 / +7.0 ps
+Setup, shift, SS                        +2.99 ns
+Clock slew, worst                       46.3 ps
+Clock skew                              119.4 ps
+Port skew, ``core_clk``, SS             76.4 ps (limit 55.6)
+======================================  ==========
+
+t24 is not the top of record: its hold list lacks the slide revision's
+flat timing, its port skew fails, and neither the slide revision's top nor
+any check past timing has run on it.
 
 The port-skew miss is the ingress registers': 114 of the 534 core-clock
 port registers are more than 55.6 ps (5% of the period) from their mean,
@@ -301,10 +333,11 @@ the list of record needs both.
 - The top is not signed off in either revision. Its repeater stage has not
   run on t23e (its dry run has), and the port-skew miss of its ingress
   registers has no remedy yet.
-- The scan enable tree is judged on the stage's estimate only. A build of
-  the repeater stage with it on t23e, with the 91 pins of the base
-  revision's flat timing, was started as the variant ``ports_t24`` outside
-  the flow's targets; it had not finished when this record was written.
+- The scan enable tree is judged by sign-off's timing alone on the trial
+  t24, whose hold list came from the base revision only.
+- A third slide build, with x2 cells on the decision terms' outputs and the
+  ``arm_valid`` term (``611c2ae``), was running when this record was
+  written; its result is not in it.
 - The slice's own scan enable is also a chain inside the slice: its view
   gives the slice pin 2.74 ns of setup at SS. Sign-off of the slice passes
   shift mode with 3.85 ns to spare, and the slice's tree was not rebuilt.

@@ -87,12 +87,15 @@ figures come from one build folder on a fresh clone: `make slice-gds
 slice-abstract FLOW_CORES=8` at `1ca42ed` built the base slice, the top's
 stages (`make top-final`) ran beside the slice's repair, and the stages
 after them ran at `5d910e2` and later commits, each stage kept by its key.
+A CI dry run on a fresh clone of `611c2ae` passed 20 of 20 steps in
+1,172 s.
 
 | Level | Run | State | Figures (sign-off unless said) |
 |---|---|---|---|
 | slice, base revision | s12s | **signed off**, `signoff run signoff/rob_slice.toml --release`: SIGNOFF PASS, 29 checks | setup +12.8 ps, hold +5.5 ps, shift setup +3.85 ns, 33,179 placed cells, 5,029.6 um2 of cells, 70.38 mW, IR drop 0.46%, window-update loop slack 74.3 ps (60 needed) |
 | slice, slide revision | s12s slide | open: routed, sign-off not run | flow's extraction after threshold swaps: setup -9.0 ps on one endpoint (`arm_valid`), hold +3.2 ps; 236 cells added, none moved |
-| top, base revision | t23e | open: routed repair on GDS, repeater stage not run | sign-off's timing alone: setup -19.6 ps (`scan_in[3]`), shift setup -6.65 ns (`scan_en`), port skew 75.6 ps (limit 55.6), clock slew 167.5 ps at `core_retime_n` (limit 60) |
+| top, base revision | t23e | open: routed repair on GDS | sign-off's timing alone: setup -19.6 ps (`scan_in[3]`), shift setup -6.65 ns (`scan_en`), port skew 75.6 ps (limit 55.6), clock slew 167.5 ps at `core_retime_n` (limit 60) |
+| top, base revision | t24 (trial of the repeater stage on t23e) | open: routed, timing alone | setup +11.5 ps, hold +7.0 ps, shift setup +2.99 ns, clock slew 46.3 ps; port skew 76.4 ps (limit 55.6), the one failed timing check |
 | top, slide revision | — | open: not built | — |
 
 - slice: the routed slice s12 missed setup by 73.2 ps on implementation
@@ -112,10 +115,10 @@ after them ran at `5d910e2` and later commits, each stage kept by its key.
 - top: with scan enable timed in shift mode (implementation finding 4),
   the top's scan enable, which the placer's repair had strung on a chain of
   309 buffers, reaches slice 7 10.4 ns after its port at SS. The repeater
-  stage now rebuilds it as a tree of 524 buffers (`ECO_SCAN_ENABLE`), about
-  0.8 ns to the slices on its dry run's estimate; the stage has not run on
-  the new top. The ingress registers run up to 75.6 ps ahead of the port
-  registers' mean, over the 55.6 ps limit, with no remedy yet.
+  stage now rebuilds it as a tree of 524 buffers (`ECO_SCAN_ENABLE`); its
+  trial t24 on t23e passes every slack check of sign-off's timing, shift
+  mode's setup at +2.99 ns. The ingress registers run up to 76.4 ps ahead
+  of the port registers' mean, over the 55.6 ps limit, with no remedy yet.
   `flow/rob_top/flat_hold_pins.txt` is still t20e's list and must be made
   again from flat timing of both revisions of the new top.
 
