@@ -410,14 +410,15 @@ Ingress and port registers
 An input's least delay of 20 ps counts from the mean register arrival M, and the
 hold check sets the reference's early clock against the capture register's late
 clock. Hold therefore needs about 0.10 M + 8 ps + t from the 20 ps and the input's
-own wire, some 60 ps at SS with M near 770 ps. The ingress groups are clocked 35
-ps ahead of the slice groups at SS, which keeps them inside the 55.6 ps port-skew
-limit with room for their own spread. The rest of each input's hold is repaired
-with delay cells, about one for each of the 385 inputs. Each input is captured
-under its pin, so its setup keeps over 500 ps. The release outputs,
-``in_tready`` and the scan outputs stay in the centre groups. Their least output
-delay of 0 ps needs about 0.05 M + 8 ps of clock-to-output and route, which the
-repair adds where the route is short.
+own wire, some 60 ps at SS with M near 770 ps. Port skew counts from the mean
+arrival of every ``core_clk`` register of the top, of which the ingress registers
+are about 3%, so the ingress groups' own spread must fit inside the 55.6 ps limit
+around that mean. They are clocked 5 ps ahead of the slice groups at SS, and each
+input's hold is repaired with delay cells, one or two for each of the 385
+inputs. Each input is captured under its pin, so its setup keeps over 500 ps.
+The release outputs, ``in_tready`` and the scan outputs stay in the centre
+groups. Their least output delay of 0 ps needs about 0.05 M + 8 ps of
+clock-to-output and route, which the repair adds where the route is short.
 
 Centre paths and scan
 ~~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,12 @@ export CTS_PLAN_NEAR         = 75
 # The chains start at CTS_PLAN_CHAIN buffers and are corrected after the
 # tree; gates start CTS_PLAN_GATE_START nodes up their chain.
 export CTS_PLAN_LEAD         = 333
-export CTS_PLAN_INGRESS_LEAD = 35
+
+# Port skew counts from the mean arrival of every core_clk register of the
+# top, which the ingress registers (about 3% of them) hardly move; with a
+# lead of 35 ps the earliest ingress register of t24 was 76.4 ps ahead of
+# that mean against 55.6 ps. A lead of 5 ps leaves the ingress spread
+# inside the limit, and input hold takes the difference in delay cells.
+export CTS_PLAN_INGRESS_LEAD = 5
 export CTS_PLAN_CHAIN        = 8
 export CTS_PLAN_GATE_START   = 3
