@@ -78,9 +78,14 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 
 SLICE_ABSTRACT    = $(SLICE_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_RESULTS)/rob_slice_$(corner).lib)
 
-# The abstract follows the routed slice; SLICE_ABSTRACT_STAGE=3_place lets
-# the top start from the placed one.
-SLICE_ABSTRACT_STAGE ?= 6_final
+# The views that the top is placed, routed and repaired on follow the
+# globally routed slice, with its clock tree and placement estimates, so
+# that the top does not wait the two hours of the slice's detailed routing
+# and repair; its repeater stage and sign-off read the views of the repaired
+# slice (variant eco). SLICE_ABSTRACT_STAGE=3_place lets the top start from
+# the placed slice (CI's synthesis check), whose views have no clock tree
+# and can't judge the top's.
+SLICE_ABSTRACT_STAGE ?= 5_1_grt
 
 # Each corner's view is written in a session of its own.
 abstract = $(call orfs,rob_slice,ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_CORNER=$(1) \
@@ -320,9 +325,9 @@ TOP_WORK          = $(FLOW_BUILD)/rob_top
 TOP_RESULTS       = $(TOP_WORK)/results/asap7/rob_top/base
 TOP_LOGS          = $(TOP_WORK)/logs/asap7/rob_top/base
 TOP_KEYS          = $(TOP_WORK)/keys
-# The top is placed and routed on the routed slice's views; its GDS takes
-# the repaired slice's layout (variant eco), whose outline and pins are the
-# same, and its repeater stage the repaired slice's views.
+# The top is placed and routed on the globally routed slice's views; its
+# GDS takes the repaired slice's layout (variant eco), whose outline and pins
+# are the same, and its repeater stage the repaired slice's views.
 TOP_SLICE         = SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds
 
 $(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(SLICE_ABSTRACT) FORCE
@@ -438,9 +443,8 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # false, and the placer's repair had strung its 14,412 loads on a chain of
 # 309 buffers, 10.4 ns from the port to slice 7 at SS in shift mode (t23e).
 # The stage reads the views of the repaired slice of record (variant eco),
-# which sign-off reads too. The stages before it read the routed slice's
-# views (variant base), whose output arcs at FF were up to 25.6 ps slower
-# than the repaired slice's of s12e, on rls_data[58].
+# which sign-off reads too. The stages before it read the views of the
+# slice's global route (variant base, SLICE_ABSTRACT_STAGE).
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
 TOP_PORTS         = $(TOP_LATER) SLICE_RESULTS=$(SLICE_ECO_RESULTS) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
