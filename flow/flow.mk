@@ -582,6 +582,22 @@ top-hold-causes:
 	  $(HOLD_CAUSES_OUT)/FF.tsv | tee $(HOLD_CAUSES_OUT)/summary.txt
 
 # -----------------------------------------------------------------------------
+# Port-register clock arrivals of a top stage
+# -----------------------------------------------------------------------------
+
+# An estimate of the port skew of a top stage before sign-off can time it
+# (flow/scripts/port_skew_estimate.tcl), against 5% of the period.
+TOP_SKEW_STAGE    ?= 5_1_grt
+TOP_SKEW_VARIANT  ?= base
+
+.PHONY: top-port-skew
+top-port-skew:
+	$(call orfs,rob_top,$(TOP_LATER) FLOW_VARIANT=$(TOP_SKEW_VARIANT) SKEW_STAGE=$(TOP_SKEW_STAGE) \
+	  SKEW_HELPER=/opt/signoff/sdc.tcl SKEW_LIMIT_PS=55.55 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/port_skew_estimate.tcl RUN_LOG_NAME_STEM=port_skew_$(TOP_SKEW_STAGE) run)
+	grep -q "^PORT SKEW worst" $(TOP_WORK)/logs/asap7/rob_top/$(TOP_SKEW_VARIANT)/port_skew_$(TOP_SKEW_STAGE).log
+
+# -----------------------------------------------------------------------------
 # Threshold flavours of the routed netlists of record
 # -----------------------------------------------------------------------------
 

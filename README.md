@@ -365,6 +365,7 @@ also needs the Debian package `rumur`, and the slide patch's generator
 | `make top-eco` | Repair of the routed top (variant eco): hold, slew, clock buffers beside far leaf sinks and slow slice inputs, every net routed again |
 | `make top-ports` | Repeaters on the routed top's long port routes under 30 ps of setup, clock buffer of a late port register moved, one flat-timing hold buffer (variant ports, the top of record) |
 | `make top-ports-dry` | The same stage's edits and estimated timing, without routing or writing |
+| `make top-port-skew` | An estimate of a top stage's port skew before sign-off (`TOP_SKEW_STAGE`, global route by default): each port register's clock arrival at SS against the mean of every `core_clk` register, by group |
 | `make top-hold-causes` | The top's hold buffers counted in its netlist and sorted by the units at both ends of their paths, at SS and FF, with the clock gates' lateness (`runs/top-07-hold-causes.rst`) |
 | `make top-grt-trial` | A trial variant of the top (`CTS_TRIAL`) whose tree step was made by hand, through the later stages of record: also `top-route-trial`, `top-final-trial`, `top-eco-trial`, `top-ports-trial` and `top-trial-timing`; no stage of record reads it |
 | `make slide-source`, `make slide-synth` | The slide revision's sources (base tree with the patches of `eco/`) and their synthesis |
