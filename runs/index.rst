@@ -75,6 +75,8 @@ s12s     slice  s12e, 45 SLVT swaps        sign-off, pass  +12.8     0.0        
 t23      top    1ca42ed, slice s12 views   routed          -18.6     -18.6      -23.0      0         0       40,036  7,964.0     n/a           slice-08-row-matched-clears
 t23e     top    t23 routed repair          timing          -2.6      n/a        +5.2       0         0       n/a     n/a         n/a           slice-08-row-matched-clears
 t24      top    t23e, scan enable tree     timing          +11.5     0.0        +7.0       0         0       n/a     n/a         n/a           slice-08-row-matched-clears
+s12      slice  981b92b, empty build       routed          -73.2     -794.3     -0.4       0         0       n/a     n/a         n/a           top-10-ingress-lead
+t25      top    ingress lead 5, GRT views  routed          -10.2     -81.4      -17.6      0         0       n/a     n/a         n/a           top-10-ingress-lead
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or

@@ -14,44 +14,49 @@ The routed top is drawn by `flow/scripts/report_routed.tcl`. The specification,
 section 7, shows the routed slice and the placed top with their cells coloured
 by unit.
 
-## Status: the design of record changed after release 1.0.1; its base slice is signed off, the rest is not
+## Status: the RTL of record is `1ca42ed`; its base slice is signed off, the other three levels are not
 
-Release 1.0.1 (below) is the last signed-off release, of the RTL at `d226007`.
-Four faults found since then change the design of record, and every level must
-be laid out and signed off again. The RTL of record is that of `1ca42ed`:
+The layout that ships is release 1.0.1's (below): commit `a727778`, with the
+RTL of `d226007`, signed off at all four levels. That RTL has the faults
+below, and they ship with it until the layout of the RTL of record, `1ca42ed`,
+is signed off at every level; of its four levels only the base slice is.
 
-- the timer wheel kept the entry of a window that had emptied, and handed it to
-  the window update as an expiry that cost an update cycle, so that rows drained
-  slowly, ticks were dropped and the wheel ran up to eight times slower than
-  TICK_PERIOD says (design review, implementation finding 3). Mended at
-  `dbe5866`: a row hands out only the entries of windows that are still
-  armed, and the entry of a window that empties is cleared (interface
-  specification, section 3.4). The bench's runs `pair_stream`,
-  `pair_timeout` and `pair_bank` fail on the RTL before that mend and pass on
-  it at `INGRESS_DEPTH` 8 and 20 (`make bench-depth`): pairs at one packet a
-  cycle are accepted at 900.09 Mpps in every 4,000 cycles, against 879.8 Mpps
-  before, and a packet held beside them times out after 2,901 cycles, against
-  18,650;
-- with that mend, an expiry that the wheel withdrew left its wait count to the
-  next expiry, which then went ahead of a waiting packet after about 31
-  cycles of its own rather than 64 (implementation finding 5); and a window
-  that emptied and armed again for another bucket at once kept its old entry,
-  because a clear was matched to an arm or a waiting clear by window alone
-  (implementation finding 6). Mended at `1ca42ed`: the expiry select restarts
-  its count when the wheel withdraws an expiry, and clears are matched by
-  window and bucket (interface specification, sections 3.4 and 3.5). The
-  bench's runs `expiry_wait`, `expiry_wait +windows=2` and `rearm_clear`
-  fail on `a001ec3`, the RTL before this mend, and pass on it at both depths
-  (bench run 02); the slide revision's `timeouts` run carries the same cases.
-  `wheel_request_new` in `make mutant-proofs` is restated for row-matched
-  clears and passes by induction, and three self-tests, each putting back the
-  window-only match of one term, fail as they should (mutant run 04);
-- scan enable was timed in no sign-off mode (implementation finding 4). Both
-  shift SDCs now time `scan_en` as an input with the mode's budget, the
-  slice's views carry its arcs into the top's shift mode, and the integration
-  notes' port table says so. The slice's sign-off under these constraints
-  passes on s12s (shift-mode setup +3.85 ns at SS); the top's timing under
-  them misses shift-mode setup by 6.65 ns on t23e (see below).
+Faults of the shipped RTL (design review, implementation findings 3 and 4):
+
+- serious: a timeout runs more than ten times its setting. The timer wheel
+  sets a window's bit in its bucket's row when the window arms and clears
+  only whole rows after they drain, so a row holds every window that armed
+  in its bucket, and hands each to the window update as an expiry that costs
+  an update cycle; rows drain slowly, ticks are dropped and the wheel runs up
+  to eight times slower than TICK_PERIOD says. With TIMEOUT 2, a packet held
+  beside a stream of in-sequence pairs leaves 22,108 to 31,628 cycles after
+  its ingress transfer, where 2,058 to 3,117 are due;
+- the same cause costs rate: that pair stream is accepted at 879.75 Mpps at
+  `INGRESS_DEPTH` 8 in its slowest 4,000 cycles, below the release-bus miss
+  listed in the interface specification, section 3.5 (lowest 890.18 Mpps);
+- scan enable is timed in no sign-off mode.
+
+The RTL of record mends them, and two faults of the first mend, `dbe5866`
+(implementation findings 5 and 6): an expiry that the wheel withdrew left
+its wait count to the next expiry, which then went ahead of a waiting packet
+after about 31 cycles rather than 64, and a window that emptied and armed
+again for another bucket at once kept its old entry, because a clear was
+matched by window alone. In `1ca42ed` a row hands out only the entries of
+windows that are still armed, the entry of a window that empties is cleared,
+a withdrawn expiry leaves no wait, and clears are matched by window and
+bucket (interface specification, sections 3.4 and 3.5). The bench's runs
+`pair_stream`, `pair_timeout`, `pair_bank`, `expiry_wait`, `expiry_wait
++windows=2` and `rearm_clear` fail on the RTL before the mends and pass on it
+at `INGRESS_DEPTH` 8 and 20 (`make bench-depth`; bench run 02). In the CI
+dry run of `981b92b`, pairs at one packet a cycle were accepted at 900.09
+Mpps in every 4,000 cycles at both depths, and a packet held beside them
+timed out after 2,901 and 2,885 cycles. The slide revision's
+`timeouts` run carries the same cases. `wheel_request_new` in `make
+mutant-proofs` is stated for row-matched clears and passes by induction, and
+three self-tests, each putting back the window-only match of one term, fail
+as they should (mutant run 04). Both shift-mode SDCs time `scan_en` as an
+input with the mode's budget, the slice's views carry its arcs into the
+top's shift mode, and the integration notes' port table says so.
 
 The trace match takes both wheel mends into its reference
 (`tests/trace/wheel_mend.patch`, the timer wheel, the expiry select and
@@ -82,50 +87,33 @@ held SLIDES to a bound that assumed every accepted packet decided within 50
 cycles; the counter counts decided slides, and the bound now allows for the
 packets in flight (bench run 03). It passes at both depths.
 
-Layout of the RTL of record (`runs/slice-08-row-matched-clears.rst`). The
-figures come from one build folder on a fresh clone: `make slice-gds
-slice-abstract FLOW_CORES=8` at `1ca42ed` built the base slice, the top's
-stages (`make top-final`) ran beside the slice's repair, and the stages
-after them ran at `5d910e2` and later commits, each stage kept by its key.
-A CI dry run on a fresh clone of `611c2ae` passed 20 of 20 steps in
-1,172 s.
+Layout of `1ca42ed`, level by level:
 
-| Level | Run | State | Figures (sign-off unless said) |
+| Level | Run | State | Figures |
 |---|---|---|---|
-| slice, base revision | s12s | **signed off**, `signoff run signoff/rob_slice.toml --release`: SIGNOFF PASS, 29 checks | setup +12.8 ps, hold +5.5 ps, shift setup +3.85 ns, 33,179 placed cells, 5,029.6 um2 of cells, 70.38 mW, IR drop 0.46%, window-update loop slack 74.3 ps (60 needed) |
-| slice, slide revision | s12s slide | open: routed, sign-off not run | flow's extraction after threshold swaps: setup -9.0 ps on one endpoint (`arm_valid`), hold +3.2 ps; 236 cells added, none moved |
-| top, base revision | t23e | open: routed repair on GDS | sign-off's timing alone: setup -19.6 ps (`scan_in[3]`), shift setup -6.65 ns (`scan_en`), port skew 75.6 ps (limit 55.6), clock slew 167.5 ps at `core_retime_n` (limit 60) |
-| top, base revision | t24 (trial of the repeater stage on t23e) | open: routed, timing alone | setup +11.5 ps, hold +7.0 ps, shift setup +2.99 ns, clock slew 46.3 ps; port skew 76.4 ps (limit 55.6), the one failed timing check |
+| slice, base revision | s12s (slice run 08) | **signed off**: `signoff run signoff/rob_slice.toml --release`, SIGNOFF PASS, 29 checks | setup +12.8 ps, hold +5.5 ps, shift-mode setup +3.85 ns, window-update loop slack 74.3 ps (60 needed), 33,179 placed cells, 70.38 mW, IR drop 0.46% |
+| slice, slide revision | s12s slide, build 2 (slice run 08) | open: not signed off | flow's extraction: setup -9.0 ps at SS on `arm_valid`, through two x1 gates of the patch; the patch with x2 cells there (`611c2ae`) has no finished build yet |
+| top, base revision | t25 (top run 10) | open: routed, routed repair and repeater stage not finished | flow's extraction: setup -10.2 ps, hold -17.6 ps, 3 slew misses; port skew estimated 51.1 ps (limit 55.6) at the ingress registers; not timed by sign-off |
 | top, slide revision | — | open: not built | — |
 
-- slice: the routed slice s12 missed setup by 73.2 ps on implementation
-  finding 2's path (ingress queue count, head window, the fragment map's
-  128-row select) with 13 slew misses. Its repair is now two sessions: the
-  full repair (variant `repair`, s12e: buffers, resizing and swaps, only the
-  touched nets routed again, -25.4 ps extracted) and threshold swaps on its
-  extraction (variant `eco`, s12s: 45 cells to SLVT, no wire moved). s12s
-  is the slice of record.
-- slide revision: `eco/slide_gates.py` now finds the record's tail and
-  write products as the new netlist maps them (AND2 gates behind OR
-  gates), and the slide ECO's placement no longer lets the driver of a
-  broad net pull a new gate away from its other pins (its first routed
-  patch missed setup by 221.6 ps through a gate placed 85 um off). The
-  second build misses by 9.0 ps on the same path, through two x1 gates of
-  the patch on long wires.
-- top: with scan enable timed in shift mode (implementation finding 4),
-  the top's scan enable, which the placer's repair had strung on a chain of
-  309 buffers, reaches slice 7 10.4 ns after its port at SS. The repeater
-  stage now rebuilds it as a tree of 524 buffers (`ECO_SCAN_ENABLE`); its
-  trial t24 on t23e passes every slack check of sign-off's timing, shift
-  mode's setup at +2.99 ns. The ingress registers run up to 76.4 ps ahead
-  of the port registers' mean, over the 55.6 ps limit, with no remedy yet.
-  `flow/rob_top/flat_hold_pins.txt` is still t20e's list and must be made
-  again from flat timing of both revisions of the new top.
+What the unfinished levels still fail, as far as measured: the slide slice
+misses setup by 9.0 ps at SS (build 2); the base top t25 is routed with the
+misses above, its repair and repeater stage still to run. The last trial
+of the repeater stage, t24 on the previous top t23e (slice run 08), passed
+every slack check of sign-off's timing, shift-mode setup among them (+2.99
+ns), and failed port skew at the ingress registers (76.4 ps against 55.6);
+their clock lead is now 5 ps, not 35 (top run 10, section 2). Scan enable's
+shift-mode setup is met and signed off at the base slice (+3.85 ns); at the
+top it is met on t24's trial timing and not yet measured on t25, and no
+level has shown it can't be met, so `signoff/pending` holds no row for it.
+Flat timing of the RTL of record has run on t23e in the base revision alone
+(setup -62.9 ps and hold -15.8 ps at SS), and it is not met in either
+revision; `flow/rob_top/flat_hold_pins.txt` still holds t20e's list, to be made
+again from flat timing of both revisions of the new top.
 
-So the base slice of the RTL of record is signed off, its slide revision
-and the top are not, the
-sign-off figures below are release 1.0.1's, and release 1.1's candidate top
-t21 (top run 09) was built on the RTL before both wheel mends.
+The figures come from slice run 08 (s12s, its slide builds, t23e, t24) and
+top run 10 (t25, on the flow at `851919e`, from an empty build). The routed
+slice of that empty build equalled s12's final report.
 
 ## Release 1.0.1
 
@@ -145,67 +133,20 @@ every project check (31 steps, none failed). Its figures, report excerpts
 and routed top picture equal release 1.0's; `runs/release-03-manifest.txt`
 holds the hashes of its layout files for later releases to compare with.
 
-Release 1.1, a recovery of the top's clock distribution and hold buffers, is
-in progress and has not replaced release 1.0.1, which is rebuilt from its own
-commit, `a727778`. Its clock plan is the specification's section 6.2,
-reviewed before layout (design review, section 4), and the flow's top
-(`flow/rob_top/config.mk`, `tree.mk`) is built to it. Top run 08
-(`runs/top-08-clock-plan.rst`) records the trials and the routed top t20, top
-run 09 (`runs/top-09-routed-plan.rst`) its routed repair t20e, its repeater
-stage t21 and the trial t22a:
+Release 1.1, a recovery of the top's clock distribution and hold buffers
+(specification, section 6.2), has no signed-off top. Its candidate t21 (top
+run 09), on the RTL before the wheel mends, held 1,793 hold buffers against
+release 1.0.1's 14,222 (the target is at most 2,000) and failed one check of
+`signoff run --release`, `record`, on its cell area, 9.4% below the figure
+that `runs/signoff.csv` held. The top of the RTL of record is built with the
+same clock plan. Release 1.1's targets and t21's figures are in top runs 08
+and 09.
 
-- t21 is the planned top through the routed repair and the repeater stage,
-  and the candidate top of release 1.1. `signoff run signoff/rob_top.toml
-  --release` passes 29 checks (setup +14.3 ps, hold +7.0 ps, clocks, DRC,
-  LVS, IR drop, levels, mutants) and fails `record`: its cell area, 8,005.7
-  um2, is 9.4% below the 8,838.1 um2 that `runs/signoff.csv` holds for
-  release 1.0.1, outside the file's 2%, and the file is renewed with the
-  release run. So t21 is not signed off. Flat timing of t21 meets hold (+3.7
-  ps at SS, +3.8 ps at FF) and misses setup by 0.7 ps at SS on a path inside
-  slice 1, where the slice alone keeps +0.2 ps (FLAT FAIL, open). In the
-  slide revision flat timing passes (setup +0.7 ps at SS, hold +3.6 ps at
-  FF); its top's GDS and sign-off were not run;
-- its hold buffers: 1,793 among 40,494 standard cells, against t17's 14,222
-  among 52,587. 376 of them are HB3xp67 delay cells that the repeater stage
-  puts ahead of the top endpoints that flat timing of t20e read under 5 ps
-  of hold. The slices' views read slice outputs about 25 ps later at SS than
-  flat timing does, which matches their being written with the SDC's driving
-  cell on the slice's clock port (design review, C11); views written without
-  it, and the top rebuilt on them, are open;
-- the routed repair no longer stops at FLW-0963: a net that the incremental
-  global route leaves without guides is made anew and routed again
-  (`flow/scripts/eco_common.tcl`, where the three ECO scripts' shared steps
-  now stand once; the slice's stages built on it equal release run 03's
-  manifest);
-- the mean register arrival is not lower than t17's: sign-off of t20e, whose
-  tree t21 keeps, reads 879.2, 668.4 and 547.3 ps at SS, TT and FF against
-  868.6, 662.6 and 542.4. Trial t22a, the same plan with its trunk and split
-  in SLVT cells, reads 814.1, 632.1 and 531.9 ps through its routed repair,
-  but its ingress registers run 77 ps ahead of the mean at SS against the
-  55.6 ps port-skew limit, so it is not the flow's yet.
-
-Release 1.1's targets against release 1.0.1's figures, for the rows that
-moved (every figure names its run):
-
-| Figure | 1.0.1 (t17) | Release 1.1 target | Release 1.1 so far | Run |
-|---|---|---|---|---|
-| Top hold buffers, routed netlist (`make top-hold-causes`) | 14,222 | at most 2,000; aim a few hundred | 1,793: 1,417 from the tree, route and routed repair, 376 flat-hold delay cells | t21 |
-| Mean register clock arrival, `core_clk`, top registers, SS / TT / FF | 868.6 / 662.6 / 542.4 ps | lower, both revisions | 881.9 / 670.6 / 549.3 ps, not lower (open); base revision only; trial t22a (SLVT trunk): 814.1 / 632.1 / 531.9 ps, with a port-skew miss | t21, t22ae |
-| Range of register arrival; slices' registers | 777.4 to 947.3 ps at SS (integration notes, section 3.2) | reported | not measured for t21 (open) | |
-| Top standard cells and cell area | 52,587; 8,838.1 um2 | reported; lower | 40,494; 8,005.7 um2 | t21 |
-| Top power, sign-off figure | 574.88 mW | reported | 575.01 mW, each slice at the 70.05 mW of its own run | t21 |
-| Top slew; flat hold at FF | 0.3168 ns; +1.6 ps | reported, more margin | 0.2823 ns; flat hold +3.8 ps at FF, +3.7 ps at SS; flat setup -0.7 ps at SS inside slice 1 (open); slide revision's flat timing passes, hold +3.6 ps at FF | t21 |
-| Sign-off with `--release` at the four levels | pass | pass | `SIGNOFF PASS rob_slice` again on this build; top 29 of 30, `record` failed on the moved cell area; the slide revision's slice and top not run on t21 (open) | t21, s10e, e01 |
-
-The release run of release 1.1 (one `make signoff` from a clean checkout),
-its hand-off and the integration notes' clocking sections for the new top
-have not been made; t21's stages were run in one build by the flow's own
-commands, not by one `make` call (top run 09, section 4).
-
-Both releases hold both revisions: the base revision and the slide revision, the
-customer's ECO (interface specification, section 3.7), which is a script on the
-routed slice of record. Both levels of both revisions are signed off, and
-`signoff/pending` is empty.
+Release 1.0.1 holds both revisions: the base revision and the slide revision,
+the customer's ECO (interface specification, section 3.7), which is a script on
+the routed slice of record. Both levels of both revisions are signed off. Its
+ECO scripts and slide patch are those of `a727778`, which rebuilds it; the
+patch in the tree is made for the slice of the RTL of record.
 
 - Slice, base revision, run s10e: `SIGNOFF PASS rob_slice`, 29 checks, and
   the same verdict with the release bars (`--release`). Setup +0.2 ps and hold
@@ -251,27 +192,17 @@ open-run proof covers two windows of one context bank, and the top's STATUS
 pulse has no tool proof (`runs/mutants-02-survivors.rst`, section 3). Also
 open: the wall time of one `make signoff` from an empty build, estimated but
 not measured as one call (release run 03, section 5); thin margins at the
-top (slew 0.3168 ns against 0.32, flat hold +1.6 ps at FF). The ECO
-scripts' repeated blocks (`flow/scripts/eco_ports.tcl`, `eco_route.tcl` and
-`eco_slide.tcl`) now stand once in `flow/scripts/eco_common.tcl`; the slice
-stages rebuilt on them equal release run 03's layout manifest (top run 09,
-section 2).
+top (slew 0.3168 ns against 0.32, flat hold +1.6 ps at FF).
 
-Figures come from the runs t17, e01 and s10e and their `signoff` runs, and
-release 1.1's figures from t19b and t20 (top run 08) and t20e, t21a, t21 and
-t22a (top run 09), which ran on the scripts committed with those records.
-Release 1.0.1's clean checkout gave them again (release run 03): the first
-call of `make signoff`, at `2b35a1f` with an empty build folder, rebuilt every
-layout stage in 6.1 hours, the slice's lane beside the top's; the second, at
-`a727778`, kept every layout stage by its key and ran the sign-offs, checks
-and hand-offs (2.4 hours). One call from an empty build would take about 7.2
-hours at eight threads on this machine, from the two calls' step times; it
-was not measured as one call, which is longer than a working session. Release
-1.0 came from `d7675be`'s clean checkout in two calls, one step after another
-(5.1 and 3.4 hours, `runs/release-02-clean-checkout.rst`), whose netlists,
-views, DEF and sign-off figures equalled those of the build that made t17,
-e01 and s10e. An earlier clean clone of `b3c4426` was stopped for machine
-memory (`runs/release-01-clean-checkout.rst`).
+Release 1.0.1's figures come from the runs t17, e01 and s10e and their
+`signoff` runs, and its clean checkout gave them again (release run 03): the
+first call of `make signoff`, at `2b35a1f` with an empty build folder,
+rebuilt every layout stage in 6.1 hours, the slice's lane beside the top's;
+the second, at `a727778`, kept every layout stage by its key and ran the
+sign-offs, checks and hand-offs (2.4 hours). One call from an empty build
+would take about 7.2 hours at eight threads on this machine, from the two
+calls' step times; it was not measured as one call. Release 1.0.1's targets
+and figures:
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -314,7 +245,7 @@ memory (`runs/release-01-clean-checkout.rst`).
 | Hand-off, both levels and revisions | GDS, LEF, Liberty, netlist, SPEF, SDC, pin file | `make handoff`: 27 files a revision, MANIFEST checked | t17, s10e, e01 |
 
 Release 1.0.1's RTL is commit `d226007`; the current RTL, with the wheel
-mended, is `dbe5866`. The slide revision's RTL and bench are the patches in
+mended, is `1ca42ed`. The slide revision's RTL and bench are the patches in
 `eco/`.
 
 ## Layout of the repository
