@@ -78,14 +78,10 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 
 SLICE_ABSTRACT    = $(SLICE_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_RESULTS)/rob_slice_$(corner).lib)
 
-# The views that the top is placed, routed and repaired on follow the
-# globally routed slice, with its clock tree and placement estimates, so
-# that the top does not wait the two hours of the slice's detailed routing
-# and repair; its repeater stage and sign-off read the views of the repaired
-# slice (variant eco). SLICE_ABSTRACT_STAGE=3_place lets the top start from
-# the placed slice (CI's synthesis check), whose views have no clock tree
-# and can't judge the top's.
-SLICE_ABSTRACT_STAGE ?= 5_1_grt
+# The placed slice's views (variant base), on which CI synthesizes the top
+# (TOP_SLICE_VIEWS=base) without routing the slice. The top of record reads
+# the repaired slice's views (variant eco) at every stage.
+SLICE_ABSTRACT_STAGE ?= 3_place
 
 # Each corner's view is written in a session of its own.
 abstract = $(call orfs,rob_slice,ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_CORNER=$(1) \
@@ -325,12 +321,19 @@ TOP_WORK          = $(FLOW_BUILD)/rob_top
 TOP_RESULTS       = $(TOP_WORK)/results/asap7/rob_top/base
 TOP_LOGS          = $(TOP_WORK)/logs/asap7/rob_top/base
 TOP_KEYS          = $(TOP_WORK)/keys
-# The top is placed and routed on the globally routed slice's views; its
-# GDS takes the repaired slice's layout (variant eco), whose outline and pins
-# are the same, and its repeater stage the repaired slice's views.
-TOP_SLICE         = SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds
+# Every stage of the top reads the views of the repaired slice of record
+# (variant eco), which sign-off reads too: the slice's master in the top's
+# database is read from that LEF at synthesis, and sign-off compares it with
+# the LEF of its configuration. The GDS takes the same slice's layout.
+# TOP_SLICE_VIEWS=base reads the base variant's views (make slice-abstract)
+# instead, for CI's synthesis of the top on the placed slice; no layout of
+# record is made that way.
+TOP_SLICE_VIEWS   ?= eco
+TOP_SLICE_DIR      = $(if $(filter base,$(TOP_SLICE_VIEWS)),$(SLICE_RESULTS),$(SLICE_ECO_RESULTS))
+TOP_SLICE_ABSTRACT = $(if $(filter base,$(TOP_SLICE_VIEWS)),$(SLICE_ABSTRACT),$(SLICE_ECO_ABSTRACT))
+TOP_SLICE          = SLICE_RESULTS=$(TOP_SLICE_DIR) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds
 
-$(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(SLICE_ABSTRACT) FORCE
+$(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(TOP_SLICE_ABSTRACT) FORCE
 	$(update_key)
 
 $(TOP_KEYS)/floorplan: $(TOP_KEYS)/synth flow/rob_top/macros.tcl flow/rob_top/pins.tcl flow/rob_top/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/check_grid.tcl FORCE
@@ -443,8 +446,7 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # false, and the placer's repair had strung its 14,412 loads on a chain of
 # 309 buffers, 10.4 ns from the port to slice 7 at SS in shift mode (t23e).
 # The stage reads the views of the repaired slice of record (variant eco),
-# which sign-off reads too. The stages before it read the views of the
-# slice's global route (variant base, SLICE_ABSTRACT_STAGE).
+# which sign-off reads too, as do the stages before it.
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
 TOP_PORTS         = $(TOP_LATER) SLICE_RESULTS=$(SLICE_ECO_RESULTS) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
@@ -541,7 +543,7 @@ TOP_SLIDE_RESULTS = $(TOP_WORK)/results/asap7/rob_top/slide
 $(TOP_SLIDE_RESULTS)/6_final.gds: $(TOP_PORTS_RESULTS)/6_final.gds $(SLICE_SLIDE_RESULTS)/6_final.gds
 	mkdir -p $(TOP_SLIDE_RESULTS) $(TOP_WORK)/logs/asap7/rob_top/slide
 	cp $(addprefix $(TOP_PORTS_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_SLIDE_RESULTS)/
-	$(call orfs,rob_top,SLICE_RESULTS=$(SLICE_RESULTS) ADDITIONAL_GDS=$(SLICE_SLIDE_RESULTS)/6_final.gds \
+	$(call orfs,rob_top,SLICE_RESULTS=$(TOP_SLICE_DIR) ADDITIONAL_GDS=$(SLICE_SLIDE_RESULTS)/6_final.gds \
 	  FLOW_VARIANT=slide do-gds)
 
 .PHONY: top-slide

@@ -67,7 +67,7 @@ flow_checks() {
 
   # Placed slice and its views, then the top's netlist on them
   step slice_views     make --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=3_place FLOW_CORES="$flow_threads"
-  step top_synth       make --no-print-directory top-synth SLICE_ABSTRACT_STAGE=3_place FLOW_CORES="$flow_threads"
+  step top_synth       make --no-print-directory top-synth SLICE_ABSTRACT_STAGE=3_place TOP_SLICE_VIEWS=base FLOW_CORES="$flow_threads"
 
   # Floorplan and scan targets of the placed slice, and the top's constraints
   lane top_early step top_early signoff run signoff/rob_top.toml --early "$top_netlist" \

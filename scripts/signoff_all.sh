@@ -30,7 +30,7 @@ side_threads=${SIDE_THREADS:-$(($(nproc) - threads))}
 # 1. Base slice to GDS and its views, and its repair on the routed layout
 # -----------------------------------------------------------------------------
 
-step slice_layout   make --no-print-directory slice-gds slice-abstract FLOW_CORES="$threads"
+step slice_layout   make --no-print-directory slice-gds FLOW_CORES="$threads"
 step slice_eco      make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
 
 # -----------------------------------------------------------------------------

@@ -92,28 +92,35 @@ Layout of `1ca42ed`, level by level:
 | Level | Run | State | Figures |
 |---|---|---|---|
 | slice, base revision | s12s (slice run 08) | **signed off**: `signoff run signoff/rob_slice.toml --release`, SIGNOFF PASS, 29 checks | setup +12.8 ps, hold +5.5 ps, shift-mode setup +3.85 ns, window-update loop slack 74.3 ps (60 needed), 33,179 placed cells, 70.38 mW, IR drop 0.46% |
-| slice, slide revision | s12s slide, build 2 (slice run 08) | open: not signed off | flow's extraction: setup -9.0 ps at SS on `arm_valid`, through two x1 gates of the patch; the patch with x2 cells there (`611c2ae`) has no finished build yet |
-| top, base revision | t25 (top run 10) | open: routed, routed repair and repeater stage not finished | flow's extraction: setup -10.2 ps, hold -17.6 ps, 3 slew misses; port skew estimated 51.1 ps (limit 55.6) at the ingress registers; not timed by sign-off |
-| top, slide revision | — | open: not built | — |
+| slice, slide revision | s12s slide, build 2 (slice run 08) | open: not signed off | flow's extraction: setup -9.0 ps at SS on `arm_valid`, through two x1 gates of the patch; with x2 cells there (`611c2ae`), `make signoff` of `be9da94` reported no failure at this level, and its figures are not recorded here |
+| top, base revision | `make signoff` of `be9da94` | open: fails sign-off | sign-off: setup -5.05 ps at SS on `scan_in[6]` to slice 6, hold -0.91 ps at FF on 8 endpoints, 1 slew miss (0.323 ns against 0.32), the slice's LEF differs from the one the layout was made with, and the recorded figures are release 1.0.1's; port skew and shift-mode setup pass |
+| top, slide revision | `make signoff` of `be9da94` | open: fails sign-off | as the base top, with setup -5.51 ps and hold -1.93 ps on 21 endpoints |
 
 What the unfinished levels still fail, as far as measured: the slide slice
-misses setup by 9.0 ps at SS (build 2); the base top t25 is routed with the
-misses above, its repair and repeater stage still to run. The last trial
-of the repeater stage, t24 on the previous top t23e (slice run 08), passed
-every slack check of sign-off's timing, shift-mode setup among them (+2.99
-ns), and failed port skew at the ingress registers (76.4 ps against 55.6);
-their clock lead is now 5 ps, not 35 (top run 10, section 2). Scan enable's
-shift-mode setup is met and signed off at the base slice (+3.85 ns); at the
-top it is met on t24's trial timing and not yet measured on t25, and no
-level has shown it can't be met, so `signoff/pending` holds no row for it.
-Flat timing of the RTL of record has run on t23e in the base revision alone
-(setup -62.9 ps and hold -15.8 ps at SS), and it is not met in either
-revision; `flow/rob_top/flat_hold_pins.txt` still holds t20e's list, to be made
-again from flat timing of both revisions of the new top.
+misses setup by 9.0 ps at SS on the flow's extraction (build 2), and `make
+signoff` of `be9da94` from a clean checkout, the x2 patch included, reported
+no failure at either slice. The top of that run was placed, routed and
+repaired on the views of the globally routed slice, whose LEF is not the
+repaired slice's that sign-off compares the layout with; its sign-off
+failures at both revisions are the rows of `signoff/pending`, with their
+figures. Every stage of the top now reads the repaired slice's views
+(`TOP_SLICE_VIEWS`, `flow/flow.mk`), so that the slice in the top's
+database is the LEF of sign-off and the top's repairs time the slices as
+sign-off does; a top built that way has not yet been through sign-off, and
+the pending rows stand until it has. Scan enable's shift-mode setup is met
+and signed off at the base slice (+3.85 ns), and `be9da94`'s top passed
+shift-mode setup at sign-off, so `signoff/pending` holds no row for it.
+The recorded figures of both tops (`runs/signoff.csv`) are release
+1.0.1's until the top of the RTL of record is signed off. Flat timing of
+the RTL of record has run on t23e in the base revision alone (setup -62.9
+ps and hold -15.8 ps at SS), and it is not met in either revision;
+`flow/rob_top/flat_hold_pins.txt` still holds t20e's list, to be made again
+from flat timing of both revisions of the new top.
 
-The figures come from slice run 08 (s12s, its slide builds, t23e, t24) and
-top run 10 (t25, on the flow at `851919e`, from an empty build). The routed
-slice of that empty build equalled s12's final report.
+The figures come from slice run 08 (s12s, its slide builds, t23e, t24), top
+run 10 (t25, on the flow at `851919e`, from an empty build; the routed slice
+of that build equalled s12's final report) and the report of `make signoff`
+at `be9da94` from a clean checkout (the top's rows).
 
 ## Release 1.0.1
 
@@ -291,7 +298,7 @@ also needs the Debian package `rumur`, and the slide patch's generator
 | `make scan-shift` | Scan shift simulation through every chain of both levels (`SCAN_STAGE` picks the layout stage) |
 | `make flat-timing` | Flat timing of the top with all eight slices in `sta`, both modes at SS and FF, from the two levels' `signoff` outputs |
 | `make slice-gds`, `make top-gds` | Physical flow of each level to GDS (also `-place`, `-cts`, `-grt`, `-route`, `-final`) |
-| `make slice-abstract` | The globally routed slice's LEF and Liberty views at SS, TT and FF, one corner a session, which the top's stages before its repeater stage read |
+| `make slice-abstract` | The placed slice's LEF and Liberty views at SS, TT and FF, one corner a session, on which CI synthesizes the top (`TOP_SLICE_VIEWS=base`); the top of record reads the repaired slice's views (`make slice-eco-abstract`) at every stage |
 | `make slice-eco`, `make slice-eco-abstract` | Repair of the routed slice (variant `eco`: SLVT swaps by default, `SLICE_ECO_MOVES=` for the full repair with routing) and its views |
 | `make top-eco` | Repair of the routed top (variant eco): hold, slew, clock buffers beside far leaf sinks and slow slice inputs, every net routed again |
 | `make top-ports` | Repeaters on the routed top's long port routes under 30 ps of setup, clock buffer of a late port register moved, one flat-timing hold buffer (variant ports, the top of record) |
