@@ -77,6 +77,8 @@ t23e     top    t23 routed repair          timing          -2.6      n/a        
 t24      top    t23e, scan enable tree     timing          +11.5     0.0        +7.0       0         0       n/a     n/a         n/a           slice-08-row-matched-clears
 s12      slice  981b92b, empty build       routed          -73.2     -794.3     -0.4       0         0       n/a     n/a         n/a           top-10-ingress-lead
 t25      top    ingress lead 5, GRT views  routed          -10.2     -81.4      -17.6      0         0       n/a     n/a         n/a           top-10-ingress-lead
+s12      slice  417e4fe, empty build       routed          -73.2     -794.3     n/a        0         0       n/a     n/a         n/a           top-11-slice-views
+be9da94  top    make signoff, GRT views    sign-off        -5.1      -5.1       -0.9       n/a       n/a     n/a     8,070.6     n/a           top-11-slice-views
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or

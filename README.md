@@ -119,8 +119,10 @@ from flat timing of both revisions of the new top.
 
 The figures come from slice run 08 (s12s, its slide builds, t23e, t24), top
 run 10 (t25, on the flow at `851919e`, from an empty build; the routed slice
-of that build equalled s12's final report) and the report of `make signoff`
-at `be9da94` from a clean checkout (the top's rows).
+of that build equalled s12's final report) and top run 11
+(`runs/top-11-slice-views.rst`: the report of `make signoff` at `be9da94`
+from a clean checkout, for the top's rows, and the slice's LEF covers at
+its global route and routing).
 
 ## Release 1.0.1
 
