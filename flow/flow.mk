@@ -80,7 +80,8 @@ SLICE_ABSTRACT    = $(SLICE_RESULTS)/rob_slice.lef $(foreach corner,slow typ fas
 
 # The placed slice's views (variant base), on which CI synthesizes the top
 # (TOP_SLICE_VIEWS=base) without routing the slice. The top of record reads
-# the repaired slice's views (variant eco) at every stage.
+# the routed slice's views up to its routed database and the repaired
+# slice's after it (see TOP_SLICE_VIEWS).
 SLICE_ABSTRACT_STAGE ?= 3_place
 
 # Each corner's view is written in a session of its own.
@@ -321,17 +322,56 @@ TOP_WORK          = $(FLOW_BUILD)/rob_top
 TOP_RESULTS       = $(TOP_WORK)/results/asap7/rob_top/base
 TOP_LOGS          = $(TOP_WORK)/logs/asap7/rob_top/base
 TOP_KEYS          = $(TOP_WORK)/keys
-# Every stage of the top reads the views of the repaired slice of record
-# (variant eco), which sign-off reads too: the slice's master in the top's
-# database is read from that LEF at synthesis, and sign-off compares it with
-# the LEF of its configuration. The GDS takes the same slice's layout.
-# TOP_SLICE_VIEWS=base reads the base variant's views (make slice-abstract)
-# instead, for CI's synthesis of the top on the placed slice; no layout of
-# record is made that way.
-TOP_SLICE_VIEWS   ?= eco
-TOP_SLICE_DIR      = $(if $(filter base,$(TOP_SLICE_VIEWS)),$(SLICE_RESULTS),$(SLICE_ECO_RESULTS))
-TOP_SLICE_ABSTRACT = $(if $(filter base,$(TOP_SLICE_VIEWS)),$(SLICE_ABSTRACT),$(SLICE_ECO_ABSTRACT))
+# The stages up to the routed top (top-final, top-gds) read the views of the
+# routed slice before its repair (variant routed, written from the base
+# variant's 6_final), so that the top starts beside the slice's repair. From
+# the routed repair (top-eco) on, the top reads the repaired slice's views
+# (variant eco), which sign-off reads too. The slice's master in the top's
+# database is read from the LEF at synthesis, and sign-off compares it with
+# the repaired slice's LEF. write_abstract_lef -bloat_occupied_layers writes
+# the bounding box of the slice's shapes as one cover on every occupied
+# layer; the repair moves no pin, and its wires stay inside that box, so the
+# two LEFs are the same file. The routed repair of the top fails unless they
+# are (top-slice-lef-check). The top's GDS takes the repaired slice's
+# layout. TOP_SLICE_VIEWS=base reads the placed slice's views (make
+# slice-abstract) instead, for CI's synthesis of the top without routing the
+# slice; no layout of record is made that way. TOP_SLICE_VIEWS=eco reads the
+# repaired slice's views at every stage.
+TOP_SLICE_VIEWS   ?= routed
+TOP_SLICE_DIR      = $(if $(filter base,$(TOP_SLICE_VIEWS)),$(SLICE_RESULTS),$(if $(filter routed,$(TOP_SLICE_VIEWS)),$(SLICE_ROUTED_RESULTS),$(SLICE_ECO_RESULTS)))
+TOP_SLICE_ABSTRACT = $(if $(filter base,$(TOP_SLICE_VIEWS)),$(SLICE_ABSTRACT),$(if $(filter routed,$(TOP_SLICE_VIEWS)),$(SLICE_ROUTED_ABSTRACT),$(SLICE_ECO_ABSTRACT)))
 TOP_SLICE          = SLICE_RESULTS=$(TOP_SLICE_DIR) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds
+
+# The routed slice's views, one corner a session, from copies of the base
+# variant's final database, SDC and extraction
+SLICE_ROUTED_RESULTS = $(SLICE_WORK)/results/asap7/rob_slice/routed
+SLICE_ROUTED_ABSTRACT = $(SLICE_ROUTED_RESULTS)/rob_slice.lef $(foreach corner,slow typ fast,$(SLICE_ROUTED_RESULTS)/rob_slice_$(corner).lib)
+
+routed_abstract = $(call orfs,rob_slice,FLOW_VARIANT=routed ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(1) \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run)
+
+$(SLICE_ROUTED_ABSTRACT) &: $(SLICE_KEYS)/abstract $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_ROUTED_RESULTS)
+	cp $(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(SLICE_ROUTED_RESULTS)/
+	$(call routed_abstract,slow)
+	$(call routed_abstract,typ)
+	$(call routed_abstract,fast)
+
+.PHONY: slice-routed-abstract top-slice-lef-check
+slice-routed-abstract: $(SLICE_ROUTED_ABSTRACT)
+
+# The slice master in the top's database comes from the LEF that the top's
+# synthesis read; sign-off compares it with the repaired slice's LEF.
+TOP_START_LEF     ?= $(TOP_SLICE_DIR)/rob_slice.lef
+TOP_SIGNOFF_LEF   ?= $(SLICE_ECO_RESULTS)/rob_slice.lef
+
+top-slice-lef-check: $(TOP_START_LEF) $(TOP_SIGNOFF_LEF)
+	@if cmp -s $(TOP_START_LEF) $(TOP_SIGNOFF_LEF); then \
+	  echo "top-slice-lef-check: the top's slice LEF $(TOP_START_LEF) equals $(TOP_SIGNOFF_LEF)"; \
+	else \
+	  echo "top-slice-lef-check: FAIL the top's slice LEF $(TOP_START_LEF) differs from $(TOP_SIGNOFF_LEF):"; \
+	  diff $(TOP_START_LEF) $(TOP_SIGNOFF_LEF) | head -20; exit 1; \
+	fi
 
 $(TOP_KEYS)/synth: $(FLOW_RTL) $(FLOW_COMMON) flow/rob_top/config.mk constraints/rob_top_func.sdc $(TOP_SLICE_ABSTRACT) FORCE
 	$(update_key)
@@ -400,15 +440,16 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 # from its guides, because routing only the touched nets stopped twice at
 # DRT-1231 on pins beside new hold buffers.
 TOP_ECO_RESULTS   = $(TOP_WORK)/results/asap7/rob_top/eco
-TOP_ECO           = $(TOP_LATER) FLOW_VARIANT=eco ECO_MOVES= ECO_REROUTE_ALL=1 \
+TOP_ECO           = $(TOP_LATER) SLICE_RESULTS=$(SLICE_ECO_RESULTS) FLOW_VARIANT=eco ECO_MOVES= ECO_REROUTE_ALL=1 \
                     ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L ECO_BLOCK_INPUT_SLEW=75 \
                     ECO_BLOCK_INPUT_BUFFER=BUFx4_ASAP7_75t_L ECO_SETUP_MARGIN=20 \
                     ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=20
 
-$(TOP_KEYS)/eco: $(TOP_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl FORCE
+$(TOP_KEYS)/eco: $(TOP_KEYS)/route flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl $(SLICE_ECO_ABSTRACT) FORCE
 	$(update_key)
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_KEYS)/eco $(TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-slice-lef-check
 	$(call orfs,rob_top,$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/6_final.gds
@@ -446,7 +487,7 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # false, and the placer's repair had strung its 14,412 loads on a chain of
 # 309 buffers, 10.4 ns from the port to slice 7 at SS in shift mode (t23e).
 # The stage reads the views of the repaired slice of record (variant eco),
-# which sign-off reads too, as do the stages before it.
+# which sign-off reads too, as does the routed repair before it.
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
 TOP_PORTS         = $(TOP_LATER) SLICE_RESULTS=$(SLICE_ECO_RESULTS) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
@@ -543,7 +584,7 @@ TOP_SLIDE_RESULTS = $(TOP_WORK)/results/asap7/rob_top/slide
 $(TOP_SLIDE_RESULTS)/6_final.gds: $(TOP_PORTS_RESULTS)/6_final.gds $(SLICE_SLIDE_RESULTS)/6_final.gds
 	mkdir -p $(TOP_SLIDE_RESULTS) $(TOP_WORK)/logs/asap7/rob_top/slide
 	cp $(addprefix $(TOP_PORTS_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_SLIDE_RESULTS)/
-	$(call orfs,rob_top,SLICE_RESULTS=$(TOP_SLICE_DIR) ADDITIONAL_GDS=$(SLICE_SLIDE_RESULTS)/6_final.gds \
+	$(call orfs,rob_top,SLICE_RESULTS=$(SLICE_ECO_RESULTS) ADDITIONAL_GDS=$(SLICE_SLIDE_RESULTS)/6_final.gds \
 	  FLOW_VARIANT=slide do-gds)
 
 .PHONY: top-slide

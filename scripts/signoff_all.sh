@@ -27,16 +27,25 @@ side_threads=${SIDE_THREADS:-$(($(nproc) - threads))}
 [ "$side_threads" -ge 1 ] || side_threads=1
 
 # -----------------------------------------------------------------------------
-# 1. Base slice to GDS and its views, and its repair on the routed layout
+# 1. Base slice to GDS
 # -----------------------------------------------------------------------------
 
 step slice_layout   make --no-print-directory slice-gds FLOW_CORES="$threads"
-step slice_eco      make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
 
 # -----------------------------------------------------------------------------
-# 2. The top to GDS on the repaired slice's views, beside the slice's
-#    sign-off, the slide revision's ECO on the routed slice and the proofs
-#    of the bench's equivalent mutants (one thread, about an hour)
+# 2. The top to its routed database on the routed slice's views, whose LEF is
+#    the repaired slice's, beside the slice's repair and its views. Both keep
+#    THREADS, so the machine carries THREADS twice.
+# -----------------------------------------------------------------------------
+
+lane top_route step top_route make --no-print-directory top-final FLOW_CORES="$threads"
+lane slice_eco step slice_eco make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
+collect top_route slice_eco
+
+# -----------------------------------------------------------------------------
+# 3. The top's GDS and its repairs on the repaired slice's views, beside the
+#    slice's sign-off, the slide revision's ECO on the routed slice and the
+#    proofs of the bench's equivalent mutants (one thread, about an hour)
 # -----------------------------------------------------------------------------
 
 top_layout() {
@@ -61,7 +70,7 @@ lane slice_lane slice_lane
 collect top_layout slice_lane
 
 # -----------------------------------------------------------------------------
-# 3. The top's sign-off in both revisions, side by side
+# 4. The top's sign-off in both revisions, side by side
 # -----------------------------------------------------------------------------
 
 slide_top=(-D revision=_slide -D design_file=design_slide.json -D top_variant=slide -D slice_variant=slide)
@@ -81,7 +90,7 @@ lane top_slide top_slide
 collect top_base top_slide
 
 # -----------------------------------------------------------------------------
-# 4. The project's own checks across the levels, and the hand-off views of
+# 5. The project's own checks across the levels, and the hand-off views of
 #    each revision, side by side
 # -----------------------------------------------------------------------------
 

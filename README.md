@@ -300,7 +300,8 @@ also needs the Debian package `rumur`, and the slide patch's generator
 | `make scan-shift` | Scan shift simulation through every chain of both levels (`SCAN_STAGE` picks the layout stage) |
 | `make flat-timing` | Flat timing of the top with all eight slices in `sta`, both modes at SS and FF, from the two levels' `signoff` outputs |
 | `make slice-gds`, `make top-gds` | Physical flow of each level to GDS (also `-place`, `-cts`, `-grt`, `-route`, `-final`) |
-| `make slice-abstract` | The placed slice's LEF and Liberty views at SS, TT and FF, one corner a session, on which CI synthesizes the top (`TOP_SLICE_VIEWS=base`); the top of record reads the repaired slice's views (`make slice-eco-abstract`) at every stage |
+| `make slice-abstract` | The placed slice's LEF and Liberty views at SS, TT and FF, one corner a session, on which CI synthesizes the top (`TOP_SLICE_VIEWS=base`); the top of record reads the routed slice's views (`make slice-routed-abstract`) up to its routed database and the repaired slice's (`make slice-eco-abstract`) from its routed repair on |
+| `make slice-routed-abstract`, `make top-slice-lef-check` | The routed slice's views before its repair (variant `routed`), on which the top is built up to `make top-final` beside the slice's repair; the check fails unless that LEF is the repaired slice's LEF, which sign-off compares with the slice master in the top's database, and it runs ahead of the top's routed repair |
 | `make slice-eco`, `make slice-eco-abstract` | Repair of the routed slice (variant `eco`: SLVT swaps by default, `SLICE_ECO_MOVES=` for the full repair with routing) and its views |
 | `make top-eco` | Repair of the routed top (variant eco): hold, slew, clock buffers beside far leaf sinks and slow slice inputs, every net routed again |
 | `make top-ports` | Repeaters on the routed top's long port routes under 30 ps of setup, clock buffer of a late port register moved, one flat-timing hold buffer (variant ports, the top of record) |
