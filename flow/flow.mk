@@ -480,8 +480,12 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # hold at SS or FF in either revision, where the top alone, through the
 # slices' views, reads them up to about 30 ps better at SS (top run 09;
 # scripts/flat_hold_pins.py writes the list). Before routing, cells of the
-# worst setup paths become SLVT until setup reaches 10 ps on the estimate
-# (t20e: landing buffer 7 to merge_data[7] at +1.4 ps).
+# worst setup paths become SLVT until setup reaches 20 ps on the estimate
+# (t20e: landing buffer 7 to merge_data[7] at +1.4 ps; be9da94's top, after
+# swaps toward 10 ps: -5.05 ps in sign-off, scan_in[6] to u_slice6), and the
+# drivers of pins within 10% of the slew limit become SLVT (with swaps
+# within 5%, sign-off read the worst slew after this stage at 0.3028 ns in
+# t16, 0.3168 in top run 06 and 0.323 in be9da94's top, limit 0.32).
 # The stage also rebuilds the scan enable net as a tree of buffers
 # (ECO_SCAN_ENABLE, flow/scripts/eco_ports.tcl): the flow holds its setup
 # false, and the placer's repair had strung its 14,412 loads on a chain of
@@ -491,10 +495,10 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 TOP_PORTS_RESULTS = $(TOP_WORK)/results/asap7/rob_top/ports
 TOP_PORTS         = $(TOP_LATER) SLICE_RESULTS=$(SLICE_ECO_RESULTS) FLOW_VARIANT=ports ECO_SOURCE_VARIANT=eco \
                     ECO_REPEATER=INVx8_ASAP7_75t_SL ECO_REPEATER_PITCH=40 \
-                    ECO_CHAIN_SLACK=30 ECO_CHAIN_LENGTH=150 ECO_HOLD_FLOOR=10 ECO_SLEW_MARGIN=5 \
+                    ECO_CHAIN_SLACK=30 ECO_CHAIN_LENGTH=150 ECO_HOLD_FLOOR=10 ECO_SLEW_MARGIN=10 \
                     ECO_REROUTE_ALL=1 \
                     ECO_EARLY_CLOCK='u_reset/core_retime_n*' ECO_EARLY_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
-                    ECO_HOLD_BUFFER=HB3xp67_ASAP7_75t_L ECO_SWAP_MARGIN=10 ECO_BLOCK_INPUT_SLEW=75 \
+                    ECO_HOLD_BUFFER=HB3xp67_ASAP7_75t_L ECO_SWAP_MARGIN=20 ECO_BLOCK_INPUT_SLEW=75 \
                     ECO_HOLD_PINS_FILE=$(CURDIR)/flow/rob_top/flat_hold_pins.txt \
                     ECO_SCAN_ENABLE=scan_en ECO_SCAN_ENABLE_LEAF=60 ECO_SCAN_ENABLE_PITCH=80 \
                     ECO_SCAN_ENABLE_LEAF_BUFFER=BUFx6f_ASAP7_75t_L ECO_SCAN_ENABLE_BUFFER=BUFx8_ASAP7_75t_L
