@@ -79,6 +79,10 @@ s12      slice  981b92b, empty build       routed          -73.2     -794.3     
 t25      top    ingress lead 5, GRT views  routed          -10.2     -81.4      -17.6      0         0       n/a     n/a         n/a           top-10-ingress-lead
 s12      slice  417e4fe, empty build       routed          -73.2     -794.3     n/a        0         0       n/a     n/a         n/a           top-11-slice-views
 be9da94  top    make signoff, GRT views    sign-off        -5.1      -5.1       -0.9       n/a       n/a     n/a     8,070.6     n/a           top-11-slice-views
+s12e     slice  0fe232b, repair            repaired        -25.4     n/a        +5.5       0         0       n/a     n/a         n/a           top-12-routed-views
+s12s     slice  0fe232b, SLVT swaps        repaired        +12.8     n/a        +5.5       0         0       n/a     n/a         n/a           top-12-routed-views
+t26      top    0fe232b, routed views      routed          -11.5     -19.1      -3.6       0         0       n/a     n/a         n/a           top-12-routed-views
+t26e     top    t26 routed repair          route, killed   n/a       n/a        n/a        0         n/a     n/a     n/a         n/a           top-12-routed-views
 =======  =====  =========================  ==============  ========  =========  =========  ========  ======  ======  ==========  ============  =========================
 
 Hold buffers of the top from t14 on are the cells named ``hold<n>`` or

@@ -34,18 +34,27 @@ step slice_layout   make --no-print-directory slice-gds FLOW_CORES="$threads"
 
 # -----------------------------------------------------------------------------
 # 2. The top to its routed database on the routed slice's views, whose LEF is
-#    the repaired slice's, beside the slice's repair and its views. Both keep
-#    THREADS, so the machine carries THREADS twice.
+#    the repaired slice's, beside the slice's repair and its views and then
+#    the slide revision's ECO on the repaired slice. Both lanes keep THREADS,
+#    so the machine carries THREADS twice. The slide's detailed routing runs
+#    here, beside the top's (17 GB at most in t26), and not beside the top's
+#    routed repair, whose router passed 27 GB in t26e and was killed for
+#    memory beside the slide's (17 GB) on a machine of 47 GB.
 # -----------------------------------------------------------------------------
 
+slice_repair() {
+  step slice_eco      make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
+  step slide_slice    make --no-print-directory slice-slide slice-slide-abstract FLOW_CORES="$threads"
+}
+
 lane top_route step top_route make --no-print-directory top-final FLOW_CORES="$threads"
-lane slice_eco step slice_eco make --no-print-directory slice-eco slice-eco-abstract FLOW_CORES="$threads"
-collect top_route slice_eco
+lane slice_repair slice_repair
+collect top_route slice_repair
 
 # -----------------------------------------------------------------------------
 # 3. The top's GDS and its repairs on the repaired slice's views, beside the
-#    slice's sign-off, the slide revision's ECO on the routed slice and the
-#    proofs of the bench's equivalent mutants (one thread, about an hour)
+#    sign-off of both slices and the proofs of the bench's equivalent
+#    mutants (one thread, about an hour)
 # -----------------------------------------------------------------------------
 
 top_layout() {
@@ -58,7 +67,6 @@ slice_lane() {
   step slice_signoff  signoff run signoff/rob_slice.toml --release -j "$side_threads"
   step slice_targets  make --no-print-directory slice-check CHECK_STAGE=6_final
   step loop_slack     make --no-print-directory loop-slack
-  step slide_slice    make --no-print-directory slice-slide slice-slide-abstract FLOW_CORES="$threads"
   step slide_signoff  signoff run signoff/rob_slice_slide.toml --release -j "$side_threads"
   step slide_loop     make --no-print-directory loop-slack LOOP_SIGNOFF=build/signoff/rob_slice_slide LOOP_MARGIN_PS=0
   step scan_slide     python3 tests/scan/scan_shift.py --levels rob_slice --slice-variant slide --build build/scan_slide

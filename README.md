@@ -103,11 +103,21 @@ no failure at either slice. The top of that run was placed, routed and
 repaired on the views of the globally routed slice, whose LEF is not the
 repaired slice's that sign-off compares the layout with; its sign-off
 failures at both revisions are the rows of `signoff/pending`, with their
-figures. Every stage of the top now reads the repaired slice's views
-(`TOP_SLICE_VIEWS`, `flow/flow.mk`), so that the slice in the top's
-database is the LEF of sign-off and the top's repairs time the slices as
-sign-off does; a top built that way has not yet been through sign-off, and
-the pending rows stand until it has. Scan enable's shift-mode setup is met
+figures. The top is now built up to its routed database on the routed
+slice's views, whose LEF is the repaired slice's (the check `make
+top-slice-lef-check` stops the top's routed repair otherwise), beside the
+slice's repair, and it is repaired on the repaired slice's views, which
+sign-off reads, from its routed repair on (`TOP_SLICE_VIEWS`,
+`flow/flow.mk`). t26, built that way at `0fe232b`, routed with no violation
+(the flow's final report on the routed slice's views: setup -11.5 ps, hold
+-3.6 ps, 7 slew misses; on the repaired slice's views setup -8.1 ps and hold
+-2.5 ps), and sign-off's macro check passes on its routed database, with
+no difference from the slice's LEF. Its routed repair, t26e, which routes every net again, was killed
+for memory in its router's stubborn-tile pass, with 19 violations left
+after two passes and 27.6 GB in use beside the slide revision's ECO (17 GB)
+on a machine of 47 GB; `make signoff` no longer runs the two side by side.
+No top built this way has reached its repeater stage or sign-off, and the
+pending rows stand until one has (top run 12). Scan enable's shift-mode setup is met
 and signed off at the base slice (+3.85 ns), and `be9da94`'s top passed
 shift-mode setup at sign-off, so `signoff/pending` holds no row for it.
 The recorded figures of both tops (`runs/signoff.csv`) are release
@@ -122,7 +132,9 @@ run 10 (t25, on the flow at `851919e`, from an empty build; the routed slice
 of that build equalled s12's final report) and top run 11
 (`runs/top-11-slice-views.rst`: the report of `make signoff` at `be9da94`
 from a clean checkout, for the top's rows, and the slice's LEF covers at
-its global route and routing).
+its global route and routing) and top run 12 (`runs/top-12-routed-views.rst`:
+t26 and t26e at `0fe232b`, and the slice's repair at that commit, which
+equalled s12e and s12s).
 
 ## Release 1.0.1
 
