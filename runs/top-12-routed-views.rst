@@ -110,6 +110,22 @@ repair's first timing of the same layout read::
 
     [INFO FLW-0960] routed: setup -8.1 ps (2 endpoints under 0), hold -2.5 ps, 7 pins over the slew limit
 
+Sign-off's slack and electrical checks on the same routed database, before
+any of the top's repairs (``signoff run signoff/rob_top.toml -D
+top_variant=base --only slack,electrical -j 4``, the slices timed through
+the repaired slice's views)::
+
+    fail setup/func/SS:        -8.47 ps, scan_in[6] to u_slice6/scan_in[0], 1 endpoint
+    fail output_setup/func/SS: -7.13 ps, ingress_data[7] to scan_out[6], 1 endpoint
+    fail hold/func/FF:         -2.5 ps, u_steer/pkt_valid[2] to g_feeder[2].u_feeder/send_valid_q, 1 endpoint
+    fail setup/shift/SS:       -6.63 ns, scan_en to u_slice7/scan_en, 4,274 endpoints
+    fail slew/func/SS:         7 pins, worst g_feeder[7].u_feeder/place6936/A 0.3613 ns
+
+The scan enable's shift-mode setup is the repeater stage's to mend (its
+tree of buffers, ``ECO_SCAN_ENABLE``); the functional misses are within a
+few ps of the flow's own report. ``scan_in[6]`` to slice 6 is the path that
+``be9da94``'s top missed after both repairs.
+
 4. The routed repair (t26e)
 ===========================
 

@@ -112,7 +112,10 @@ sign-off reads, from its routed repair on (`TOP_SLICE_VIEWS`,
 (the flow's final report on the routed slice's views: setup -11.5 ps, hold
 -3.6 ps, 7 slew misses; on the repaired slice's views setup -8.1 ps and hold
 -2.5 ps), and sign-off's macro check passes on its routed database, with
-no difference from the slice's LEF. Its routed repair, t26e, which routes every net again, was killed
+no difference from the slice's LEF; sign-off's timing of it before its
+repairs reads setup -8.5 ps (`scan_in[6]` to slice 6), output setup -7.1
+ps, hold -2.5 ps on one endpoint, 7 slew misses and shift-mode setup -6.63
+ns on the scan enable, whose tree the repeater stage builds. Its routed repair, t26e, which routes every net again, was killed
 for memory in its router's stubborn-tile pass, with 19 violations left
 after two passes and 27.6 GB in use beside the slide revision's ECO (17 GB)
 on a machine of 47 GB; `make signoff` no longer runs the two side by side.
