@@ -155,6 +155,10 @@ not end before this record was written. ``scripts/signoff_all.sh`` now runs
 the slide's ECO in the second phase, after the slice's repair and beside
 the top's routing, and no longer beside the top's routed repair.
 
+A CI dry run of ``bcef041`` on a fresh clone, under ``nice`` beside the
+runs above: 20 steps passed, none failed, in 1,907 s. The commits after it
+change ``scripts/signoff_all.sh``, ``signoff/pending`` and documents.
+
 5. What failed or went unchecked
 ================================
 
