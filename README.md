@@ -115,12 +115,14 @@ sign-off reads, from its routed repair on (`TOP_SLICE_VIEWS`,
 no difference from the slice's LEF; sign-off's timing of it before its
 repairs reads setup -8.5 ps (`scan_in[6]` to slice 6), output setup -7.1
 ps, hold -2.5 ps on one endpoint, 7 slew misses and shift-mode setup -6.63
-ns on the scan enable, whose tree the repeater stage builds. Its routed repair, t26e, which routes every net again, was killed
-for memory in its router's stubborn-tile pass, with 19 violations left
-after two passes and 27.6 GB in use beside the slide revision's ECO (17 GB)
-on a machine of 47 GB; `make signoff` no longer runs the two side by side.
-No top built this way has reached its repeater stage or sign-off, and the
-pending rows stand until one has (top run 12). Scan enable's shift-mode setup is met
+ns on the scan enable, whose tree the repeater stage builds. Its routed
+repair, t26e, which routes every net again, was killed for memory in its
+router's first stubborn-tile pass, with 19 violations left after its fifth
+and sixth passes and 27.6 GB in use, beside the slide revision's ECO (17
+GB) on a machine of 47 GB; `make signoff` no longer runs the two side by
+side. No top built this way has reached its repeater stage or sign-off, and
+the pending rows stand until one has (top run 12). Scan enable's shift-mode
+setup is met
 and signed off at the base slice (+3.85 ns), and `be9da94`'s top passed
 shift-mode setup at sign-off, so `signoff/pending` holds no row for it.
 The recorded figures of both tops (`runs/signoff.csv`) are release
