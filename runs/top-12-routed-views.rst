@@ -80,6 +80,19 @@ The router's passes read 1,824, 875, 836, 6, 3, 3 and 0 violations
 (s12e: 1,714, 875, 836, 6, 3, 3, 0 and 0). The repaired slice's GDS and
 views were written 2 h 30 min after the start (23:10 to 01:40 UTC).
 
+The slide revision's ECO on the repaired slice (``make slice-slide
+slice-slide-abstract FLOW_CORES=8``, 01:40 to 04:23 UTC, beside the top's
+layout) added 236 cells (9 scan flops) and routed 341 nets; its router's
+passes read 2,461, 691, 629, 15, 2, 2 and 0 violations. Extracted, the
+patch read setup -59.4 ps at SS on 11 endpoints, and its threshold-swap
+session::
+
+    [INFO FLW-0967] 35 cells swapped to SLVT, no cell moved, no net routed again
+    [INFO FLW-0964] after the swaps: setup 2.9 ps (0 endpoints under 0), hold 4.7 ps, 0 pins over the slew limit
+
+The slide slice's LEF is byte-equal to the repaired slice's. Neither slice
+of this build has been through sign-off.
+
 3. t26 to its routed database
 =============================
 

@@ -92,7 +92,7 @@ Layout of `1ca42ed`, level by level:
 | Level | Run | State | Figures |
 |---|---|---|---|
 | slice, base revision | s12s (slice run 08) | **signed off**: `signoff run signoff/rob_slice.toml --release`, SIGNOFF PASS, 29 checks | setup +12.8 ps, hold +5.5 ps, shift-mode setup +3.85 ns, window-update loop slack 74.3 ps (60 needed), 33,179 placed cells, 70.38 mW, IR drop 0.46% |
-| slice, slide revision | s12s slide, build 2 (slice run 08) | open: not signed off | flow's extraction: setup -9.0 ps at SS on `arm_valid`, through two x1 gates of the patch; with x2 cells there (`611c2ae`), `make signoff` of `be9da94` reported no failure at this level, and its figures are not recorded here |
+| slice, slide revision | s12s slide, build 2 (slice run 08) | open: not signed off | flow's extraction: setup -9.0 ps at SS on `arm_valid`, through two x1 gates of the patch; with x2 cells there (`611c2ae`), `make signoff` of `be9da94` reported no failure at this level, and its figures are not recorded here; rebuilt at `0fe232b`, the flow's extraction reads +2.9 ps at SS after 35 SLVT swaps (top run 12), not yet through sign-off |
 | top, base revision | `make signoff` of `be9da94` | open: fails sign-off | sign-off: setup -5.05 ps at SS on `scan_in[6]` to slice 6, hold -0.91 ps at FF on 8 endpoints, 1 slew miss (0.323 ns against 0.32), the slice's LEF differs from the one the layout was made with, and the recorded figures are release 1.0.1's; port skew and shift-mode setup pass |
 | top, slide revision | `make signoff` of `be9da94` | open: fails sign-off | as the base top, with setup -5.51 ps and hold -1.93 ps on 21 endpoints |
 
